@@ -1,0 +1,247 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Rows 1 to 20 come from the first pass and rows 21 to 26 from a
+second pass over the revised plan, and each row names the testbench run
+(``test=...``) or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With two skid entries per bank bus at the east and a credit loop of 4
+       to 5 cycles, a bank could send only 0.4 to 0.5 acknowledgments a
+       cycle. When every record releases an acknowledgment, ingress fell to
+       about 4 records a cycle.
+     - high
+     - Each bank bus ends in an eight-entry east buffer credited back to its
+       bank. A buffer offers its oldest entry whose link has space, so a full
+       link does not hold up entries for other links.
+     - ``test=workload``
+   * - 2
+     - Sweep acknowledgments took queue entries that no credit covered. One
+       link held off by ``out_ready`` filled the queues of every bank bus,
+       and the west credits then stopped all 16 ingress links. An acknowledgment dropped
+       after last_fwd was written was never sent again.
+     - high
+     - A bank emits only with a credit and a clear stop bit, and otherwise the
+       acknowledgment stays pending in the state word. There are no west
+       credits, and the banks and the ingress crossbar never stall.
+     - ``test=backpressure``
+   * - 3
+     - A sweep issued one cycle after a record for the same row read the row
+       before the record's write, at a distance that M1 does not forward. It
+       emitted an older cum_seq and wrote the old state over the record's
+       update.
+     - high
+     - A sweep is issued only after the init walk, in an empty slot, and
+       never for the row of the op in the bank input register.
+     - ``test=hazard``
+   * - 4
+     - Sweeps during the init walk read rows that were not zeroed yet,
+       emitted random acknowledgments and competed with the walk for the
+       write port.
+     - high
+     - No sweep before the walk ends (row 3).
+     - ``test=reset_core``
+   * - 5
+     - Both pass-through stations were gated by ``pt_in_valid``, valid bits
+       included. After a lone flit, station B never loaded it and the receiver
+       saw the last flit repeated. A synchronous reset could not reach the
+       gated flops either.
+     - high
+     - Valid bits are ungated. Station A's data is gated by ``pt_in_valid``
+       and station B's by A's valid. The pass-through has no reset, and its
+       valid bits are known two cycles after the clock starts.
+     - ``test=passthrough``
+   * - 6
+     - A flip-flop with a synchronous reset behind a closed clock gate kept
+       its old value through reset.
+     - high
+     - Every gated group with a reset has the reset ORed into its gate
+       enable.
+     - four-state reset simulation, ``test=reset_core``
+   * - 7
+     - A command written during the init walk was overwritten by the walk. A
+       command written during ``rst_n`` was lost and left busy set. After
+       ``axi_rst_n`` alone, a new command could start while the old one was
+       still in the core.
+     - high
+     - Core ready and core busy cross to ``axi_clk`` as levels, and AXI busy
+       includes core busy. A command written while the core is not ready
+       completes at once as aborted, and the ``clk`` side samples requests only
+       while ready.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=commands``
+   * - 8
+     - The coalescer compared queue heads at E1 while heads were popped at
+       E2, so a link carried a record only every second cycle and eight links
+       gave 4.0 records a cycle.
+     - high
+     - Arrivals are registered at the pins at E0 and coalesced at E1 as they
+       are written into the queues. Arbitration at E2 does not feed back into
+       the compare.
+     - ``test=workload``
+   * - 9
+     - Records of one pair with different bases in one cycle are not merged.
+     - medium
+     - None. Equal bases cover one eight-sequence block sprayed over several
+       ports, and unequal bases would need a wider mask into every bank.
+       Unequal bases reach the bank two cycles apart.
+     - ``test=coalesce``
+   * - 10
+     - The beyond-window test used seq + 7 instead of the set bits, so
+       {seq 157, mask 0x01} with cum_seq 100 was rejected although 157 lies in
+       the window.
+     - medium
+     - Each set bit is classified by its own distance from cum_seq.
+     - ``test=window``
+   * - 11
+     - Rotate, first-zero count, 24-bit add, threshold compare and write-back
+       select in M2 came to 800 to 1,000 ps at SS against about 750 ps.
+       Splitting M2 would open a hole at distance 2, where no stall is
+       allowed.
+     - high
+     - M1 and M2 share one two-cycle loop. M1 computes the gap to the
+       threshold, and the first-zero search starts at cum_seq mod 64 with no
+       rotate. SLVT may be used on the cone within the cap.
+     - placed timing run
+   * - 12
+     - Flip-flops were undercounted (about 17,000 and 59,000 cells against
+       14,600 and 50,000), and the 5.8 µm channel between facing macros could
+       not hold 272 registers, hold buffers and a halo.
+     - high
+     - The read registers sit south of the macros beside the read-data pins,
+       the channel is 7 µm with halos only on pin sides, and the outline and
+       ``NUM_BANKS`` follow the first synthesis count.
+     - first synthesis run, placed run
+   * - 13
+     - South pins on M4 and M6, which are horizontal layers, on a horizontal
+       edge may be refused by the pin placer.
+     - medium
+     - Such pins are placed one by one, each shape large enough for a via
+       from M5 or M7 and at least four tracks from the next.
+     - routed run
+   * - 14
+     - A clock insertion of about 300 ps at SS seemed to come out of the
+       391 ps left for ``in_ready``.
+     - low
+     - None needed, because the port budgets count from the mean clock arrival
+       at the port registers. The port registers stay within 30 ps of that
+       mean.
+     - timing run after clock tree synthesis
+   * - 15
+     - Bank load in the workload is exactly 100%, so a single lost slot (a
+       command, a same-pair stall, records offered during the walk) becomes a
+       permanent backlog.
+     - medium
+     - None, because 8.0 is the ceiling of eight banks. The figure is taken
+       after the walk with no commands, pairs spread evenly and none repeated
+       in consecutive cycles, as the requirement states.
+     - ``test=workload``
+   * - 16
+     - At partial load a sweep round could exceed the range of the age
+       counter, so an expired pair was found thousands of cycles late. At full
+       load there are no sweeps at all.
+     - medium
+     - The age limit is at most 1,023 ticks of at least 16 cycles, so a round
+       at 90% load (80 ticks) and the limit fit in the counter's 2,048 ticks.
+       The specification states that sweeps stop at full load.
+     - ``test=expiry``
+   * - 17
+     - A late duplicate {seq 0xFFFFFE, mask 0xFF} arriving just after cum_seq
+       wrapped to 10 was neither below nor beyond under a plain compare, and
+       its bits were set as sequences 62 and 63.
+     - high
+     - Distances are taken mod 2^24, and a bit at distance 2^23 or more is a
+       duplicate.
+     - ``test=window``
+   * - 18
+     - The order of the forwarding sources was not stated, and a macro model
+       that returns the new word on a read at the write edge would hide a
+       missing distance-4 path.
+     - medium
+     - Youngest source first. The macro model returns X for a read of the
+       row being written on the same edge.
+     - ``test=hazard``
+   * - 19
+     - At 7 banks, pairs 896 to 1,023 map to rows 128 and above and alias
+       other pairs.
+     - medium
+     - Capacity is 128 × ``NUM_BANKS``, and records and commands beyond it
+       are dropped and counted.
+     - ``test=commands`` at a bank count other than 8
+   * - 20
+     - An upstream that read the egress sequence as inclusive would
+       acknowledge a packet that never arrived, and latency counted from the
+       sender's launch edge is one cycle more.
+     - low
+     - The egress sequence is the first one not yet received. Latency runs
+       from the edge that accepts the record to the edge that accepts the
+       acknowledgment.
+     - ``test=latency``
+   * - 21
+     - One egress link is held off while every bank keeps emitting for it.
+       Each bank's eight east-buffer entries fill with that link's
+       acknowledgments, the banks run out of credits, and the other 15 links
+       are held back too.
+     - high
+     - Each bank counts its outstanding entries per link and emits for a link
+       only below six of its eight. Credits return tagged with their link.
+     - ``test=backpressure``
+   * - 22
+     - The arbiters saw only the queue heads. A head that was barred or lost
+       its bank's arbitration held up the entries behind it for other banks,
+       so one repeated pair on a link cost slots on every bank that the link
+       fed.
+     - medium
+     - An arbiter takes the oldest entry for its bank that is not barred,
+       from any of the four positions. Several entries can leave one queue in
+       a cycle, and the queue compacts.
+     - ``test=hazard``, ``test=workload``
+   * - 23
+     - The round-robin pointer moved past a link that the same-pair rule
+       barred. While another link sent the same pair every second cycle, the
+       barred link could meet the bar at every turn and its record was never
+       granted.
+     - high
+     - After a grant, the pointer goes back to the first requester that was
+       skipped only because of the same-pair rule.
+     - ``test=hazard``
+   * - 24
+     - After ``rst_n`` alone every pair is back at sequence 0 and port 0, but
+       ``in_ready`` rose again after the walk. Records for pairs that were not
+       reopened merged against sequence 0 and their acknowledgments went to
+       link 0.
+     - high
+     - A core-side enable, cleared by ``rst_n``, keeps ``in_ready`` low until
+       software sets CTRL.ENABLE after reopening its pairs.
+     - ``test=reset_core``
+   * - 25
+     - A record with a bit beyond the window meets a set stop bit on its
+       link. The acknowledgment is due but not emitted, and last_fwd stays
+       equal to cum_seq, so neither the threshold nor expiry makes the pair
+       due again and the acknowledgment is lost.
+     - high
+     - The state word has a fwd_pending bit (age_stamp shrinks to 11 bits),
+       and the pair is due at every later record or sweep until an emission
+       clears it.
+     - ``test=window``, ``test=backpressure``
+   * - 26
+     - A sweep enters the bank input register in an idle slot, and the next
+       cycle brings a record for the same row, which was still in the west
+       select register when the sweep was issued. At distance 1 the record
+       misses the sweep's result, writes back the old last_fwd and
+       fwd_pending, and the pair sends its acknowledgment twice.
+     - medium
+     - The sweep is cancelled when the op in the crossbar station has its row.
+       It writes nothing, emits nothing and leaves the sweep pointer in
+       place.
+     - ``test=hazard``
