@@ -714,8 +714,9 @@ Sweeps against records
    * - sweep in the bank input register, op for the same row arrives next
      - the sweep is cancelled with no write and no acknowledgment, and the
        row is tried again at the next idle slot
-   * - op for a row in the bank input register, sweep pointer at that row
-     - no sweep in that cycle
+   * - op for a row in the bank input register, sweep pointer at that row,
+       idle slot
+     - the sweep reads the next row, and the pointer moves past it
    * - sweep and op of one row two or more cycles apart, either order
      - each sees the other's result
 
