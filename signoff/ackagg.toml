@@ -1,0 +1,66 @@
+# Sarawak-ACKAGG sign-off configuration; the limits come from the locked file
+include = "signoff/ackagg.limits.toml"
+design = "design.json"
+
+# clk and axi_clk come from one root, axi_clk divided by two outside the block
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/ackagg/synth/ackagg.v"
+def = "build/ackagg/final/ackagg.def"
+gds = "build/ackagg/final/ackagg.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ackagg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ackagg_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ports that the specification's budgets leave out
+# Resets are registered at their pins, and get half a period of their clock.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.940]
+driver = "BUFx2_ASAP7_75t_R"
+
+# scan ports carry no data in the functional mode but stay timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# shift mode at 100 MHz: the tester gets a fifth of the period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
