@@ -22,9 +22,9 @@ eq_libs = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(eq_lib_dir
 # registers within 13 minutes, while each step takes well under a minute.
 eq_inputs := $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/stages/ladder.txt $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/place.v
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad
 
-eqcheck: $(eq_inputs)
+equivalence: $(eq_inputs)
 	$(call eq_job,synth,in/ref.v,in/synth.v,true,'in/stages')
 	$(call eq_run,synth,0)
 	$(call eq_job,place,in/synth.v,in/place.v,false,)
@@ -33,7 +33,7 @@ eqcheck: $(eq_inputs)
 # A copy of the placed netlist with one AND made an OR in bank 3 must be
 # found unequal, with exit 1 and a trace. The gate drives a macro pin: a
 # fault deeper in a register's logic ended as exit 2 (no answer) instead.
-eqcheck-bad: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/place.v $(REPO_DIR)/tests/cases/equivalence_bad_gate.py
+equivalence-bad: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/place.v $(REPO_DIR)/tests/cases/equivalence_bad_gate.py
 	python3 $(REPO_DIR)/tests/cases/equivalence_bad_gate.py $(EQ_DIR)/in/place.v $(EQ_DIR)/in/bad.v
 	$(call eq_job,bad,in/synth.v,in/bad.v,false,)
 	$(call eq_run,bad,1)
