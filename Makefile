@@ -49,7 +49,7 @@ ci: ci-signoff ci-flow
 ci-signoff:
 	signoff run signoff/ackagg.toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_DIR)/signoff
 
-ci-flow: place check-floorplan eqcheck
+ci-flow: place check-floorplan equivalence
 	signoff run signoff/ackagg.toml --early $(OUT)/place/ackagg.def -j $(THREADS) --out $(CI_DIR)/early
 
 .PHONY: ci ci-signoff ci-flow
