@@ -53,3 +53,9 @@ ci-flow: place check-floorplan equivalence
 	signoff run signoff/ackagg.toml --early $(OUT)/place/ackagg.def -j $(THREADS) --out $(CI_DIR)/early
 
 .PHONY: ci ci-signoff ci-flow
+
+# pin order for the neighbours, generated from the placed design
+pin-order: $(OUT)/place/ackagg.def
+	python3 scripts/pin_order.py $(OUT)/place/ackagg.def doc/pin_order.rst
+
+.PHONY: pin-order

@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows 1 to 20 come from the first pass and rows 21 to 26 from a
-second pass over the revised plan, and each row names the testbench run
-(``test=...``) or flow run that covers the case.
+second pass over the revised plan. Rows 27 to 30 were found later, by the
+pipeline model and by probes of the east side and the bench. Each row names
+the testbench run (``test=...``) or flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +246,42 @@ second pass over the revised plan, and each row names the testbench run
        It writes nothing, emits nothing and leaves the sweep pointer in
        place.
      - ``test=hazard``
+   * - 27
+     - The pipeline model found that a sweep that waits while its row is
+       barred never runs when one pair of the bank is granted every third
+       cycle. The rest of the bank is then never swept, and a pair that
+       advanced below the threshold is never acknowledged.
+     - high
+     - A sweep whose row is barred reads the next row instead, and the pointer
+       moves past the row that was read.
+     - ``test=expiry``, bank pipeline model
+   * - 28
+     - Each east buffer offers only one entry a cycle. When acknowledgments go
+       to random links, two buffers often offer the same link in one cycle,
+       and the east side carries about 6.3 acknowledgments a cycle instead of
+       8. The acknowledgments that wait become fwd_pending and are sent later,
+       so no record is slowed and nothing is lost.
+     - medium
+     - Open. The workload spreads each bank's acknowledgments over two links
+       of its own, which the east side carries at 8.0. Offering two entries a
+       buffer would raise the random case at the cost of a wider select.
+     - ``test=workload`` (spread case only)
+   * - 29
+     - A link asked for more than one acknowledgment a cycle holds up to six
+       of each bank's eight credits, because its stop bit only rises when its
+       skid fills. The other links then fall to about 0.08 acknowledgments a
+       cycle each until it drains.
+     - medium
+     - Open. A lower per-link cap or a stop bit that counts buffered entries
+       would bound it. A link that is fully held off is not affected, since
+       its stop bit stays set.
+     - ``test=backpressure`` (held link only)
+   * - 30
+     - At 90% load with the age limit at 1,000 ticks, the oldest expired pair
+       was found 18,904 cycles after it became pending, about two sweep
+       rounds later than the limit plus one round allows.
+     - low
+     - Open. The bench allows the limit plus three rounds and records the
+       observation. The cause (cancelled and skipped sweeps, or tick
+       rounding) is not traced yet.
+     - ``test=expiry``
