@@ -41,7 +41,7 @@ include tools/eqcheck.mk
 
 # continuous integration: sources, bench and mutants, the flow through global
 # placement, equivalence, early sign-off and the floorplan check
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_DIR := $(BUILD)/ci
 
 ci: ci-signoff ci-flow

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slacks are at the
+slow corner in the ``func`` mode with 5% derates, 10% on the register file and
+30 ps of setup uncertainty. Figures that rest on the register file's
+typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - S1, record S1
+     - e43733c
+     - synthesis, ``NUM_BANKS`` 8 and 7
+     - -260 (ideal wires, before repair)
+     - -251,584
+     - not timed
+     - not routed
+     - not run
+     - 19,812 um2 of cells, 113,294 cells at 8 banks
+   * - P1, record P1
+     - 4366d96
+     - detailed placement, scan stitched
+     - +9.0 (ideal clocks)
+     - 0
+     - 9 endpoints repaired, not judged
+     - 1 edge in a trial global route
+     - not run
+     - die 370.17 x 123.39 um, 50.5% utilization, 126,080 cells
+   * - R1, record R1
+     - uncommitted, on 4366d96
+     - routed, filled, GDS; full sign-off
+     - +44.7 (sign-off)
+     - 0
+     - +22.1 slow, +7.0 fast (sign-off)
+     - 0 (5,747 edges over the adjusted capacity)
+     - 130 router violations, 226 deck markers (M7.W.2)
+     - 24,170 um2 of cells, 54% utilization
+
+.. list-table:: Bench and mutant runs of the sign-off command
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+   * - B1
+     - 78561e7
+     - lock, design, bench, coverage, mutants
+     - bench 16 of 16, records_per_cycle 8.0, ack_latency_max_cycles 12,
+       pass-through 2 and 2; coverage 98.5% of lines and 95.6% of branches;
+       mutants 24 of 30 (26 needed) and 16 of 20 in control logic

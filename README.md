@@ -1,0 +1,90 @@
+# Sarawak-ACKAGG
+
+Sarawak-ACKAGG is one slice of a 64-port switch's end-to-end acknowledgment
+aggregator. It takes acknowledgment records from the 16 ingress links of its
+quadrant, merges them per source-destination pair into cumulative
+acknowledgments held in eight pair banks of two SRAM macros each, and sends
+them upstream on 16 egress links. A 577-bit flit bus passes straight through
+in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
+(941 ps) at the slow corner.
+
+![Placed design, run P1](runs/placed.png)
+
+The design is **not signed off**. The layout has been taken through
+placement; clock trees, routing and the full sign-off run are the next work.
+What is open is listed in `signoff/pending`.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Records per cycle | at least 8.0 | 8.000 | bench `test=workload` | 78561e7 |
+| Ingress record to acknowledgment | at most 13 cycles | 12 | bench `test=latency` | 78561e7 |
+| Pass-through depth | exactly 2 cycles | 2 and 2 | bench `test=passthrough` | 78561e7 |
+| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +9.0 ps worst slack, ideal clocks | P1 | 4366d96 |
+| Hold, SS and FF | met | not yet timed with clock trees | | |
+| Cells with scan | about 50,000 | 113,294 at synthesis | S1 | e43733c |
+| Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | P1 | 4366d96 |
+| SLVT share | at most 32% | 14.2% of placed cells | P1 | 4366d96 |
+| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain | P1 | 4366d96 |
+| Static IR drop | at most 3% per rail | not yet run | | |
+| Sign-off | SIGNOFF PASS | not yet run on a routed design | | |
+
+The bench figures were printed by the sign-off command's bench check on
+that commit, which also measured 98.5% of lines and 95.6% of branches
+covered. 24 of 30 mutants were caught against the 26 needed (16 of 20 in control logic, which passes), so the
+mutant check is open.
+
+The cell count is more than twice the estimate. `runs/s1_first_synthesis.rst`
+gives the count by unit and the reasons. Seven banks come nearer 50,000 cells
+(104,407) but cannot take eight records a cycle, so `NUM_BANKS` is 8.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command's source, bench and mutant checks, synthesis and the layout flow
+through detailed placement, the floorplan and scan check, the equivalence of
+the placed netlist with the RTL, and the early sign-off on the placed DEF.
+
+| Command | What it does |
+|---|---|
+| `make ci` | continuous integration, as above |
+| `make sim TEST=name` | one run of the bench in Verilator |
+| `make sim4 TEST=name` | one run of the bench in the four-state simulator |
+| `make synth`, `make floorplan`, `make place` | the flow, one stage at a time, under `build/ackagg/` |
+| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make equivalence` | the placed netlist against the RTL |
+| `make model` | the Murphi models (outside CI; needs the `rumur` package) |
+| `make docs` | the documents parse without warnings |
+
+A stage runs again only when the content of one of its inputs changes.
+`build/` may be a link to a folder elsewhere.
+
+The project needs these installed tools: the `signoff` sign-off command, the
+team's synthesis, place-and-route, simulation and equivalence tools (see
+`tools/README.rst` for their names, versions and the step each runs),
+OpenROAD, Verilator, Yosys, KLayout, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the design, one module per file; top module `ackagg` |
+| `models/` | behavioural model of the `fakeregfile_128x64` macro |
+| `tb/` | testbench `ackagg_tb` and its reference model |
+| `model/` | Murphi models of the pair protocol and the bank pipeline |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | floorplan, power grid, scan, placement and report scripts |
+| `tools/` | everything that names the team's tools |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `doc/` | specification, interface, design review |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs that the project's own checks must reject |
+
+## Documents
+
+- `doc/spec.rst`: the specification, with pipeline, memories, floorplan,
+  clocking and the derived budgets.
+- `doc/interface.rst`: ports, registers, and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review findings, their fixes and the runs that
+  cover them.
