@@ -23,6 +23,10 @@ set window_pattern {g_bank\[(\d+)\]\.u_bank\..*u_window.*}
 set state_pattern {g_bank\[(\d+)\]\.u_bank\..*u_state.*}
 set macro_channel 7.0
 set pin_keepout 1.0
+set macro_halo 0.5
+
+# An M5 track passes this far outside each macro's pin edge.
+set pin_track_gap 0.006
 
 # pins
 set pin_layers {M4 M6}
@@ -31,8 +35,9 @@ set south_pin_pitch 0.432
 # power grid
 set rail_width 0.018
 set strap_width 1.6
-set m8_pitch 12.96
 set m9_pair_spacing 1.7
+set stack_cut_pitch 0.114
+set stack_cuts 2
 
 # placement
 set place_density 0.62
@@ -42,3 +47,43 @@ set station_height 7.0
 # scan
 set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_L
+
+# clock tree
+# SLVT buffers keep the insertion delay, and with it the share of the derates,
+# short. The sink slew aim stays under the kit's 60 ps clock-pin limit at the
+# typical corner with room for routing. Skew is bounded so that the port
+# registers stay near the mean arrival that the port budgets count from.
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set clock_max_skew 25
+set clock_max_sink_slew 55
+set macro_clock_pins {rclk wclk}
+
+# Each macro's clock buffer stands in the channel just past the pin keep-out.
+# Its delay is first taken as estimated and then as measured, and the way to
+# the tree net that feeds it is priced in ps per um.
+set macro_tap_cell BUFx12f_ASAP7_75t_SL
+set macro_tap_offset 2.0
+set macro_tap_delay 25
+set macro_clock_distance_price 0.5
+
+# One buffer of the chain that delays the AXI tree to the core tree, about
+# 20 ps at the slow corner.
+set axi_delay_cell BUFx4_ASAP7_75t_SL
+set axi_delay_step 20
+
+# repair after the tree
+# The register file wants 50 ps of hold at its inputs at every corner, so the
+# delay cells that the dont-use list bars elsewhere are freed for hold repair.
+# Setup is repaired 20 ps past zero, as room for the step from estimated to
+# extracted wires and for the detailed router's detours.
+set setup_margin 20
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+# Share of each layer's capacity that global routing keeps free.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.3}
+set route_seed 1

@@ -73,19 +73,43 @@ proc column_centre {bank} {
 # bank macros
 # Each column holds its window macro mirrored (MY) and its state macro
 # unmirrored, so both pin edges face the channel in the middle of the column.
-# The macros sit flush with the north core edge.
-set macro_y [expr {$core_top - $macro_height}]
+# The macros sit at the north core edge, lowered to the nearest height at
+# which their M4 pins lie on M4 tracks, since the router reaches no pin between
+# tracks.
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_first [expr {[lindex $m4_tracks 0] / double($dbu)}]
+set m4_pitch [expr {([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / double($dbu)}]
+set pin_box [[lindex [[$macro_master findMTerm [lindex $macro_clock_pins 0]] getMPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set macro_y [expr {$m4_first - $pin_y + floor(($core_top - $macro_height + $pin_y - $m4_first) / $m4_pitch) * $m4_pitch}]
+
+# The pins are 24 nm wide at the macro's edge, with the macro's own M4 supply
+# bands 24 nm further in. Each macro is moved left until an M5 track passes
+# just outside its pin edge, so that the router climbs from the pins there and
+# not over the supply bands inside.
+set m5_tracks [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set m5_first [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_first}]
+proc track_outside {edge direction} {
+    global dbu m5_first m5_pitch pin_track_gap
+    set target [expr {round(($edge + $direction * $pin_track_gap) * $dbu)}]
+    expr {(($target - $m5_first) % $m5_pitch) / double($dbu)}
+}
+
 set placed_macros 0
-set keepouts {}
+set row_cuts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp $window_pattern $name -> bank]} {
         set x [snap [expr {[column_centre $bank] - $macro_channel / 2 - $macro_width}] $site_width]
+        set x [expr {$x - [track_outside [expr {$x + $macro_width}] 1]}]
         set orientation MY
         set keepout [list [expr {$x + $macro_width}] [expr {$x + $macro_width + $pin_keepout}]]
     } elseif {[regexp $state_pattern $name -> bank]} {
         set x [snap [expr {[column_centre $bank] + $macro_channel / 2}] $site_width]
+        set x [expr {$x - [track_outside $x -1]}]
         set orientation R0
         set keepout [list [expr {$x - $pin_keepout}] $x]
     } else {
@@ -99,17 +123,23 @@ foreach inst [$block getInsts] {
     set box [list [expr {round($x1 * $dbu)}] [expr {round($macro_y * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($core_top * $dbu)}]]
     odb::dbBlockage_create $block {*}$box
-    lappend keepouts $box
+
+    # No row runs under the macro or its keep-out, and rows stop a halo short
+    # of its other sides, so that no cell rail touches its M1 and M2.
+    set cut_x1 [expr {min($x1, $x - $macro_halo)}]
+    set cut_x2 [expr {max($x2, $x + $macro_width + $macro_halo)}]
+    lappend row_cuts [list [expr {round($cut_x1 * $dbu)}] [expr {round($macro_y * $dbu)}] \
+        [expr {round($cut_x2 * $dbu)}] [expr {round($core_top * $dbu)}]]
     incr placed_macros
 }
 puts "macros placed: $placed_macros"
 
-# The rows stop short of each keep-out, so that the taps and end caps at
-# their ends stand outside it.
+# The rows stop short of each macro and keep-out, so that the taps and end
+# caps at their ends stand outside them.
 foreach row [$block getRows] {
     set row_box [$row getBBox]
     set cuts {}
-    foreach box $keepouts {
+    foreach box $row_cuts {
         lassign $box x1 y1 x2 y2
         if {$y1 < [$row_box yMax] && $y2 > [$row_box yMin] && $x1 < [$row_box xMax] && $x2 > [$row_box xMin]} {
             lappend cuts [list $x1 $x2]

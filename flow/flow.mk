@@ -1,4 +1,4 @@
-# ackagg layout flow: synth, floorplan, place
+# ackagg layout flow: synth, floorplan, place, clock tree, route, finish, GDS
 #
 # Each stage keeps a stamp with the checksums of its inputs and runs again
 # only when one of them changes in content, not merely in date.
@@ -25,12 +25,23 @@ flow_common := $(addprefix $(REPO_DIR)/flow/,setup.tcl ackagg.tcl scan.tcl repor
 synth_inputs := $(rtl_files) $(sdc_files) $(SYNTH_SCRIPT) $(REPO_DIR)/tools/tools.mk
 floorplan_inputs := $(OUT)/synth/ackagg.v $(flow_common) $(REPO_DIR)/flow/floorplan.tcl $(REPO_DIR)/flow/pdn.tcl
 place_inputs := $(OUT)/floorplan/ackagg.odb $(flow_common) $(REPO_DIR)/flow/place.tcl
+late_common := $(flow_common) $(REPO_DIR)/flow/stage.tcl $(sdc_files)
+cts_inputs := $(OUT)/place/ackagg.odb $(late_common) $(REPO_DIR)/flow/cts.tcl
+grt_inputs := $(OUT)/cts/ackagg.odb $(late_common) $(REPO_DIR)/flow/grt.tcl
+route_inputs := $(OUT)/grt/ackagg.odb $(OUT)/grt/ackagg.guide $(late_common) $(REPO_DIR)/flow/route.tcl
+final_inputs := $(OUT)/route/ackagg.odb $(late_common) $(REPO_DIR)/flow/finish.tcl
+gds_inputs := $(OUT)/final/ackagg.def $(REPO_DIR)/flow/gds.py
 
-.PHONY: synth floorplan place place-image check-floorplan clean-layout FORCE
+.PHONY: synth floorplan place cts grt route final gds place-image images check-floorplan clock-report clean-layout FORCE
 
 synth: $(OUT)/synth/ackagg.v
 floorplan: $(OUT)/floorplan/ackagg.odb
 place: $(OUT)/place/ackagg.odb
+cts: $(OUT)/cts/ackagg.odb
+grt: $(OUT)/grt/ackagg.odb
+route: $(OUT)/route/ackagg.odb
+final: $(OUT)/final/ackagg.odb
+gds: $(OUT)/final/ackagg.gds
 
 # $(call stamp,FILES,SETTINGS)
 define stamp
@@ -48,6 +59,21 @@ $(OUT)/floorplan/stamp: $(OUT)/synth/ackagg.v FORCE
 $(OUT)/place/stamp: $(OUT)/floorplan/ackagg.odb FORCE
 	$(call stamp,$(place_inputs),)
 
+$(OUT)/cts/stamp: $(OUT)/place/ackagg.odb FORCE
+	$(call stamp,$(cts_inputs),)
+
+$(OUT)/grt/stamp: $(OUT)/cts/ackagg.odb FORCE
+	$(call stamp,$(grt_inputs),)
+
+$(OUT)/route/stamp: $(OUT)/grt/ackagg.odb FORCE
+	$(call stamp,$(route_inputs),)
+
+$(OUT)/final/stamp: $(OUT)/route/ackagg.odb FORCE
+	$(call stamp,$(final_inputs),)
+
+$(OUT)/gds/stamp: $(OUT)/final/ackagg.odb FORCE
+	$(call stamp,$(gds_inputs),ALLOW_EMPTY=$(GDS_ALLOW_EMPTY))
+
 $(OUT)/synth/ackagg.v: $(OUT)/synth/stamp
 	$(call run_synth,$(OUT)/synth)
 
@@ -56,6 +82,39 @@ $(OUT)/floorplan/ackagg.odb: $(OUT)/floorplan/stamp
 
 $(OUT)/place/ackagg.odb: $(OUT)/place/stamp
 	$(call run_layout,$(REPO_DIR)/flow/place.tcl,$(OUT)/place/ackagg.log)
+
+$(OUT)/cts/ackagg.odb: $(OUT)/cts/stamp
+	$(call run_layout,$(REPO_DIR)/flow/cts.tcl,$(OUT)/cts/ackagg.log)
+
+$(OUT)/grt/ackagg.odb $(OUT)/grt/ackagg.guide &: $(OUT)/grt/stamp
+	$(call run_layout,$(REPO_DIR)/flow/grt.tcl,$(OUT)/grt/ackagg.log)
+
+$(OUT)/route/ackagg.odb: $(OUT)/route/stamp
+	$(call run_layout,$(REPO_DIR)/flow/route.tcl,$(OUT)/route/ackagg.log)
+
+$(OUT)/final/ackagg.odb $(OUT)/final/ackagg.def &: $(OUT)/final/stamp
+	$(call run_layout,$(REPO_DIR)/flow/finish.tcl,$(OUT)/final/ackagg.log)
+
+# The register file has no layout of its own and stays an empty cell.
+GDS_ALLOW_EMPTY ?= fakeregfile_.*
+KLAYOUT ?= klayout
+
+$(OUT)/final/ackagg.gds: $(OUT)/gds/stamp
+	$(KLAYOUT) -zz -r $(REPO_DIR)/flow/gds.py -rd def_file=$(OUT)/final/ackagg.def -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(OUT)/gds/ackagg.log 2>&1 \
+	    || { tail -20 $(OUT)/gds/ackagg.log; exit 1; }
+
+# pictures of a stage (IMAGE_STAGE), from its DEF
+images: $(OUT)/final/ackagg.odb $(OUT)/grt/ackagg.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(OPENROAD) -exit -no_splash $(REPO_DIR)/flow/image.tcl > $(OUT)/final/image.log 2>&1
+	$(KLAYOUT) -zz -r $(REPO_DIR)/flow/congestion_image.py -rd def_file=$(OUT)/grt/ackagg.def \
+	    -rd report=$(OUT)/grt/congestion.rpt -rd image=$(OUT)/grt/congestion.png > $(OUT)/grt/image.log 2>&1
+
+# clock tree latency and skew at each corner, for the run records
+CLOCK_STAGE ?= final
+clock-report: $(OUT)/$(CLOCK_STAGE)/ackagg.def
+	CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) -exit -no_splash -threads $(THREADS) $(REPO_DIR)/scripts/clock_report.tcl \
+	    > $(OUT)/$(CLOCK_STAGE)/clock_report.txt 2>&1 || { tail -20 $(OUT)/$(CLOCK_STAGE)/clock_report.txt; exit 1; }
 
 # picture of the placed design
 place-image: $(OUT)/place/ackagg.odb
@@ -66,4 +125,4 @@ check-floorplan: $(OUT)/place/ackagg.odb
 	CHECK_DEF=$(OUT)/place/ackagg.def $(OPENROAD) -exit -no_splash $(REPO_DIR)/scripts/check_floorplan.tcl
 
 clean-layout:
-	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/place
+	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/place $(OUT)/cts $(OUT)/grt $(OUT)/route $(OUT)/final $(OUT)/gds

@@ -27,6 +27,12 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# port buffers
+# Every port gets a buffer of its own, so that no port drives or is driven
+# by logic straight from the pin. Sign-off asks for one at each port that
+# switches.
+buffer_ports -inputs -outputs
+
 # repair
 # scan_en reaches every scan cell and clock gate, so repair builds its buffer tree here.
 estimate_parasitics -placement

@@ -12,30 +12,49 @@ foreach vt {L SL R} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# slow corner timing
+# timing corners
+# Floorplan and placement time the slow corner alone. The clock tree and later
+# stages set flow_corners to {slow fast} before sourcing this file, so that
+# hold is repaired at the fast corner, where it is tightest. The register file
+# has one view, which serves both corners.
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-    foreach file [glob $lib_dir/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_${vt}_SS_nldm_*.lib.gz] {
-        read_liberty $file
+proc read_corner_libraries {corner suffix} {
+    global lib_dir
+    set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt {LVT SLVT} {
+        foreach file [glob $lib_dir/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_${vt}_${suffix}_nldm_*.lib.gz] {
+            read_liberty {*}$options $file
+        }
+        read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-read_liberty $lib_dir/fakeregfile_128x64.lib
-
-# Repair keeps to LVT and SLVT cells that have a scan twin or no state. RVT is
-# read only for the clock gate of the RTL and the port drivers of the SDC.
-set_dont_use {
-    *_ASAP7_75t_R
-    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
-    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_SEQ_RVT_${suffix}_nldm_220123.lib
+    read_liberty {*}$options $lib_dir/asap7sc7p5t_INVBUF_RVT_${suffix}_nldm_220122.lib.gz
+    read_liberty {*}$options $lib_dir/fakeregfile_128x64.lib
 }
 
-# Constraints, wire values and routing layers, once a design is loaded. The
-# flow leaves scan_en free so that repair also sees the shift paths.
+set corner_suffix {slow SS fast FF}
+if {[info exists ::flow_corners] && [llength $::flow_corners] > 1} {
+    define_corners {*}$::flow_corners
+    foreach corner $::flow_corners {
+        read_corner_libraries $corner [dict get $corner_suffix $corner]
+    }
+} else {
+    read_corner_libraries "" SS
+}
+
+# Cell choices, constraints, wire values and routing layers, once a design is
+# loaded. The flow leaves scan_en free so that repair also sees the shift paths.
 proc load_design_settings {} {
     global platform sdc_func
+
+    # Repair keeps to LVT and SLVT cells that have a scan twin or no state. RVT
+    # is read only for the clock gate of the RTL and the port drivers of the SDC.
+    set_dont_use {
+        *_ASAP7_75t_R
+        *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+        DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF*
+    }
+
     set ::flow_scan_free 1
     read_sdc $sdc_func
     source $platform/setRC.tcl

@@ -1,0 +1,192 @@
+# ackagg clock trees: clk and axi_clk from the south pins, macros on the
+# register tree, then setup and hold repair at both corners
+
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+source $flow_dir/stage.tcl
+
+read_db $build_dir/place/ackagg.odb
+load_design_settings
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/cts
+file mkdir $reports
+
+# macros off the tree
+# The tree builder gives macros a tree of their own, balanced apart from the
+# registers. Their clock pins are taken off before the tree is built and hung
+# on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clock_pins {
+        set term [$inst findITerm $pin]
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $inst $pin [$net getName]]
+        $term disconnect
+    }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# trees
+set_cts_config -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
+    -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+set_propagated_clock [all_clocks]
+
+# The port budgets count from the mean clock arrival of the registers, which
+# the constraints read again now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk slow]
+
+# macros on the register tree
+# Each macro gets a buffer of its own in the channel beside its clock pins. It
+# hangs on the tree net near the macro whose arrival, with the buffer's delay,
+# comes closest to the mean arrival of the registers, so the macro is clocked
+# with the registers around it. A second pass corrects the buffer's delay by
+# what was measured.
+proc tree_nets {roots} {
+    set found {}
+    set queue $roots
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} { lappend queue $next }
+        }
+    }
+    dict values $found
+}
+
+# Midpoint of the early and late rising arrival at a pin, slow corner.
+proc rise_arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+    if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+# {net x y arrival} for every tree net driven by a buffer.
+set taps_of_tree {}
+foreach net [tree_nets [list [$block findNet clk]]] {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set driver [$term getInst]
+        set arrival [rise_arrival "[$driver getName]/Y"]
+        if {$arrival eq ""} continue
+        lassign [$term getAvgXY] found x y
+        lappend taps_of_tree [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $arrival]
+    }
+}
+
+# The distance to the net's driver is priced too, since a long wire costs
+# delay and slew that the estimate of the buffer's delay leaves out.
+proc best_net {x y aim} {
+    global taps_of_tree macro_clock_distance_price
+    set best ""
+    set best_error 1e30
+    foreach entry $taps_of_tree {
+        lassign $entry net net_x net_y arrival
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        set error [expr {abs($arrival - $aim) + $macro_clock_distance_price * $distance}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    return $best
+}
+
+set macro_taps {}
+foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
+    set term [$inst findITerm [lindex $macro_clock_pins 0]]
+    lassign [$term getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+    set box [$inst getBBox]
+    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -1 : 1}]
+    set tap_x [expr {$pin_x + $side * $macro_tap_offset}]
+    set net [best_net $tap_x $pin_y [expr {$core_mean - $macro_tap_delay}]]
+    set pins {}
+    foreach pin $macro_clock_pins {
+        [$inst findITerm $pin] connect $net
+        lappend pins "[$inst getName]/$pin"
+    }
+    set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
+    insert_buffer -buffer_cell $macro_tap_cell -load_pins $pins -location [list $tap_x $pin_y] \
+        -buffer_name clock_macro_$name -net_name clock_macro_$name
+    lappend macro_taps [list $inst $tap_x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $macro_taps {
+    lassign $entry inst tap_x tap_y
+    foreach term [[[$inst findITerm [lindex $macro_clock_pins 0]] getNet] getITerms] {
+        if {[$term isOutputSignal]} { set tap_inst [$term getInst] }
+    }
+    set input [$tap_inst findITerm A]
+    set arrival [rise_arrival "[$inst getName]/[lindex $macro_clock_pins 0]"]
+    set delay [expr {$arrival - [rise_arrival "[$tap_inst getName]/A"]}]
+    set net [best_net $tap_x $tap_y [expr {$core_mean - $delay}]]
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+}
+estimate_parasitics -placement
+foreach entry $macro_taps {
+    set inst [lindex $entry 0]
+    puts [format "clock tree: %s at %.1f ps, registers at %.1f ps" [$inst getName] \
+        [rise_arrival "[$inst getName]/[lindex $macro_clock_pins 0]"] $core_mean]
+}
+report_cts -out_file $reports/cts.txt
+
+# axi_clk follows clk
+# Both clocks leave one root outside the block with their rising edges aligned
+# at the pins. The AXI tree is far shallower, so buffers at its root delay it
+# to the mean arrival of clk, and paths between the two clocks keep the
+# alignment that the pins have.
+set axi_port [$block findBTerm axi_clk]
+lassign [$axi_port getFirstPinLocation] found pin_x pin_y
+for {set step 0} {$step < 40} {incr step} {
+    set gap [expr {$core_mean - [mean_clock_arrival axi_clk slow]}]
+    puts [format "clock tree: axi_clk %.1f ps before clk" $gap]
+    if {$gap < $axi_delay_step / 2} break
+    insert_buffer -buffer_cell $axi_delay_cell -net [[$axi_port getNet] getName] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 2.0}]] \
+        -buffer_name clock_axi_delay -net_name clock_axi_delay
+    estimate_parasitics -placement
+}
+detailed_placement
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_stage_timing $reports/pre_repair.txt
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_stage_timing $reports/timing.txt
+report_cells_by_unit $reports/units.txt
+report_paths_by_unit $reports/paths_by_unit.txt
+
+write_db $build_dir/cts/ackagg.odb
+write_def $build_dir/cts/ackagg.def
