@@ -199,6 +199,9 @@ Sign-off
 
 ``signoff run`` on this layout failed. Slack, corners, parasitics, grid,
 placement, macros, power, crossings, equivalence and the RTL check passed.
+The checks of clocks, constraints and exceptions wait on one audit of the
+constraints with propagated clocks, which had run 75 minutes on one thread
+when this record was written, so their items are unread.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +239,38 @@ placement, macros, power, crossings, equivalence and the RTL check passed.
 The flow now has the fixes for the first four rows: no M8 straps, narrow
 stacks over the macros too, and a buffer at every port. The M8 straps go,
 because M8 runs along the rails and an M8 strap of one net always cuts the
-other net's rails beneath it off from M9.
+other net's rails beneath it off from M9. A rerun with the grid and port
+fixes (the macro stacks still wide) passed grid, power, ir, electrical and
+slack in a sign-off limited to those checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Static drop, VDD
+     - 286%
+     - 2.06% (14.4 mV)
+   * - Static drop, VSS
+     - 326%
+     - 1.64% (11.5 mV)
+   * - Ports without a buffer
+     - 28
+     - 0
+   * - Setup, slow corner (ps)
+     - +44.7
+     - +36.9
+   * - Hold, slow and fast corner (ps)
+     - +22.1, +7.0
+     - +16.9, +8.4
+   * - Router violations
+     - 130
+     - 135
+
+With the macro stacks narrowed as well, the deck had found no M7.W.2
+marker in the first 52 of its 99 windows when this record was written; the
+rest of that run is unread.
 
 Not checked here: the bus plan's stations and repeater runs, and the shift
 mode's own timing beyond what sign-off runs.
