@@ -274,3 +274,10 @@ rest of that run is unread.
 
 Not checked here: the bus plan's stations and repeater runs, and the shift
 mode's own timing beyond what sign-off runs.
+
+The bench failures in the table came from versions of the bench in the middle
+of its rework. The bench as committed with the testbench passes all sixteen
+bench items on the RTL (run B1), so the gate-level runs are to be repeated on
+the next layout. The south pins need a decision on their layers. They stay on
+M4 and M6 as the specification states, and their 114 router violations are
+listed as open.

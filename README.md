@@ -8,25 +8,27 @@ them upstream on 16 egress links. A 577-bit flit bus passes straight through
 in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 (941 ps) at the slow corner.
 
-![Placed design, run P1](runs/placed.png)
+![Routed design, run R1](runs/routed.png)
 
-The design is **not signed off**. The layout has been taken through
-placement; clock trees, routing and the full sign-off run are the next work.
-What is open is listed in `signoff/pending`.
+The design is **not signed off**. It has been taken through clock trees,
+routing, fill and the GDS merge (run R1), and the whole sign-off has been run
+on it once. What is open is listed in `signoff/pending` and in
+`runs/r1_first_route.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Records per cycle | at least 8.0 | 8.000 | bench `test=workload` | 78561e7 |
 | Ingress record to acknowledgment | at most 13 cycles | 12 | bench `test=latency` | 78561e7 |
 | Pass-through depth | exactly 2 cycles | 2 and 2 | bench `test=passthrough` | 78561e7 |
-| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +9.0 ps worst slack, ideal clocks | P1 | 4366d96 |
-| Hold, SS and FF | met | not yet timed with clock trees | | |
+| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +36.9 ps worst setup slack, extracted | R1, sign-off slack on the final flow | 2966b86 |
+| Hold, SS and FF | met, 8 ps uncertainty | +16.9 ps (SS), +8.4 ps (FF) | R1, same run | 2966b86 |
+| Port registers from the mean clock arrival | within 30 ps | 10.7 ps (SS), 10.1 ps (FF) | R1, clock report | 2966b86 |
 | Cells with scan | about 50,000 | 113,294 at synthesis | S1 | e43733c |
 | Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | P1 | 4366d96 |
 | SLVT share | at most 32% | 14.2% of placed cells | P1 | 4366d96 |
 | Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain | P1 | 4366d96 |
-| Static IR drop | at most 3% per rail | not yet run | | |
-| Sign-off | SIGNOFF PASS | not yet run on a routed design | | |
+| Static IR drop | at most 3% per rail | 2.06% (VDD), 1.64% (VSS), fed over all 40 M9 strap pins, not yet at 50 um bump sites | R1, sign-off ir on the final flow | 2966b86 |
+| Sign-off | SIGNOFF PASS | FAIL: router shorts at four macro pins, south pin vias, mutants 24 of 30 | R1, B1 | 2966b86, 78561e7 |
 
 The bench figures were printed by the sign-off command's bench check on
 that commit, which also measured 98.5% of lines and 95.6% of branches
@@ -49,7 +51,9 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make ci` | continuous integration, as above |
 | `make sim TEST=name` | one run of the bench in Verilator |
 | `make sim4 TEST=name` | one run of the bench in the four-state simulator |
-| `make synth`, `make floorplan`, `make place` | the flow, one stage at a time, under `build/ackagg/` |
+| `make synth`, `make floorplan`, `make place` | the flow through placement, one stage at a time, under `build/ackagg/` |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | clock trees, routing, the final database and the GDS |
+| `make pin-order` | the pin order for the neighbours, `doc/pin_order.rst` |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make equivalence` | the placed netlist against the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
