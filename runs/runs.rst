@@ -59,3 +59,11 @@ typical-only view are estimates.
      - bench 16 of 16, records_per_cycle 8.0, ack_latency_max_cycles 12,
        pass-through 2 and 2; coverage 98.5% of lines and 95.6% of branches;
        mutants 24 of 30 (26 needed) and 16 of 20 in control logic
+   * - B2
+     - the commit that adds the tests for the survivors
+     - lock, design, bench, coverage, mutants
+     - bench 16 of 16 with the same figures; coverage passes; mutants 27 of
+       30 and 19 of 20 in control logic. Survivors: two bits of the M2 run's
+       prefix AND in bank 4, bit 1 of the M1 threshold range in bank 3, and
+       the sweep flag of the cancel rule in bank 5, which only a same-row op
+       at distance 1 would show, and the arbiters never send one

@@ -1701,6 +1701,17 @@ module ackagg_tb;
     wait_exact_drain(1000);
     check_counters();
     check_pair_state(pair_at(3, 72));
+
+    // A pending lag below the threshold, then runs of one sequence that
+    // reach it. Records two cycles apart leave no slot for a sweep of the row.
+    change_threshold(4);
+    for (int l = 0; l < NUM_BANKS; l++)
+      for (int n = 0; n < 16; n++)
+        push_record(l, pairs[l], cum_seq[pairs[l]] + 24'(n), 8'h01, (n == 0) ? 0 : 1);
+    wait_links_idle(100);
+    wait_exact_drain(200);
+    check_counters();
+    check_pair_state(pairs[5]);
   endtask
 
   // expiry at about 90% load with the age limit near the top of its range
@@ -1756,7 +1767,7 @@ module ackagg_tb;
     int held;
     int other;
     longint count_before [LINKS];
-    watchdog_limit = 16000;
+    watchdog_limit = 24000;
     held = 5;
     start_run(1, 2, 0);
     // every bank has two pairs on the held link
@@ -1808,6 +1819,43 @@ module ackagg_tb;
     wait_flush(2000);
     check_counters();
     check_pair_state(pairs[9]);
+
+    // one pair per bank and link, exact acks
+    exact_acks = 1'b1;
+    axi_write(REG_THRESHOLD, 1);
+    set_threshold(1);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int l = 0; l < LINKS; l++)
+        open_pair_command(pair_at(b, 40 + l), 24'($urandom()), 4'(l));
+
+    // Four acks in seven cycles from each bank to one link, so the bank has
+    // up to four entries outstanding for it, well below the cap. The banks
+    // aim at different links in each round.
+    for (int k = 0; k < LINKS; k++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        pair = pair_at(b, 40 + (b + k) % LINKS);
+        push_fresh(b, pair, 8, 0);
+        for (int n = 0; n < 3; n++)
+          push_fresh(b, pair, 8, 1);
+      end
+      wait_links_idle(100);
+    end
+    wait_exact_drain(400);
+    check_counters();
+
+    // every bank offers acks for one link in the same cycles
+    for (int k = 0; k < LINKS; k++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        pair = pair_at(b, 40 + k);
+        push_fresh(b, pair, 8, 0);
+        push_fresh(b, pair, 8, 1);
+      end
+      wait_links_idle(100);
+      repeat (16) @(negedge clk);
+    end
+    wait_exact_drain(400);
+    check_counters();
+    check_pair_state(pair_at(5, 41));
   endtask
 
   // a link whose head is barred by the same-pair rule still gets its turn
@@ -1822,7 +1870,7 @@ module ackagg_tb;
     logic [63:0] window_bits;
     longint started;
     logic [23:0] acked;
-    watchdog_limit = 14000;
+    watchdog_limit = 20000;
     start_run(1, 2, 0);
     p = pair_at(0, 1);
     q = pair_at(0, 2);
@@ -1893,6 +1941,82 @@ module ackagg_tb;
     max_stall_allowed = 0;
     wait_flush(1500);
     check_counters();
+
+    // all sixteen links against one bank, exact acks
+    exact_acks = 1'b1;
+    axi_write(REG_THRESHOLD, 1);
+    set_threshold(1);
+    contend_bank(2, 4);
+    contend_bank(6, 1);
+  endtask
+
+  // Every link keeps its queue full of records for one bank, each link with
+  // its own pairs and its own egress port, and the grants are checked for
+  // fairness at the ingress.
+  task automatic contend_bank(int bank, int pairs_per_link);
+    longint count_before [LINKS];
+    longint taken;
+    longint fewest;
+    longint most;
+    int spread_allowed;
+    int window_cycles;
+    int pair;
+    longint started;
+    logic [23:0] acked;
+    logic [63:0] state;
+    logic [63:0] window_bits;
+    bit aborted;
+
+    for (int l = 0; l < LINKS; l++)
+      for (int j = 0; j < pairs_per_link; j++)
+        open_pair_command(pair_at(bank, 64 + pairs_per_link * l + j), 24'($urandom()), 4'(l));
+    for (int l = 0; l < LINKS; l++)
+      for (int n = 0; n < 80; n++) begin
+        pair = pair_at(bank, 64 + pairs_per_link * l + n % pairs_per_link);
+        push_fresh(l, pair, 8, 0);
+      end
+
+    // Rotation keeps the grants of any two links within one of each other.
+    // A link's queue and arrival register hold up to five records, and that
+    // occupancy may differ at each end of the window.
+    spread_allowed = 1 + 2 * 5;
+    window_cycles = 320;
+    repeat (40) @(negedge clk);
+    for (int l = 0; l < LINKS; l++)
+      count_before[l] = accept_count[l];
+    repeat (window_cycles) @(negedge clk);
+    fewest = window_cycles;
+    most = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      taken = accept_count[l] - count_before[l];
+      if (taken < fewest)
+        fewest = taken;
+      if (taken > most)
+        most = taken;
+    end
+    $display("bank %0d contention: links take %0d to %0d records in %0d cycles", bank, fewest, most, window_cycles);
+    if (most - fewest > spread_allowed)
+      fail($sformatf("bank %0d grants unfairly: links take %0d to %0d records in %0d cycles", bank, fewest, most, window_cycles));
+    if (fewest == 0)
+      fail($sformatf("a link takes no record for bank %0d in %0d cycles", bank, window_cycles));
+
+    // The command slot follows link 15 in the rotation. When link 15 has just
+    // been granted the pair, the command is barred at its turn and only the
+    // kept turn lets it through.
+    pair = pair_at(bank, 64 + pairs_per_link * (LINKS - 1));
+    acked = last_ack[pair];
+    started = cycle;
+    read_pair(pair, state, window_bits, aborted);
+    if (aborted || cycle - started > 400)
+      fail($sformatf("READ of pair %0d against bank %0d contention aborted or slow (%0d cycles)", pair, bank, cycle - started));
+    if (state[63:60] !== port[pair] || !seq_not_before(acked, state[23:0]) || !seq_not_before(state[23:0], cum_seq[pair]))
+      fail($sformatf("READ of pair %0d against bank %0d contention returns %h", pair, bank, state));
+
+    stop_traffic();
+    wait_links_idle(200);
+    wait_exact_drain(400);
+    check_counters();
+    check_pair_state(pair_at(bank, 64 + pairs_per_link * 7));
   endtask
 
   // rst_n alone in mid-traffic and in the walk, commands across it

@@ -28,12 +28,12 @@ on it once. What is open is listed in `signoff/pending` and in
 | SLVT share | at most 32% | 14.2% of placed cells | P1 | 4366d96 |
 | Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain | P1 | 4366d96 |
 | Static IR drop | at most 3% per rail | 2.06% (VDD), 1.64% (VSS), fed over all 40 M9 strap pins, not yet at 50 um bump sites | R1, sign-off ir on the final flow | 2966b86 |
-| Sign-off | SIGNOFF PASS | FAIL: router shorts at four macro pins, south pin vias, mutants 24 of 30 | R1, B1 | 2966b86, 78561e7 |
+| Sign-off | SIGNOFF PASS | FAIL: router shorts at four macro pins, south pin vias | R1 | 2966b86 |
 
-The bench figures were printed by the sign-off command's bench check on
-that commit, which also measured 98.5% of lines and 95.6% of branches
-covered. 24 of 30 mutants were caught against the 26 needed (16 of 20 in control logic, which passes), so the
-mutant check is open.
+The bench figures were printed by the sign-off command's bench check, which
+also measured 98.5% of lines and 95.6% of branches covered. With the tests
+added for the first survivors, 27 of 30 mutants are caught (26 needed) and 19
+of 20 in control logic (run B2).
 
 The cell count is more than twice the estimate. `runs/s1_first_synthesis.rst`
 gives the count by unit and the reasons. Seven banks come nearer 50,000 cells
