@@ -27,6 +27,8 @@ set macro_halo 0.5
 
 # An M5 track passes this far outside each macro's pin edge.
 set pin_track_gap 0.006
+set pin_strip_depth 0.2
+set pin_strip_gap 0.036
 
 # pins
 set pin_layers {M4 M6}

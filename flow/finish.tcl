@@ -35,6 +35,12 @@ write_verilog $build_dir/final/ackagg.v
 # on past them and the timing still gets reported.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $reports/ackagg.spef
+
+# Timed on the extraction in this two-corner session, hold read about 85 ps
+# worse than on the written SPEF, so the SPEF is read back into each corner.
+foreach corner $flow_corners {
+    read_spef -corner $corner $reports/ackagg.spef
+}
 report_stage_timing $reports/timing.txt
 report_paths_by_unit $reports/paths_by_unit.txt
 report_cells_by_unit $reports/units.txt

@@ -98,6 +98,7 @@ proc track_outside {edge direction} {
 }
 
 set placed_macros 0
+set m5_layer [[$db getTech] findLayer M5]
 set row_cuts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -117,6 +118,20 @@ foreach inst [$block getInsts] {
     }
     place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+
+    # The macro's LEF leaves M5 open above it, and the router reached some pins
+    # from an M5 track just inside the pin edge, with its M4 landing over the
+    # end of a supply band. An M5 blockage on that strip leaves only the tracks
+    # outside the edge.
+    if {$orientation eq "MY"} {
+        set pin_edge [expr {$x + $macro_width}]
+        set strip [list [expr {$pin_edge - $pin_strip_depth}] [expr {$pin_edge - $pin_strip_gap}]]
+    } else {
+        set strip [list [expr {$x + $pin_strip_gap}] [expr {$x + $pin_strip_depth}]]
+    }
+    odb::dbObstruction_create $block $m5_layer [expr {round([lindex $strip 0] * $dbu)}] \
+        [expr {round($macro_y * $dbu)}] [expr {round([lindex $strip 1] * $dbu)}] \
+        [expr {round(($macro_y + $macro_height) * $dbu)}]
 
     # Keep-outs only on the pin edges, for pin access and the read registers.
     lassign $keepout x1 x2
@@ -204,15 +219,17 @@ set pt_top [expr {$pt_base + ($slot / 3 + 1) * $pin_step}]
 # south pins
 # M4 and M6 run east-west, so the pin placer takes no pins on this edge. Each
 # is placed here on a slot of the edge, wide enough for a via from M5 or M7,
-# with M4 and M6 taking turns.
+# with M4 and M6 taking turns. A shape one track deep left the vias' lower
+# metal outside the die, so each takes the next width of the layer's width
+# table, centred on the second track in from the edge.
 set south_used {}
 proc south_pin {name slot} {
     global south_pin_pitch m south_used
     set x [expr {$m + ($slot + 0.5) * $south_pin_pitch}]
     if {$slot % 2 == 0} {
-        place_pin -pin_name $name -layer M4 -location [list $x 0.012] -pin_size {0.144 0.024}
+        place_pin -pin_name $name -layer M4 -location [list $x 0.060] -pin_size {0.144 0.120}
     } else {
-        place_pin -pin_name $name -layer M6 -location [list $x 0.016] -pin_size {0.192 0.032}
+        place_pin -pin_name $name -layer M6 -location [list $x 0.080] -pin_size {0.192 0.160}
     }
     dict set south_used $slot 1
 }
