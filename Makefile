@@ -59,3 +59,15 @@ pin-order: $(OUT)/place/ackagg.def
 	python3 scripts/pin_order.py $(OUT)/place/ackagg.def doc/pin_order.rst
 
 .PHONY: pin-order
+
+# feed points of the supply nets at the assumed bump sites, from the final
+# layout's M9 straps; bump-sites-check holds the committed copy to the layout
+bump-sites: $(OUT)/final/ackagg.def
+	python3 scripts/bump_sites.py $(OUT)/final/ackagg.def signoff/ackagg.bumps.toml
+
+bump-sites-check: $(OUT)/final/ackagg.def
+	mkdir -p $(BUILD)/checks
+	python3 scripts/bump_sites.py $(OUT)/final/ackagg.def $(BUILD)/checks/ackagg.bumps.toml
+	cmp $(BUILD)/checks/ackagg.bumps.toml signoff/ackagg.bumps.toml
+
+.PHONY: bump-sites bump-sites-check

@@ -1,5 +1,5 @@
 # Sarawak-ACKAGG sign-off configuration; the limits come from the locked file
-include = "signoff/ackagg.limits.toml"
+include = ["signoff/ackagg.limits.toml", "signoff/ackagg.bumps.toml"]
 design = "design.json"
 
 # clk and axi_clk come from one root, axi_clk divided by two outside the block
