@@ -10,6 +10,11 @@ set utilization 0.48
 set width_over_height 3.0
 set core_margin 1.08
 
+# The outline is fixed since RTL freeze at 449 rows of core (die 370.17 x
+# 123.39 um), which 48% gave for the frozen scan netlist. The floorplan still
+# reports the rows that the netlist would give.
+set outline_rows 449
+
 # The plan's x positions assume a 300 um die and are scaled to the real width.
 set plan_width 300.0
 set west_end 65.0

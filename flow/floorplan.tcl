@@ -40,7 +40,8 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set r $width_over_height
 set m $core_margin
 set h [expr {((2 * $m * ($r + 1)) + sqrt(pow(2 * $m * ($r + 1), 2) - 4 * $r * (4 * $m * $m - $core_target))) / (2 * $r)}]
-set core_rows [expr {int(ceil(($h - 2 * $m) / $row_height))}]
+set sized_rows [expr {int(ceil(($h - 2 * $m) / $row_height))}]
+set core_rows $outline_rows
 set core_top [expr {$m + $core_rows * $row_height}]
 set die_height [expr {$core_top + $m}]
 set die_width [expr {$r * $die_height}]
@@ -52,8 +53,9 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set core_area [expr {($core_right - $m) * ($core_top - $m)}]
-puts [format "outline: die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2" \
-    $die_width $die_height $core_area $cell_area $macro_area]
+puts [format "outline: die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2, %.1f%% of the core" \
+    $die_width $die_height $core_area $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts "outline: $core_rows rows of core; 48% would give $sized_rows for this netlist"
 
 # plan positions on this die
 set scale [expr {$die_width / $plan_width}]
