@@ -92,7 +92,7 @@ $(OUT)/grt/ackagg.odb $(OUT)/grt/ackagg.guide &: $(OUT)/grt/stamp
 $(OUT)/route/ackagg.odb: $(OUT)/route/stamp
 	$(call run_layout,$(REPO_DIR)/flow/route.tcl,$(OUT)/route/ackagg.log)
 
-$(OUT)/final/ackagg.odb $(OUT)/final/ackagg.def &: $(OUT)/final/stamp
+$(OUT)/final/ackagg.odb $(OUT)/final/ackagg.def $(OUT)/final/ackagg.v $(OUT)/final/ackagg.spef &: $(OUT)/final/stamp
 	$(call run_layout,$(REPO_DIR)/flow/finish.tcl,$(OUT)/final/ackagg.log)
 
 # The register file has no layout of its own and stays an empty cell.
@@ -126,3 +126,52 @@ check-floorplan: $(OUT)/place/ackagg.odb
 
 clean-layout:
 	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/place $(OUT)/cts $(OUT)/grt $(OUT)/route $(OUT)/final $(OUT)/gds
+
+# hand-off views: abstract, a timing model for each corner, netlist, parasitics, constraints
+VIEWS := $(OUT)/views
+VIEW_SOURCE ?= $(OUT)/final
+VIEW_WORK := $(OUT)/views_run
+SDC_PROCS ?= /opt/signoff/sdc.tcl
+view_models := $(VIEWS)/ackagg.lef $(VIEWS)/ackagg_slow.lib $(VIEWS)/ackagg_fast.lib
+view_copies := $(VIEWS)/ackagg.v $(VIEWS)/ackagg.spef $(VIEWS)/ackagg_func.sdc $(VIEWS)/ackagg_shift.sdc
+view_env = VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEW_WORK)/ackagg_func_undriven.sdc
+view_check = VIEWS_DIR=$(VIEWS) CHECK_DEF=$(VIEW_SOURCE)/ackagg.def $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+    $(REPO_DIR)/scripts/check_views.tcl
+
+.PHONY: views views-check views-check-bad
+
+views: $(view_models) $(view_copies)
+
+# Each corner is written in a session of its own. The models take a copy of
+# the functional SDC without its port driver, which they would count into
+# every arc of the clock ports.
+$(view_models) &: $(VIEW_SOURCE)/ackagg.odb $(REPO_DIR)/flow/views.tcl $(flow_common) $(sdc_files)
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $(REPO_DIR)/constraints/ackagg_func.sdc > $(VIEW_WORK)/ackagg_func_undriven.sdc
+	VIEW_CORNER=slow $(view_env) $(call run_layout,$(REPO_DIR)/flow/views.tcl,$(VIEW_WORK)/slow.log)
+	VIEW_CORNER=fast $(view_env) $(call run_layout,$(REPO_DIR)/flow/views.tcl,$(VIEW_WORK)/fast.log)
+
+$(VIEWS)/ackagg.v $(VIEWS)/ackagg.spef: $(VIEWS)/ackagg.%: $(VIEW_SOURCE)/ackagg.odb
+	@mkdir -p $(@D)
+	cp $(VIEW_SOURCE)/ackagg.$* $@
+
+# The modes' SDCs source the sign-off command's port budget procedures, which
+# goes along with them.
+$(VIEWS)/%.sdc: $(REPO_DIR)/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+	if grep -q '$(SDC_PROCS)' $<; then cp $(SDC_PROCS) $(@D)/; fi
+
+views-check: views
+	$(view_check) > $(VIEW_WORK)/check.log 2>&1 || { grep -E '^(FAIL|views)' $(VIEW_WORK)/check.log; exit 1; }
+	@grep -E '^(pass|note|views)' $(VIEW_WORK)/check.log
+
+# A slow model without the port s_axi_arready must fail the check.
+views-check-bad: views
+	@mkdir -p $(VIEW_WORK)/bad
+	awk 'index($$0, "pin(\"s_axi_arready\")") { skip = 1; depth = 0 } \
+	    skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) skip = 0; next } 1' \
+	    $(VIEWS)/ackagg_slow.lib > $(VIEW_WORK)/bad/ackagg_slow.lib
+	if CHECK_SLOW_LIB=$(VIEW_WORK)/bad/ackagg_slow.lib $(view_check) > $(VIEW_WORK)/bad/check.log 2>&1; then \
+	    echo "views-check-bad: the check passed a model without s_axi_arready"; exit 1; fi
+	grep -E '^(FAIL|views)' $(VIEW_WORK)/bad/check.log
