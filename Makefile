@@ -71,3 +71,30 @@ bump-sites-check: $(OUT)/final/ackagg.def
 	cmp $(BUILD)/checks/ackagg.bumps.toml signoff/ackagg.bumps.toml
 
 .PHONY: bump-sites bump-sites-check
+
+# the project's own targets on the final layout: outline, utilization, SLVT,
+# macros, keep-outs, pins, supply layers, chains, and port-register skew
+TARGET_DEF ?= $(OUT)/final/ackagg.def
+TARGET_SPEF ?= $(basename $(TARGET_DEF)).spef
+TARGET_DIR ?= $(OUT)/targets
+
+check-targets: $(TARGET_DEF)
+	CHECK_DEF=$(TARGET_DEF) $(OPENROAD) -exit -no_splash -threads $(THREADS) $(ROOT)/scripts/check_floorplan.tcl
+	CHECK_DEF=$(TARGET_DEF) CHECK_SPEF=$(TARGET_SPEF) $(OPENROAD) -exit -no_splash -threads $(THREADS) $(ROOT)/scripts/check_port_skew.tcl
+
+# $(call must_fail,CHECK,DEF,RULE): the check exits non-zero with a FAIL line for RULE
+must_fail = log=$(TARGET_DIR)/$(notdir $(basename $(2))).log; \
+	CHECK_DEF=$(2) CHECK_SPEF=$(TARGET_SPEF) $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+	    $(ROOT)/scripts/$(1).tcl > $$log 2>&1; status=$$?; grep '^FAIL' $$log | head -5; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL $(3):' $$log; then echo "$(1) did not fail on $(2) by rule $(3)"; exit 1; fi
+
+check-targets-bad: $(TARGET_DEF)
+	@mkdir -p $(TARGET_DIR)
+	@$(call must_fail,check_floorplan,$(ROOT)/tests/cases/check_floorplan_bad.def,macros)
+	python3 $(ROOT)/tests/cases/check_slvt_bad.py $(TARGET_DEF) $(TARGET_DIR)/slvt_bad.def
+	@$(call must_fail,check_floorplan,$(TARGET_DIR)/slvt_bad.def,slvt)
+	SOURCE_DEF=$(TARGET_DEF) BAD_DEF=$(TARGET_DIR)/port_skew_bad.def $(OPENROAD) -exit -no_splash -threads $(THREADS) \
+	    $(ROOT)/tests/cases/check_port_skew_bad.tcl > $(TARGET_DIR)/port_skew_bad_make.log 2>&1 || { tail -20 $(TARGET_DIR)/port_skew_bad_make.log; exit 1; }
+	@$(call must_fail,check_port_skew,$(TARGET_DIR)/port_skew_bad.def,port_skew)
+
+.PHONY: check-targets check-targets-bad

@@ -1,14 +1,8 @@
-# Holds a placed ackagg layout to the floorplan and scan targets of the
-# specification (section Floorplan): outline and utilization, macro columns
-# and orientation, keep-outs, pin edges and layers, supply layers, scan chains.
-#
-#   CHECK_DEF=build/ackagg/place.def openroad -exit -no_splash scripts/check_floorplan.tcl
-#
-# Every failed rule is printed, and the run exits with 1 if any failed.
+# Floorplan, scan and threshold targets of a placed or routed ackagg layout
 
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set repo [file dirname [file dirname [file normalize [info script]]]]
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$repo/build/ackagg/place.def"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$repo/build/ackagg/final/ackagg.def"}]
 
 set failures 0
 proc fail {rule text} {
@@ -29,12 +23,18 @@ if {![file exists $def_file]} {
     puts "FAIL input: no layout at $def_file"
     exit 1
 }
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+set reading [catch {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeregfile_128x64.lef
+    read_def $def_file
+} message]
+if {$reading || [ord::get_db_block] eq "NULL"} {
+    puts "FAIL input: $def_file does not read: $message"
+    exit 1
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_def $def_file
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -55,25 +55,79 @@ if {abs($ratio - 3.0) > 0.02} {
 
 # utilization
 begin
-# The core is sized at 48% for the scan netlist; taps, repair and lockups may
-# add to it, but not past 60%, where this block stops routing.
+# Standard cells and macros over the core, as the floorplan sizes it. Fill,
+# decap and tap cells take no logic and are left out, since after fill the
+# rows are full. A routed layout carries the tree and hold buffers and gets
+# more room than a placed one, which still sits near its 48% start.
+proc physical_only {master} {
+    expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}
+}
 set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set slvt_count 0
+set slvt_area 0.0
+set physical_count 0
 set macros {}
 set scan_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
     set area [expr {[$box getDX] * [$box getDY] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[$master isBlock]} { lappend macros $inst }
-    if {[string match SDFH* [$master getName]]} { lappend scan_cells $inst }
     if {![$inst isPlaced]} { fail placement "[$inst getName] is not placed" }
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[physical_only $master]} {
+        incr physical_count
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+        set slvt_area [expr {$slvt_area + $area}]
+    }
+    if {[string match SDFH* [$master getName]]} { lappend scan_cells $inst }
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
-if {$utilization < 46.0 || $utilization > 60.0} {
-    fail utilization [format "%.1f%% of the core, outside 46%% to 60%%" $utilization]
+
+# A layout counts as routed once most of its signal nets carry wires.
+set signal_nets 0
+set wired_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    incr signal_nets
+    if {[$net getWire] ne "NULL"} { incr wired_nets }
+}
+set routed [expr {$wired_nets > $signal_nets / 2}]
+set stage [expr {$routed ? "routed" : "placed"}]
+set utilization_limit [expr {$routed ? 60.0 : 55.0}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization_text [format "%.1f%% of the core, %d cells of %.0f um2 and %d macros of %.0f um2 over %.0f um2, %d fill, decap and tap cells left out (%s, %d of %d signal nets wired)" \
+    $utilization $cell_count $cell_area [llength $macros] $macro_area $core_area $physical_count $stage $wired_nets $signal_nets]
+if {$utilization < 46.0 || $utilization > $utilization_limit} {
+    fail utilization "$utilization_text, outside 46% to [format %.0f $utilization_limit]%"
 } else {
-    pass utilization [format "%.1f%% of the core" $utilization]
+    pass utilization $utilization_text
+}
+
+# threshold flavours
+begin
+# LVT is the base flavour and SLVT is capped by cell count. Its share of the
+# cell area is printed beside the count.
+if {!$cell_count} {
+    fail slvt "no standard cells"
+} else {
+    set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
+    set slvt_text [format "%d of %d cells SLVT (%.1f%%), %.1f%% of the cell area" \
+        $slvt_count $cell_count $slvt_share [expr {100.0 * $slvt_area / $cell_area}]]
+    if {$slvt_share > 32.0} {
+        fail slvt "$slvt_text, above 32%"
+    } else {
+        pass slvt $slvt_text
+    }
 }
 
 # macros
@@ -300,18 +354,20 @@ proc clock_root {net} {
 }
 
 # The cells and ports that a chain net reaches, through buffers and inverters
-# that repair put on it.
+# that repair put on it, each with the buffers and inverters on its way.
 proc reached {net} {
     set found {}
-    set nets [list $net]
+    set queue [list [list $net 0 0]]
     set seen {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net buffers inverters
+        set queue [lrange $queue 1 end]
         if {[dict exists $seen $net]} continue
         dict set seen $net 1
         foreach port [$net getBTerms] {
-            if {[string match scan_out* [$port getName]]} { lappend found [list port [$port getName]] }
+            if {[string match scan_out* [$port getName]]} {
+                lappend found [list port [$port getName] $buffers $inverters]
+            }
         }
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} continue
@@ -319,10 +375,11 @@ proc reached {net} {
             set master [[$inst getMaster] getName]
             set pin [[$term getMTerm] getName]
             if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
-                lappend found [list cell $inst]
+                lappend found [list cell $inst $buffers $inverters]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set next [expr {[string match INV* $master] ? [list $buffers [expr {$inverters + 1}]] : [list [expr {$buffers + 1}] $inverters]}]
                 foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] {*}$next] }
                 }
             }
         }
@@ -334,6 +391,7 @@ begin
 set chained {}
 set lengths {}
 set unlatched 0
+set chain_lines {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -342,6 +400,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set net [$port getNet]
     set length 0
+    set lockups 0
+    set chain_buffers 0
+    set chain_inverters 0
     set domain ""
     set latched 0
     set end ""
@@ -351,7 +412,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
             fail scan "chain $chain forks or stops after $length cells at [$net getName]: [lmap item $next { lindex $item 0 }] [lmap item $next { expr {[lindex $item 0] eq "cell" ? [[lindex $item 1] getName] : [lindex $item 1]} }]"
             break
         }
-        lassign [lindex $next 0] kind object
+        lassign [lindex $next 0] kind object buffers inverters
+        incr chain_buffers $buffers
+        incr chain_inverters $inverters
         if {$kind eq "port"} {
             set end $object
             break
@@ -363,6 +426,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         if {[string match DLL* [[$inst getMaster] getName]]} {
             set latched 1
+            incr lockups
             set net [[$inst findITerm Q] getNet]
             dict set chained [$inst getName] latch
         } else {
@@ -378,6 +442,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     if {$end ne "scan_out\[$chain\]"} { fail scan "chain $chain ends at '$end', not scan_out\[$chain\]" }
     lappend lengths $length
+    # Every cell inverts through QN, and so does every inverter that repair added.
+    set parity [expr {($length + $chain_inverters) % 2 ? "inverted" : "true"}]
+    lappend chain_lines [format "  chain %d: %d cells, %d lockups, %d buffers and %d inverters between cells, scan_out %s" \
+        $chain $length $lockups $chain_buffers $chain_inverters $parity]
 }
 set chained_cells [llength [lsearch -all -not [dict values $chained] latch]]
 if {$chained_cells != [llength $scan_cells]} {
@@ -385,15 +453,16 @@ if {$chained_cells != [llength $scan_cells]} {
 }
 if {$unlatched} { fail scan "$unlatched changes of clock without a lockup latch" }
 if {[llength $lengths] == 8 && [tcl::mathfunc::min {*}$lengths] > 0} {
-    set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
-    if {$spread > 1.10} {
-        fail scan [format "chains of %s differ by %.1f%%" $lengths [expr {100 * ($spread - 1)}]]
+    set spread [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
+    if {$spread > 10.0} {
+        fail scan [format "chains of %s differ by %.1f%%" $lengths $spread]
     } else {
-        pass scan "8 chains of [join $lengths { }]"
+        pass scan [format "8 chains of %s, longest %.2f%% over shortest" [join $lengths { }] $spread]
     }
 } else {
     fail scan "chains of [join $lengths { }]"
 }
+puts [join $chain_lines \n]
 
 if {$failures} {
     puts "check_floorplan: $failures failed"
