@@ -32,12 +32,16 @@ proc read_corner_libraries {corner suffix} {
     read_liberty {*}$options $lib_dir/fakeregfile_128x64.lib
 }
 
+# A script that sets flow_corners to one corner, such as {fast}, gets that
+# corner's libraries alone.
 set corner_suffix {slow SS fast FF}
 if {[info exists ::flow_corners] && [llength $::flow_corners] > 1} {
     define_corners {*}$::flow_corners
     foreach corner $::flow_corners {
         read_corner_libraries $corner [dict get $corner_suffix $corner]
     }
+} elseif {[info exists ::flow_corners] && [llength $::flow_corners] == 1} {
+    read_corner_libraries "" [dict get $corner_suffix [lindex $::flow_corners 0]]
 } else {
     read_corner_libraries "" SS
 }

@@ -5,21 +5,9 @@ if {$view_corner ni {slow fast}} {
     error "VIEW_CORNER is $view_corner, not slow or fast"
 }
 
-# libraries of the corner
-# The setup script reads the SS libraries whenever a single corner is loaded.
-# The fast session therefore reads each of those files as its FF twin while
-# the script is sourced, so that exactly one corner is in memory.
-if {$view_corner eq "fast"} {
-    rename read_liberty read_liberty_of_flow
-    proc read_liberty {args} {
-        read_liberty_of_flow {*}[string map {_SS_ _FF_} $args]
-    }
-}
+# libraries of the corner alone
+set flow_corners [list $view_corner]
 source [file join [file dirname [info script]] setup.tcl]
-if {$view_corner eq "fast"} {
-    rename read_liberty {}
-    rename read_liberty_of_flow read_liberty
-}
 
 proc setting {name default} {
     expr {[info exists ::env($name)] ? $::env($name) : $default}
