@@ -1,0 +1,576 @@
+#!/usr/bin/env python3
+"""Write the bus plan table from the two timing sessions and the routed DEF."""
+
+import argparse
+import hashlib
+import os
+import re
+import statistics
+import sys
+
+KINDS = [
+    ("ingress.select", "ingress, select to station"),
+    ("ingress.bank", "ingress, station to bank"),
+    ("return.station", "return, ack register to station"),
+    ("return.east", "return, station to east buffer"),
+    ("credit.station", "credits, east buffer to station"),
+    ("credit.bank", "credits, station to bank"),
+    ("stop.station", "stop bits, egress to station"),
+    ("stop.bank", "stop bits, station to bank"),
+    ("pt.in", "pass-through, west pins to A"),
+    ("pt.ab", "pass-through, A to B"),
+    ("pt.out", "pass-through, B to east pins"),
+]
+KIND_LABELS = dict(KINDS)
+
+# rows of the segment budget table in the specification
+SPEC_ROWS = {
+    "pass-through, west pins to station A": "pt.in",
+    "pass-through, station A to station B": "pt.ab",
+    "pass-through, station B to east pins": "pt.out",
+    "ingress bus, select register to station": "ingress.select",
+    "ingress bus, station to macro address": "ingress.bank",
+    "return bus, ack register to station": "return.station",
+}
+SPEC_SECTION = "Pass-through and crossbar segments"
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+RUN_GAP = 5.0
+SEGMENT_NAME = re.compile(r"^([a-z]+\.[a-z]+)(?:\[(\d+)\])?$")
+
+
+class PlanError(Exception):
+    pass
+
+
+def read_session(path):
+    if not os.path.isfile(path):
+        raise PlanError(f"no session results at {path}")
+    session = {"inputs": {}, "segments": {}, "cells": {}, "nets": {}}
+    complete = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            where = f"{path}:{number}"
+            if complete:
+                raise PlanError(f"{where}: line after the end mark")
+            kind = fields[0]
+            try:
+                if kind == "input" and len(fields) == 5:
+                    session["inputs"][fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
+                elif kind == "corner" and len(fields) == 3:
+                    session["corner"] = fields[1]
+                    session["side"] = fields[2]
+                elif kind == "segment" and len(fields) == 14:
+                    name = fields[1]
+                    if not SEGMENT_NAME.match(name):
+                        raise ValueError(name)
+                    session["segments"][name] = {
+                        "start": fields[2],
+                        "end": fields[3],
+                        "station": fields[4],
+                        "bits": int(fields[5]),
+                        "endpoints": int(fields[6]),
+                        "startpoints": int(fields[7]),
+                        "slack": float(fields[8]),
+                        "slack_path": (fields[9], fields[10]),
+                        "used": float(fields[11]),
+                        "used_path": (fields[12], fields[13]),
+                    }
+                    session["cells"][name] = []
+                    session["nets"][name] = []
+                elif kind == "cell" and len(fields) == 7:
+                    session["cells"][fields[1]].append(
+                        (fields[2], fields[3], fields[4], float(fields[5]), float(fields[6])))
+                elif kind == "net" and len(fields) == 4:
+                    session["nets"][fields[1]].append((fields[2], fields[3]))
+                elif kind == "end" and len(fields) == 1:
+                    complete = True
+                else:
+                    raise ValueError(kind)
+            except (ValueError, KeyError) as error:
+                raise PlanError(f"{where}: unparsed line ({error}): {line.strip()[:120]}")
+    if not complete:
+        raise PlanError(f"{path} has no end mark, so its session did not finish")
+    if "corner" not in session or not session["segments"]:
+        raise PlanError(f"{path} names no corner or no segment")
+    for name, segment in session["segments"].items():
+        roles = {cell[0] for cell in session["cells"][name]}
+        for role in ("driver", "load", "station"):
+            if role not in roles:
+                raise PlanError(f"{path}: segment {name} has no {role} cell")
+        if not session["nets"][name] or segment["endpoints"] == 0:
+            raise PlanError(f"{path}: segment {name} has no net or no timed path")
+    return session
+
+
+def check_inputs(session, label, path):
+    if label not in session["inputs"]:
+        raise PlanError(f"the {session['corner']} session names no {label}")
+    named, size, mtime = session["inputs"][label]
+    if os.path.realpath(named) != os.path.realpath(path):
+        raise PlanError(f"the {session['corner']} session read {named}, not {path}")
+    status = os.stat(path)
+    if status.st_size != size or int(status.st_mtime) != mtime:
+        raise PlanError(f"{path} changed after the {session['corner']} session read it")
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+PATCH = re.compile(r"\b(?:RECT|VIRTUAL)\s*\([^)]*\)")
+
+
+def wire_lengths(text, units):
+    """Length per layer of a net's routing, in microns."""
+    start = text.find("+ ROUTED")
+    if start < 0:
+        return False, {}
+    body = text[start + len("+ ROUTED"):]
+    body = re.split(r"\+\s*[A-Z]|;", body)[0]
+    lengths = {}
+    for part in re.split(r"\bNEW\b", body):
+        words = part.split()
+        if not words:
+            raise PlanError(f"empty route statement in: {text[:80]}")
+        layer = words[0]
+        x = y = None
+        # patches are drawn as offsets from a point and add no wire
+        for raw_x, raw_y in POINT.findall(PATCH.sub("", part)):
+            new_x = x if raw_x == "*" else int(raw_x)
+            new_y = y if raw_y == "*" else int(raw_y)
+            if new_x is None or new_y is None:
+                raise PlanError(f"route point without a start in: {part.strip()[:80]}")
+            if x is not None:
+                lengths[layer] = lengths.get(layer, 0.0) + (abs(new_x - x) + abs(new_y - y)) / units
+            x, y = new_x, new_y
+    return True, lengths
+
+
+def read_routes(path, wanted):
+    units = None
+    routes = {}
+    in_nets = False
+    name = None
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            if not in_nets:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                elif line.startswith("NETS "):
+                    in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if name is None:
+                stripped = line.lstrip()
+                if not stripped.startswith("- "):
+                    continue
+                candidate = plain(stripped.split()[1])
+                if candidate not in wanted:
+                    # skip to the end of this net
+                    while not line.rstrip().endswith(";"):
+                        line = next(handle)
+                    continue
+                name = candidate
+                text = []
+            text.append(line)
+            if line.rstrip().endswith(";"):
+                routed, lengths = wire_lengths("".join(text), units)
+                routes[name] = (routed, lengths)
+                name = None
+    if units is None or not in_nets:
+        raise PlanError(f"{path} has no units or no NETS section")
+    missing = sorted(set(wanted) - set(routes))
+    if missing:
+        raise PlanError(f"{len(missing)} segment nets are not in {path}, for example {missing[0]}")
+    unrouted = sorted(net for net, (routed, _) in routes.items() if not routed)
+    if unrouted:
+        raise PlanError(f"{len(unrouted)} segment nets have no routing in {path}, "
+                        f"for example {unrouted[0]}; the bus plan needs the routed layout")
+    return routes
+
+
+def read_budgets(path):
+    if not os.path.isfile(path):
+        raise PlanError(f"no specification at {path}")
+    lines = open(path).read().splitlines()
+    try:
+        start = lines.index(SPEC_SECTION)
+    except ValueError:
+        raise PlanError(f"{path} has no section {SPEC_SECTION}")
+    rows = []
+    for line in lines[start + 2:]:
+        if re.match(r"^[A-Za-z]", line):
+            break
+        item = re.match(r"^\s*(\*)?\s+- (.*)$", line)
+        if item:
+            if item.group(1):
+                rows.append([])
+            if rows:
+                rows[-1].append(item.group(2).strip())
+    budgets = {}
+    for row in rows[1:]:
+        if len(row) != 4:
+            raise PlanError(f"{path}: segment budget row has {len(row)} cells: {row}")
+        label, length, _, left = row
+        if label not in SPEC_ROWS:
+            raise PlanError(f"{path}: no segment kind for the budget row '{label}'")
+        length_match = re.fullmatch(r"(?:up to )?(\d+)", length)
+        if not length_match or not left.isdigit():
+            raise PlanError(f"{path}: unparsed budget row {row}")
+        budgets[SPEC_ROWS[label]] = (float(length_match.group(1)), float(left))
+    if set(budgets) != set(SPEC_ROWS.values()):
+        raise PlanError(f"{path}: budget rows missing for {sorted(set(SPEC_ROWS.values()) - set(budgets))}")
+    return budgets
+
+
+def runs_along(positions):
+    """Groups of repeaters that lie within RUN_GAP of each other."""
+    groups = []
+    for value in sorted(positions):
+        if groups and value - groups[-1][-1] <= RUN_GAP:
+            groups[-1].append(value)
+        else:
+            groups.append([value])
+    return groups
+
+
+def matched_names(names):
+    """Register names with bank and link indices folded and bit indices as ranges."""
+    groups = {}
+    for name in names:
+        name = re.sub(r"^(g_bank|g_link)\[\d+\]", r"\1[*]", name)
+        template = re.sub(r"\[\d+\]", "[#]", name)
+        indices = tuple(int(value) for value in re.findall(r"\[(\d+)\]", name))
+        groups.setdefault(template, set()).add(indices)
+    shown = []
+    for template, indices in sorted(groups.items()):
+        for position in range(template.count("[#]")):
+            values = sorted({index[position] for index in indices})
+            text = str(values[0]) if len(values) == 1 else f"{values[0]}:{values[-1]}"
+            if len(values) not in (1, values[-1] - values[0] + 1):
+                text = "some of " + text
+            template = template.replace("[#]", f"[{text}]", 1)
+        shown.append(template)
+    return shown
+
+
+def build(args):
+    for path in (args.def_file, args.spef):
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise PlanError(f"no input at {path}")
+    slow = read_session(args.slow)
+    fast = read_session(args.fast)
+    if (slow["corner"], slow["side"]) != ("slow", "max") or (fast["corner"], fast["side"]) != ("fast", "min"):
+        raise PlanError("the sessions must be the slow corner for setup and the fast corner for hold")
+    for session in (slow, fast):
+        check_inputs(session, "def", args.def_file)
+        check_inputs(session, "spef", args.spef)
+    if set(slow["segments"]) != set(fast["segments"]):
+        raise PlanError("the two sessions found different segments")
+    for name in slow["segments"]:
+        if sorted(slow["cells"][name]) != sorted(fast["cells"][name]) or \
+                sorted(slow["nets"][name]) != sorted(fast["nets"][name]):
+            raise PlanError(f"the two sessions traced segment {name} differently")
+    budgets = read_budgets(args.spec)
+
+    wanted = {plain(net) for nets in slow["nets"].values() for _, net in nets}
+    routes = read_routes(args.def_file, wanted)
+
+    rows = []
+    for name, segment in slow["segments"].items():
+        kind, bank = SEGMENT_NAME.match(name).groups()
+        if kind not in KIND_LABELS:
+            raise PlanError(f"segment {name} is of no known kind")
+        cells = slow["cells"][name]
+
+        def where(role):
+            points = [(x, y) for cell_role, _, _, x, y in cells if cell_role == role]
+            return (statistics.fmean(p[0] for p in points), statistics.fmean(p[1] for p in points)) \
+                if points else None
+
+        start, end, station = where("driver"), where("load"), where("station")
+        span = abs(end[0] - start[0]) + abs(end[1] - start[1])
+
+        layers = {}
+        per_bit = {}
+        for bit, net in slow["nets"][name]:
+            _, lengths = routes[plain(net)]
+            for layer, length in lengths.items():
+                layers[layer] = layers.get(layer, 0.0) + length
+                per_bit[bit] = per_bit.get(bit, 0.0) + length
+        unknown = set(layers) - set(LAYERS)
+        if unknown:
+            raise PlanError(f"segment {name} routes on {sorted(unknown)}, outside M1 to M7")
+
+        repeaters = [cell for cell in cells if cell[0] in ("repeater", "hold")]
+        groups = runs_along([cell[3] for cell in repeaters])
+        runs = ", ".join(f"{len(group)} at {group[0]:.0f}" if round(group[0]) == round(group[-1]) else
+                         f"{len(group)} at {group[0]:.0f}-{group[-1]:.0f}" for group in groups)
+
+        length_budget, left = budgets.get(kind, (None, None))
+        rows.append({
+            "name": name,
+            "kind": kind,
+            "bank": bank,
+            "start": start,
+            "end": end,
+            "station": station,
+            "station_name": segment["station"],
+            "span": span,
+            "bits": segment["bits"],
+            "routed_mean": statistics.fmean(per_bit.values()),
+            "routed_max": max(per_bit.values()),
+            "layers": layers,
+            "repeaters": len(repeaters),
+            "repeater_names": {cell[1]: cell[0] for cell in repeaters},
+            "nets": {plain(net) for _, net in slow["nets"][name]},
+            "hold": sum(1 for cell in repeaters if cell[0] == "hold"),
+            "local": sum(1 for cell in cells if cell[0] == "local"),
+            "runs": runs or "none",
+            "setup": segment["slack"],
+            "setup_path": segment["slack_path"],
+            "hold_slack": fast["segments"][name]["slack"],
+            "hold_path": fast["segments"][name]["slack_path"],
+            "used": segment["used"],
+            "length_budget": length_budget,
+            "left": left,
+            "drivers": [cell[1] for cell in cells if cell[0] == "driver"],
+            "start_pattern": segment["start"],
+        })
+    order = {kind: index for index, (kind, _) in enumerate(KINDS)}
+    rows.sort(key=lambda row: (order[row["kind"]], int(row["bank"] or 0)))
+    return slow, rows, routes
+
+
+def table(header, body):
+    """A simple reStructuredText table."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in body:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def shown(path, root):
+    path = os.path.abspath(path)
+    return os.path.relpath(path, root) if path.startswith(root + os.sep) else path
+
+
+def write(args, slow, rows, routes):
+    root = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    def_sum = file_digest(args.def_file)
+    def_name = shown(args.def_file, root)
+    spef_name = shown(args.spef, root)
+    sdc_name = shown(slow["inputs"]["sdc"][0], root) if "sdc" in slow["inputs"] else "unknown"
+
+    def bank(row):
+        return row["bank"] if row["bank"] is not None else "-"
+
+    def named(row):
+        return label(row) + (f", bank {row['bank']}" if row["bank"] is not None else "")
+
+    def label(row):
+        return KIND_LABELS[row["kind"]]
+
+    def point(value):
+        return f"{value[0]:.1f}, {value[1]:.1f}"
+
+    out = [
+        ".. Generated by scripts/bus_plan.py (make bus-plan); do not edit by hand.",
+        f".. Layout {def_name}, sha256 {def_sum}.",
+        f".. Parasitics {spef_name}.",
+        "",
+        "========",
+        "Bus plan",
+        "========",
+        "",
+        "This page is generated by ``scripts/bus_plan.py`` from the routed layout",
+        f"``{def_name}`` (sha256 ``{def_sum[:16]}``)",
+        f"and its extracted parasitics ``{spef_name}``. Edits by hand are lost",
+        "at the next ``make bus-plan``.",
+        "",
+        "It lists every segment of the ingress crossbar, the return crossbar, the",
+        "credit and stop-bit returns and the pass-through, each from its start",
+        "registers to the unit that receives it. Setup slack is timed at the slow",
+        "corner and hold slack at the fast corner, each in a session of its own",
+        f"with the functional constraints (``{sdc_name}``, ``scan_en`` held low)",
+        "and propagated clocks. The finish stage extracts one set of parasitics",
+        "from the kit's only RC model, and both corners use it.",
+        "",
+    ]
+
+    worst_setup = min(rows, key=lambda row: row["setup"])
+    worst_hold = min(rows, key=lambda row: row["hold_slack"])
+    longest = max(rows, key=lambda row: row["span"])
+    longest_bit = max(rows, key=lambda row: row["routed_max"])
+    # Nets and repeaters that several segments share, such as the stop-bit
+    # trees, count once here.
+    total = dict.fromkeys(LAYERS, 0.0)
+    for net in set().union(*(row["nets"] for row in rows)):
+        for layer, length in routes[net][1].items():
+            total[layer] += length
+    wire = sum(total.values())
+    used_layers = [layer for layer in LAYERS if any(row["layers"].get(layer, 0.0) >= 0.5 for row in rows)]
+    shares = ", ".join(f"{layer} {100 * total[layer] / wire:.0f}%" for layer in
+                       sorted(LAYERS, key=lambda layer: -total[layer]) if total[layer] / wire >= 0.005)
+    repeaters = {}
+    for row in rows:
+        repeaters.update(row["repeater_names"])
+    out += [
+        "Summary",
+        "=======",
+        "",
+    ]
+    budgeted = [row for row in rows if row["left"]]
+    tightest = min(budgeted, key=lambda row: row["left"] - row["used"])
+    too_long = [row for row in rows if row["length_budget"] and row["span"] > row["length_budget"]]
+    summary = [
+        ("Worst setup slack", f"{worst_setup['setup']:.1f} ps, {named(worst_setup)}"),
+        ("Worst hold slack", f"{worst_hold['hold_slack']:.1f} ps, {named(worst_hold)}"),
+        ("Least budget margin", f"{tightest['left'] - tightest['used']:.0f} ps, {named(tightest)}"),
+        ("Longest segment", f"{longest['span']:.0f} um from start to end, {named(longest)}"),
+        ("Longest routed bit", f"{longest_bit['routed_max']:.0f} um, {named(longest_bit)}"),
+        ("Over the length budget", f"{len(too_long)} of {sum(1 for row in rows if row['length_budget'])} "
+                                   f"segments with a length budget"),
+        ("Wire by layer", f"{wire / 1000:.1f} mm: {shares}"),
+        ("Repeaters", f"{len(repeaters)}, of which "
+                      f"{sum(1 for role in repeaters.values() if role == 'hold')} hold buffers"),
+    ]
+    out += table(["Figure", "Value"], summary)
+    out += [
+        "",
+        f"The worst setup path runs from ``{worst_setup['setup_path'][0]}`` to",
+        f"``{worst_setup['setup_path'][1]}``, and the worst hold path from",
+        f"``{worst_hold['hold_path'][0]}`` to ``{worst_hold['hold_path'][1]}``.",
+        "",
+    ]
+
+    out += [
+        "Placement",
+        "=========",
+        "",
+        "Start is the mean position of the start registers (or pins) and end that",
+        "of the first cells of the receiving unit. Station is the mean position of",
+        "the station's registers. The span is the distance from start to end along",
+        "x plus y, and its margin is taken against the length in the specification,",
+        "section Budgets. Positions are in um.",
+        "",
+    ]
+    body = []
+    for row in rows:
+        budget = row["length_budget"]
+        body.append([label(row), bank(row), point(row["start"]), point(row["end"]), point(row["station"]),
+                     f"{row['span']:.0f}", f"{budget:.0f}" if budget else "-",
+                     f"{budget - row['span']:.0f}" if budget else "-"])
+    out += table(["Segment", "Bank", "Start", "End", "Station", "Span", "Budget", "Margin"], body)
+
+    out += [
+        "",
+        "Wiring",
+        "======",
+        "",
+        "Wire is the routed length in um of the segment's nets by layer, from the",
+        "start pin to the first cell of the receiving unit, and per bit the mean and",
+        "the longest. Repeaters are the buffers and inverters that place and route",
+        "added on the way, port buffers and hold buffers included. Runs group the",
+        f"repeaters that lie within {RUN_GAP:.0f} um of each other along x, as count and",
+        "x position in um. The stop bits of one link reach all eight stations",
+        "through one tree, so the stations share most of its nets and repeaters.",
+        "",
+    ]
+    body = []
+    for row in rows:
+        body.append([label(row), bank(row), row["bits"], f"{row['routed_mean']:.0f}", f"{row['routed_max']:.0f}"]
+                    + [f"{row['layers'].get(layer, 0.0):.0f}" for layer in used_layers]
+                    + [row["repeaters"], row["hold"], row["runs"]])
+    out += table(["Segment", "Bank", "Bits", "Mean", "Longest"] + used_layers
+                 + ["Repeaters", "Hold buffers", "Runs"], body)
+
+    out += [
+        "",
+        "Timing",
+        "======",
+        "",
+        "Setup and hold are the worst slacks in ps of the paths from the start",
+        "registers to any endpoint of the receiving unit. Logic and wire is the",
+        "longest time on those paths from the start pin to the endpoint at the slow",
+        "corner, which is what the specification's budget leaves for logic and wire",
+        "(section Budgets, Pass-through and crossbar segments). The margin is that",
+        "budget less the time used. The specification gives no budget for the",
+        "second half of the return bus, the credits and the stop bits.",
+        "",
+    ]
+    body = []
+    for row in rows:
+        left = row["left"]
+        body.append([label(row), bank(row), f"{row['setup']:.1f}", f"{row['hold_slack']:.1f}",
+                     f"{row['used']:.0f}", f"{left:.0f}" if left else "-",
+                     f"{left - row['used']:.0f}" if left else "-"])
+    out += table(["Segment", "Bank", "Setup", "Hold", "Logic and wire", "Budget", "Margin"], body)
+
+    out += [
+        "",
+        "Matched registers",
+        "=================",
+        "",
+        "The segments are found by instance name. The table shows what each start",
+        "pattern matched among the registers (or pins) that reach the receiving",
+        "unit, with bank and link indices folded to ``[*]`` and bit indices as",
+        "ranges. Count is the number of start registers in each segment.",
+        "",
+    ]
+    matched = {}
+    for row in rows:
+        key = (label(row), re.sub(r"^(g_bank|g_link)\[\d+\]", r"\1[*]", row["start_pattern"]))
+        entry = matched.setdefault(key, [set(), set()])
+        entry[0].update(row["drivers"])
+        entry[1].add(len(row["drivers"]))
+    body = [[kind, f"``{pattern}``", ", ".join(f"``{name}``" for name in matched_names(names)),
+             "/".join(str(count) for count in sorted(counts))]
+            for (kind, pattern), (names, counts) in matched.items()]
+    out += table(["Segment", "Pattern", "Registers", "Count"], body)
+    out.append("")
+
+    with open(args.out + ".new", "w") as handle:
+        handle.write("\n".join(out))
+    os.replace(args.out + ".new", args.out)
+
+
+def main():
+    root = os.path.realpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    build_dir = os.environ.get("BUILD_DIR", os.path.join(root, "build", "ackagg"))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", default=os.path.join(build_dir, "final", "ackagg.def"))
+    parser.add_argument("--spef", default=os.path.join(build_dir, "final", "ackagg.spef"))
+    parser.add_argument("--slow", default=os.path.join(build_dir, "bus_plan", "slow.tsv"))
+    parser.add_argument("--fast", default=os.path.join(build_dir, "bus_plan", "fast.tsv"))
+    parser.add_argument("--spec", default=os.path.join(root, "doc", "spec.rst"))
+    parser.add_argument("--out", default=os.path.join(root, "doc", "bus_plan.rst"))
+    args = parser.parse_args()
+    try:
+        slow, rows, routes = build(args)
+        write(args, slow, rows, routes)
+    except PlanError as error:
+        print(f"FAIL bus plan: {error}")
+        return 1
+    print(f"bus plan: {len(rows)} segments written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

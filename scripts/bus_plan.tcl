@@ -1,0 +1,362 @@
+# Crossbar and pass-through segments at one corner (BUS_PLAN_CORNER), for scripts/bus_plan.py
+
+set started [clock milliseconds]
+set repo [file dirname [file dirname [file normalize [info script]]]]
+proc default {name value} {
+    if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+default REPO_DIR $repo
+if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
+default BUILD_DIR $repo/build/ackagg
+default BUS_PLAN_CORNER slow
+default BUS_PLAN_DEF $::env(BUILD_DIR)/final/ackagg.def
+default BUS_PLAN_SPEF $::env(BUILD_DIR)/final/ackagg.spef
+default BUS_PLAN_OUT $::env(BUILD_DIR)/bus_plan/$::env(BUS_PLAN_CORNER).tsv
+
+proc fail {text} {
+    puts "FAIL bus plan: $text"
+    exit 1
+}
+
+proc step {text} {
+    puts [format "bus plan: %-28s %6.1f s" $text [expr {([clock milliseconds] - $::started) / 1000.0}]]
+}
+
+set corner $::env(BUS_PLAN_CORNER)
+set corner_sides {slow max fast min}
+if {![dict exists $corner_sides $corner]} {
+    fail "corner $corner is neither slow nor fast"
+}
+set side [dict get $corner_sides $corner]
+set def_file [file normalize $::env(BUS_PLAN_DEF)]
+set spef_file [file normalize $::env(BUS_PLAN_SPEF)]
+set out_file [file normalize $::env(BUS_PLAN_OUT)]
+foreach file [list $def_file $spef_file] {
+    if {![file isfile $file] || [file size $file] == 0} {
+        fail "no input at $file"
+    }
+}
+
+# libraries of one corner
+# Each session times a single corner, because with both loaded the fast view
+# is timed with slow delays.
+set flow_corners [list $corner]
+source $repo/flow/setup.tcl
+step "libraries ($corner)"
+
+read_def $def_file
+step "layout"
+set ::clock_tree_built 1
+load_design_settings
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+read_spef $spef_file
+step "parasitics"
+report_worst_slack -$side -digits 1
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# registers and banks
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set banks {}
+foreach name [dict keys $registers] {
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} $name -> bank]} { dict set banks $bank 1 }
+}
+set banks [lsort -integer [dict keys $banks]]
+if {![llength $banks]} {
+    fail "no bank registers (g_bank\[*\].u_bank.*) in $def_file"
+}
+
+# segments
+# Each is {name from to station}. The start is a register pattern or input
+# ports, the end a unit (instance prefix) or output ports.
+set segments {}
+foreach bank $banks {
+    set b "g_bank\[$bank\]"
+    lappend segments \
+        [list ingress.select\[$bank\] "$b.u_arbiter.op_*" "$b.u_xbar_station" "$b.u_xbar_station"] \
+        [list ingress.bank\[$bank\] "$b.u_xbar_station.*" "$b.u_bank" "$b.u_xbar_station"] \
+        [list return.station\[$bank\] "$b.u_bank.ack_*" "$b.u_ack_station" "$b.u_ack_station"] \
+        [list return.east\[$bank\] "$b.u_ack_station.*" "$b.u_east_buffer" "$b.u_ack_station"] \
+        [list credit.station\[$bank\] "$b.u_east_buffer.credit_*" "$b.u_credit_station" "$b.u_credit_station"] \
+        [list credit.bank\[$bank\] "$b.u_credit_station.*" "$b.u_bank" "$b.u_credit_station"] \
+        [list stop.station\[$bank\] "g_link\[*\].u_egress.*" "$b.u_stop_station" "$b.u_stop_station"] \
+        [list stop.bank\[$bank\] "$b.u_stop_station.*" "$b.u_bank" "$b.u_stop_station"]
+}
+lappend segments \
+    [list pt.in "ports:pt_in_*" u_pt_a u_pt_a] \
+    [list pt.ab "u_pt_a.*" u_pt_b u_pt_a] \
+    [list pt.out "u_pt_b.*" "ports:pt_out_*" u_pt_b]
+
+proc is_ports {pattern} {
+    string match ports:* $pattern
+}
+
+proc in_unit {name unit} {
+    string equal -length [string length $unit.] $unit. $name
+}
+
+proc centre {name} {
+    global block dbu
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} { fail "$name is in the timing graph but not in the layout" }
+        set box [$term getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    format "%.3f\t%.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Buffers and inverters, clock inverters among them, carry a bus bit.
+set repeater_masters {}
+proc is_repeater {master} {
+    global repeater_masters
+    if {![dict exists $repeater_masters $master]} {
+        set cell [lindex [get_lib_cells */$master] 0]
+        dict set repeater_masters $master [expr {$cell ne ""
+            && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    dict get $repeater_masters $master
+}
+
+# Follows a net through buffers and inverters to the segment end, and keeps
+# the nets and cells of the branches that reach it. Scan inputs are no bus.
+proc follow {net bit} {
+    global end_unit end_ports trace
+    set reached 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[regsub {.*/} [get_full_name $pin] ""] in {SI SE}} continue
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {!$end_ports && [in_unit $name $end_unit]} {
+            dict set trace load $name $master
+            set reached 1
+            continue
+        }
+        if {[dict exists $trace seen $name]} continue
+        dict set trace seen $name 1
+        if {![is_repeater $master]} continue
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        if {[follow [get_nets -of_objects $output] $bit]} {
+            if {[unit_of $name] ne "top"} {
+                set role local
+            } elseif {$master in $::hold_cells} {
+                set role hold
+            } else {
+                set role repeater
+            }
+            dict set trace $role $name $master
+            set reached 1
+        }
+    }
+    if {$end_ports} {
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] ne "output"} continue
+            if {![string match $end_unit [get_full_name $port]]} continue
+            dict set trace load [get_full_name $port] port
+            set reached 1
+        }
+    }
+    if {$reached} {
+        set net_name [get_full_name $net]
+        dict set trace net $net_name $bit
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set trace net_driver $net_name [get_full_name $pin]
+        }
+    }
+    return $reached
+}
+
+# timing
+# Paths run from the start registers (or ports) to any endpoint of the end
+# unit. The logic and wire time of a path is its arrival at the endpoint less
+# its arrival at the start pin, which is the share that the budgets leave.
+proc segment_timing {starts ends} {
+    global side
+    set paths [find_timing_paths -from $starts -to $ends -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set result [dict create endpoints 0 startpoints {}]
+    foreach path $paths {
+        set end_pin [get_full_name [get_property $path endpoint]]
+        if {[regsub {.*/} $end_pin ""] in {SI SE}} continue
+        set start_pin [get_full_name [get_property $path startpoint]]
+        set slack [get_property $path slack]
+        set points [get_property $path points]
+        set used [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        dict incr result endpoints
+        dict set result startpoints $start_pin 1
+        if {![dict exists $result slack] || $slack < [dict get $result slack]} {
+            dict set result slack $slack
+            dict set result slack_path [list $start_pin $end_pin]
+        }
+        # The longest logic and wire time is the one that counts for setup,
+        # the shortest for hold.
+        if {![dict exists $result used]
+                || ($side eq "max" && $used > [dict get $result used])
+                || ($side eq "min" && $used < [dict get $result used])} {
+            dict set result used $used
+            dict set result used_path [list $start_pin $end_pin]
+        }
+    }
+    return $result
+}
+
+# trace and time each segment
+set rows {}
+foreach segment $segments {
+    lassign $segment name start_pattern end_pattern station
+    set end_ports [is_ports $end_pattern]
+    set end_unit [expr {$end_ports ? [string range $end_pattern 6 end] : $end_pattern}]
+
+    set starts {}
+    set start_names {}
+    set start_masters {}
+    if {[is_ports $start_pattern]} {
+        foreach port [get_ports -quiet [string range $start_pattern 6 end]] {
+            lappend starts $port
+            lappend start_names [get_full_name $port]
+            lappend start_masters port
+        }
+    } else {
+        foreach cell [get_cells -quiet $start_pattern] {
+            set cell_name [get_full_name $cell]
+            if {![dict exists $registers $cell_name]} continue
+            lappend starts $cell
+            lappend start_names $cell_name
+            lappend start_masters [get_property $cell ref_name]
+        }
+    }
+    if {![llength $starts]} {
+        fail "$name: no start register or port matches $start_pattern"
+    }
+    set ends [expr {$end_ports ? [get_ports -quiet $end_unit] : [get_cells -quiet $end_unit.*]}]
+    if {![llength $ends]} {
+        fail "$name: nothing matches the end $end_pattern"
+    }
+
+    set trace [dict create load {} repeater {} hold {} local {} net {} net_driver {} seen {} driver {}]
+    foreach start $starts start_name $start_names start_master $start_masters {
+        if {[is_ports $start_pattern]} {
+            set nets [get_nets -of_objects $start]
+        } else {
+            set nets {}
+            foreach pin [get_pins -of_objects $start -filter "direction == output"] {
+                lappend nets [get_nets -quiet -of_objects $pin]
+            }
+        }
+        foreach net $nets {
+            if {$net ne "" && [follow $net $start_name]} {
+                dict set trace driver $start_name $start_master
+            }
+        }
+    }
+    if {![dict size [dict get $trace net]]} {
+        fail "$name: no net leads from $start_pattern to $end_pattern"
+    }
+
+    set timing [segment_timing $starts $ends]
+    if {![dict get $timing endpoints]} {
+        fail "$name: no timed path from $start_pattern to $end_pattern"
+    }
+
+    set station_cells {}
+    foreach cell [get_cells -quiet $station.*] {
+        set cell_name [get_full_name $cell]
+        if {[dict exists $registers $cell_name]} {
+            dict set station_cells $cell_name [get_property $cell ref_name]
+        }
+    }
+    if {![dict size $station_cells]} {
+        fail "$name: station $station has no registers"
+    }
+    dict set rows $name [list $start_pattern $end_pattern $station $trace $timing $station_cells]
+}
+step "segments traced and timed"
+
+# parasitics of the segment nets
+# A segment net whose driver the SPEF does not cover would be timed with no
+# wire at all, which a SPEF of another layout gives.
+set annotation_file [file rootname $out_file].annotation.txt
+file mkdir [file dirname $out_file]
+report_parasitic_annotation -report_unannotated > $annotation_file
+set unannotated {}
+set count_seen 0
+set channel [open $annotation_file]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set count_seen 1
+        continue
+    }
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} continue
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+        dict set unannotated [string map {\\ ""} $pin] 1
+        continue
+    }
+    if {[string trim $line] ne ""} {
+        fail "unparsed line in $annotation_file: $line"
+    }
+}
+close $channel
+if {!$count_seen} {
+    fail "no annotation count in $annotation_file"
+}
+dict for {name row} $rows {
+    dict for {net driver} [dict get [lindex $row 3] net_driver] {
+        if {[dict exists $unannotated $driver]} {
+            fail "$name: net $net has no parasitics in $spef_file"
+        }
+    }
+}
+step "parasitics checked"
+
+# results
+set temporary $out_file.new
+set out [open $temporary w]
+puts $out [join [list input def $def_file [file size $def_file] [file mtime $def_file]] \t]
+puts $out [join [list input spef $spef_file [file size $spef_file] [file mtime $spef_file]] \t]
+puts $out [join [list input sdc $sdc_func [file size $sdc_func] [file mtime $sdc_func]] \t]
+puts $out [join [list corner $corner $side] \t]
+dict for {name row} $rows {
+    lassign $row start_pattern end_pattern station trace timing station_cells
+    set slack_path [dict get $timing slack_path]
+    set used_path [dict get $timing used_path]
+    puts $out [join [list segment $name $start_pattern $end_pattern $station \
+        [dict size [dict get $trace driver]] [dict get $timing endpoints] \
+        [dict size [dict get $timing startpoints]] \
+        [format %.1f [dict get $timing slack]] {*}$slack_path \
+        [format %.1f [dict get $timing used]] {*}$used_path] \t]
+    foreach kind {driver local repeater hold load} {
+        dict for {cell master} [dict get $trace $kind] {
+            puts $out [join [list cell $name $kind $cell $master [centre $cell]] \t]
+        }
+    }
+    dict for {cell master} $station_cells {
+        puts $out [join [list cell $name station $cell $master [centre $cell]] \t]
+    }
+    dict for {net bit} [dict get $trace net] {
+        puts $out [join [list net $name $bit $net] \t]
+    }
+}
+puts $out end
+close $out
+file rename -force $temporary $out_file
+step "written $out_file"
+
+set peak ""
+catch {
+    set channel [open /proc/self/status]
+    regexp {VmHWM:\s+(\d+)} [read $channel] -> peak
+    close $channel
+}
+if {$peak ne ""} {
+    puts [format "bus plan: peak memory %.0f MB" [expr {$peak / 1024.0}]]
+}
