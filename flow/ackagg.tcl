@@ -41,6 +41,8 @@ set south_pin_pitch 0.432
 
 # power grid
 set rail_width 0.018
+set mesh_strip_width 0.2
+set edge_strap_offset 1.0
 set strap_width 1.6
 set m9_pair_spacing 1.7
 set stack_cut_pitch 0.114

@@ -33,10 +33,10 @@ foreach left [list $window_left $state_left] {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cuts
 
-# No M8 straps
-# M8 runs along the rails, so an M8 strap of one net shuts the rails of the
-# other net beneath it off from M9. With straps 1.6 um wide every 6.5 um, an
-# eighth of the rows lost one supply, and the static drop read 290%.
+# One more pair stands at the west edge, whose dense arrival logic was 14 um
+# from the first straps.
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $m9_pair_spacing \
+    -pitch $column_pitch -offset $edge_strap_offset -number_of_straps 1
 
 # macros
 # Their stacks are kept narrow too, since M7 allows no horizontal shape wider
@@ -45,6 +45,29 @@ define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains COR
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cuts
 
 pdngen
+
+# M8 over every rail
+# Each rail gets an M8 strip of its own net above it, so that the mesh spreads
+# current between the M9 straps without covering the other net's rails, whose
+# stacks rise between the strips. A strip meets the straps and its rail only
+# where the stacks under the straps pass through it, so no via runs along it.
+# The grid builder would ask for vias from the rails to every strip, so the
+# strips are drawn here.
+set tech [$db getTech]
+set m2 [$tech findLayer M2]
+set m8 [$tech findLayer M8]
+set strip_half [expr {round($mesh_strip_width * $dbu / 2)}]
+set strips 0
+foreach name {VDD VSS} {
+    set wire [lindex [[$block findNet $name] getSWires] 0]
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m2} continue
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbSBox_create $wire $m8 [$box xMin] [expr {$y - $strip_half}] [$box xMax] [expr {$y + $strip_half}] STRIPE
+        incr strips
+    }
+}
+puts "power grid: $strips M8 strips over the rails"
 
 # every shape of both nets joined
 foreach name {VDD VSS} {

@@ -45,6 +45,15 @@ typical-only view are estimates.
      - 0 (5,747 edges over the adjusted capacity)
      - 130 router violations, 226 deck markers (M7.W.2)
      - 24,170 um2 of cells, 54% utilization
+   * - R2, record R2
+     - d47a576
+     - routed, filled, GDS; full sign-off (1 h 53 min)
+     - +43.1 (sign-off)
+     - 0
+     - +17.6 slow, +8.6 fast (sign-off)
+     - 0
+     - 0 router violations, 0 deck markers in 99 windows; drop 30.1% at bump sites
+     - 19,529 um2 of cells, 54.3% utilization
 
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1
