@@ -145,10 +145,11 @@ check-targets-bad: $(TARGET_DEF)
 
 # whole rebuild and sign-off
 # From a clean checkout this builds every result: the flow to GDS, pictures,
-# hand-off views and bus plan, then runs each of the project's own checks and
-# the sign-off command's whole run. Every check runs even when an earlier one
-# fails; the summary lists each, and the target fails if any did.
+# hand-off views and bus plan. The sign-off command's whole run then starts,
+# and the project's own checks run beside it. Every check runs even when an
+# earlier one fails; the summary lists each, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
     scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-bad \
@@ -157,11 +158,13 @@ OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
 signoff: gds
 	$(MAKE) --no-print-directory images views bus-plan
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; for check in $(OWN_CHECKS); do \
+	@signoff run signoff/ackagg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
+	status=0; for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check, see $(CHECKS_DIR)/$$check.log"; status=1; fi; \
 	done; \
-	signoff run signoff/ackagg.toml -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$run || status=1; \
+	cat $(CHECKS_DIR)/signoff.log; \
 	exit $$status
 
 .PHONY: signoff
