@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows 1 to 20 come from the first pass and rows 21 to 26 from a
 second pass over the revised plan. Rows 27 to 30 were found later, by the
-pipeline model and by probes of the east side and the bench. Each row names
+pipeline model and by probes of the east side and the bench, and row 31 by
+the sign-off's drop analysis of the routed layout. Each row names
 the testbench run (``test=...``) or flow run that covers the case.
 
 .. list-table::
@@ -285,3 +286,15 @@ the testbench run (``test=...``) or flow run that covers the case.
        observation. The cause (cancelled and skipped sweeps, or tick
        rounding) is not traced yet.
      - ``test=expiry``
+   * - 31
+     - Fed at bumps 50 um apart per net, the register files draw 157.5 mW of
+       the block's 209.3 mW, about 14 mA each, and each takes it through the
+       single 1.6 um VDD strap over it, fed from one end. That strap alone
+       drops about 59 mV, three times the 3% limit. Wider straps over the
+       macros gain at most a factor of two, since both nets share M9 there.
+     - high
+     - Open. The M8 strips over the rails brought most of the logic to about
+       2% and the bank rows under the macros to 4 to 6%. The macro band needs
+       bumps at both of its ends or a second vertical supply layer over the
+       macros.
+     - run R3, sign-off ir

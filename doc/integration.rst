@@ -52,7 +52,7 @@ other rising edge of ``clk``. The block delays its AXI tree to match the core
 tree, so that the two arrive together. The port budgets count from the mean
 clock arrival at the port registers, so the top's clock must arrive at the
 block's clock pins with the same skew to the neighbours' pins as its own
-registers see. In run R2 the mean arrivals were:
+registers see. In run R3 the mean arrivals at the port registers were:
 
 .. list-table::
    :header-rows: 1
@@ -62,13 +62,13 @@ registers see. In run R2 the mean arrivals were:
      - Fast (ps)
      - Port registers from the mean (ps)
    * - ``clk``
-     - 291.0
-     - 175.2
-     - 15.9 (slow), 11.7 (fast)
+     - 287.3
+     - 175.3
+     - 12.7 (slow), 12.3 (fast)
    * - ``axi_clk``
-     - 326.0
-     - 200.5
-     - 3.1 (slow), 4.1 (fast)
+     - 314.8
+     - 191.9
+     - 3.0 (slow), 8.4 (fast)
 
 In the shift mode both clocks run at 100 MHz in phase.
 
