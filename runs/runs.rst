@@ -55,6 +55,16 @@ typical-only view are estimates.
      - 0 router violations, 0 deck markers in 99 windows; drop 30.1% at bump sites
      - 19,529 um2 of cells, 54.3% utilization
 
+   * - R3, record R3
+     - bc1955b
+     - clean build to GDS and full sign-off by ``make signoff`` (1 h 22 min, 17.4 GB)
+     - +33.6 (sign-off)
+     - 0
+     - +20.3 slow, +8.4 fast (sign-off)
+     - 0
+     - 0 router violations, 0 deck markers in 99 windows; drop 10.09% and 10.44% at bump sites
+     - 19,469 um2 of cells, 54.2% utilization
+
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1
 

@@ -8,36 +8,51 @@ them upstream on 16 egress links. A 577-bit flit bus passes straight through
 in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 (941 ps) at the slow corner.
 
-![Routed design, run R1](runs/routed.png)
+![Routed design, run R3](runs/routed.png)
 
-The design is **not signed off**. It has been taken through clock trees,
-routing, fill and the GDS merge (run R1), and the whole sign-off has been run
-on it once. What is open is listed in `signoff/pending` and in
-`runs/r1_first_route.rst`.
+The design is **not signed off**. `make signoff` builds it from a clean
+checkout and runs the whole sign-off in both modes at every corner on the
+routed and merged layout (run R3, 1 h 22 min, 17.4 GB). Routing, DRC, LVS,
+timing, power, equivalence and the bench pass. The static drop at the assumed
+bump sites is over its limit, and the sign-off's timing audit (clocks, sdc,
+constrained, exceptions) needs about three hours a mode at this size and was
+stopped. Both are listed in `signoff/pending` and in `runs/r3_release_build.rst`.
+
+**RTL freeze** is declared at commit d8a2c3c. The RTL has not changed since
+commit e43733c. From here on an RTL change needs a reason from a report, a
+review or a failing test, recorded in `runs/`.
+
+**Outline**, fixed at freeze from the frozen scan netlist at 48% and 3:1:
+die 370.17 x 123.39 um, 45,675 um2 (core 368.01 x 121.23 um, 44,614 um2; the
+scan netlist fills 47.9% of it).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Records per cycle | at least 8.0 | 8.000 | bench `test=workload` | 78561e7 |
-| Ingress record to acknowledgment | at most 13 cycles | 12 | bench `test=latency` | 78561e7 |
-| Pass-through depth | exactly 2 cycles | 2 and 2 | bench `test=passthrough` | 78561e7 |
-| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +36.9 ps worst setup slack, extracted | R1, sign-off slack on the final flow | 2966b86 |
-| Hold, SS and FF | met, 8 ps uncertainty | +16.9 ps (SS), +8.4 ps (FF) | R1, same run | 2966b86 |
-| Port registers from the mean clock arrival | within 30 ps | 10.7 ps (SS), 10.1 ps (FF) | R1, clock report | 2966b86 |
-| Cells with scan | about 50,000 | 113,294 at synthesis | S1 | e43733c |
-| Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | P1 | 4366d96 |
-| SLVT share | at most 32% | 14.2% of placed cells | P1 | 4366d96 |
-| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain | P1 | 4366d96 |
-| Static IR drop | at most 3% per rail | 2.06% (VDD), 1.64% (VSS), fed over all 40 M9 strap pins, not yet at 50 um bump sites | R1, sign-off ir on the final flow | 2966b86 |
-| Sign-off | SIGNOFF PASS | FAIL: router shorts at four macro pins, south pin vias | R1 | 2966b86 |
+| Records per cycle | at least 8.0 | 8.000 | R3, sign-off bench | bc1955b |
+| Ingress record to acknowledgment | at most 13 cycles | 12 | R3, sign-off bench | bc1955b |
+| Pass-through depth | exactly 2 cycles | 2 and 2 | R3, sign-off bench | bc1955b |
+| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +33.6 ps worst setup slack, extracted | R3, sign-off slack | bc1955b |
+| Hold, SS and FF | met, 8 ps uncertainty | +20.3 ps (SS), +8.4 ps (FF) | R3, sign-off slack | bc1955b |
+| Shift mode at 100 MHz | met | +4.68 ns setup, +8.4 ps hold | R3, sign-off slack | bc1955b |
+| Port registers from the mean clock arrival | within 30 ps | 12.7 ps (SS), 12.3 ps (FF) | R3, `make check-targets` | bc1955b |
+| Cells with scan | about 50,000 | 113,278 at synthesis, 146,052 placed with the trees and repair | R3 | bc1955b |
+| Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | R3 | d8a2c3c |
+| Utilization of the routed core | from 48% | 53.7% | R3, `make check-targets` | bc1955b |
+| SLVT share | at most 32% | 17.6% of the routed cells | R3, `make check-targets` | bc1955b |
+| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain, 0.04% apart; every bit shifted through | R3, `make check-targets scan-shift` | bc1955b |
+| Control outputs after reset | known | none unknown, on the RTL and the netlist | R3, `make reset-x reset-x-rtl` | bc1955b |
+| Static IR drop | at most 3% per rail | 10.09% (VDD), 10.44% (VSS) at the bump sites, worst in the macros | R3, sign-off ir | bc1955b |
+| Router, DRC, LVS | clean | 0 router violations, 0 deck markers in 99 windows, no short or open | R3 | bc1955b |
+| Power at the workload | no limit | 209.1 mW, of it 157.5 mW in the macros | R3, sign-off power | bc1955b |
+| Sign-off | SIGNOFF PASS | FAIL: static drop open, timing audit stopped | R3 | bc1955b |
 
-The bench figures were printed by the sign-off command's bench check, which
-also measured 98.5% of lines and 95.6% of branches covered. With the tests
-added for the first survivors, 27 of 30 mutants are caught (26 needed) and 19
-of 20 in control logic (run B2).
+The bench figures are the sign-off command's. It also measured 98.5% of lines
+and 95.6% of branches covered, 27 of 30 mutants caught and 19 of 20 in
+control logic (R3). Coverage is part of CI. The cell count is more than twice the estimate;
+`runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
-The cell count is more than twice the estimate. `runs/s1_first_synthesis.rst`
-gives the count by unit and the reasons. Seven banks come nearer 50,000 cells
-(104,407) but cannot take eight records a cycle, so `NUM_BANKS` is 8.
+The block is flat, so its timing is flat: sign-off times the whole netlist
+with its extracted parasitics, and no separate flat-timing script is needed.
 
 ## Building and testing
 
@@ -58,9 +73,20 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make equivalence` | the placed netlist against the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make docs` | the documents parse without warnings |
+| `make signoff` | everything below from a clean checkout, then the whole sign-off with the own checks beside it |
+| `make images` | pictures of the routed layout and the congestion map |
+| `make views`, `make views-check` | hand-off views (LEF, timing models, netlist, SPEF, SDC) and their check |
+| `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed and extracted layout |
+| `make check-targets` | the final layout against outline, utilization, SLVT, macros, pins, supply layers, chains and port-register skew |
+| `make scan-shift` | a shift through all eight chains of the final netlist |
+| `make reset-x`, `make reset-x-rtl` | the four-state reset run on the netlist and on the RTL |
+| `make bump-sites-check` | the committed bump feed points against the layout |
 
-A stage runs again only when the content of one of its inputs changes.
-`build/` may be a link to a folder elsewhere.
+Each own check has a `-bad` twin that feeds it a bad input and passes only
+when the check fails (`check-targets-bad`, `scan-shift-bad`, `reset-x-bad`,
+`views-check-bad`, `bus-plan-bad`, `equivalence-bad`). `make signoff` runs
+them all. A stage runs again only when the content of one of its inputs
+changes. `build/` may be a link to a folder elsewhere.
 
 The project needs these installed tools: the `signoff` sign-off command, the
 team's synthesis, place-and-route, simulation and equivalence tools (see
@@ -81,7 +107,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, generated pin order and bus plan |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 
@@ -92,3 +118,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 - `doc/interface.rst`: ports, registers, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that
   cover them.
+- `doc/integration.rst`: views, clocks, reset, scan, power and pins for chip
+  integration.
+- `doc/pin_order.rst` and `doc/bus_plan.rst`: generated from the layout.
