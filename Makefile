@@ -37,7 +37,7 @@ docs:
 
 .PHONY: sim sim-all model docs
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # continuous integration: sources, bench and mutants, the flow through global
 # placement, equivalence, early sign-off and the floorplan check

@@ -1,7 +1,7 @@
 # Equivalence of the placed netlist with the RTL; include after flow/flow.mk.
 
 ifndef OUT
-$(error tools/eqcheck.mk needs flow/flow.mk included first)
+$(error tools/equivalence.mk needs flow/flow.mk included first)
 endif
 
 EQCHECK ?= eqcheck
@@ -40,7 +40,7 @@ equivalence-bad: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/place.v $(
 
 # reference
 # The RTL ties scan_out low, and the chains drive it only after stitching.
-$(EQ_DIR)/in/ref.v: $(rtl_files) $(REPO_DIR)/tools/eqcheck.mk
+$(EQ_DIR)/in/ref.v: $(rtl_files) $(REPO_DIR)/tools/equivalence.mk
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) ref --top $(DESIGN) -G NUM_BANKS=$(NUM_BANKS) $(addprefix --lib ,$(eq_libs)) \
 	    --remove-port scan_out --threads $(THREADS) --findings $(EQ_DIR)/in/ref.findings -o $@ $(rtl_files) \
