@@ -233,6 +233,10 @@ Not checked, and known weaknesses
 - The hand-off models have no shift-mode or typical-corner view, and the SDC
   copies beside them source the sign-off command's procedures by their
   installed path.
-- About 14,000 hold buffers stand in the layout (14,076 in R2). The register
-  file asks for 50 ps of hold at every input, but how the buffers divide
-  between those inputs and other paths was not measured.
+- The R3 netlist holds 14,513 hold buffers. A one-off trace of that netlist
+  (not part of the project's checks) found 1,987 of them in buffer chains that
+  end at register-file inputs and 1,854 fed straight from input ports. The
+  scan tracer counts 9,941 buffers on the eight chains, which suggests that
+  most of the rest sit on scan paths between neighbouring flops. That was not
+  traced, and stitching the chains along the clock tree's leaves may need
+  fewer.
