@@ -127,51 +127,109 @@ check-floorplan: $(OUT)/place/ackagg.odb
 clean-layout:
 	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/place $(OUT)/cts $(OUT)/grt $(OUT)/route $(OUT)/final $(OUT)/gds
 
-# hand-off views: abstract, a timing model for each corner, netlist, parasitics, constraints
+# hand-off views: abstract, timing models and stand-alone constraints of both
+# modes at each corner, netlist and parasitics
 VIEWS := $(OUT)/views
 VIEW_SOURCE ?= $(OUT)/final
+VIEW_SPEF ?= $(VIEW_SOURCE)/ackagg.spef
 VIEW_WORK := $(OUT)/views_run
-SDC_PROCS ?= /opt/signoff/sdc.tcl
-view_models := $(VIEWS)/ackagg.lef $(VIEWS)/ackagg_slow.lib $(VIEWS)/ackagg_fast.lib
-view_copies := $(VIEWS)/ackagg.v $(VIEWS)/ackagg.spef $(VIEWS)/ackagg_func.sdc $(VIEWS)/ackagg_shift.sdc
-view_env = VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEW_WORK)/ackagg_func_undriven.sdc
-view_check = VIEWS_DIR=$(VIEWS) CHECK_DEF=$(VIEW_SOURCE)/ackagg.def $(OPENROAD) -exit -no_splash -threads $(THREADS) \
-    $(REPO_DIR)/scripts/check_views.tcl
+PIN_ORDER_DOC ?= $(REPO_DIR)/doc/pin_order.rst
+view_cases := func_slow func_fast shift_slow shift_fast
+view_sdcs := $(view_cases:%=$(VIEWS)/ackagg_%.sdc)
+view_models := $(view_cases:%=$(VIEWS)/ackagg_%.lib)
+view_copies := $(VIEWS)/ackagg.v $(VIEWS)/ackagg.spef
+view_design := $(VIEW_SOURCE)/ackagg.odb $(VIEW_SPEF) $(flow_common)
+view_env = VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF=$(VIEW_SPEF) VIEWS_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK)
+# $(call view_case,CASE): the mode and corner of a case such as func_slow
+view_case = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1)))
 
 .PHONY: views views-check views-check-bad
 
-views: $(view_models) $(view_copies)
+views: $(VIEWS)/ackagg.lef $(view_models) $(view_sdcs) $(view_copies)
 
-# Each corner is written in a session of its own. The models take a copy of
-# the functional SDC without its port driver, which they would count into
-# every arc of the clock ports.
-$(view_models) &: $(VIEW_SOURCE)/ackagg.odb $(REPO_DIR)/flow/views.tcl $(flow_common) $(sdc_files)
+# The port budgets count from the register clock pins that the sign-off's
+# procedures pick on the routed design, which differ by corner. Each mode and
+# corner gets an SDC with its pins written out, so that it needs nothing else.
+$(VIEWS)/ackagg_%.sdc $(VIEW_WORK)/%_resolved.sdc: $(view_design) $(sdc_files) $(REPO_DIR)/scripts/handoff_sdc.tcl
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
-	sed '/^[[:space:]]*set_driving_cell/d' $(REPO_DIR)/constraints/ackagg_func.sdc > $(VIEW_WORK)/ackagg_func_undriven.sdc
-	VIEW_CORNER=slow $(view_env) $(call run_layout,$(REPO_DIR)/flow/views.tcl,$(VIEW_WORK)/slow.log)
-	VIEW_CORNER=fast $(view_env) $(call run_layout,$(REPO_DIR)/flow/views.tcl,$(VIEW_WORK)/fast.log)
+	$(call view_case,$*) $(view_env) HANDOFF_SDC=$(VIEWS)/ackagg_$*.sdc RESOLVED_SDC=$(VIEW_WORK)/$*_resolved.sdc \
+	    $(call run_layout,$(REPO_DIR)/scripts/handoff_sdc.tcl,$(VIEW_WORK)/$*_sdc.log)
 
-$(VIEWS)/ackagg.v $(VIEWS)/ackagg.spef: $(VIEWS)/ackagg.%: $(VIEW_SOURCE)/ackagg.odb
-	@mkdir -p $(@D)
-	cp $(VIEW_SOURCE)/ackagg.$* $@
+# Each model is written in a session of its own, from its SDC without the
+# port driver, which the model would count into every arc of the clock ports.
+$(VIEW_WORK)/%_undriven.sdc: $(VIEWS)/ackagg_%.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# The modes' SDCs source the sign-off command's port budget procedures, which
-# goes along with them.
-$(VIEWS)/%.sdc: $(REPO_DIR)/constraints/%.sdc
+$(VIEWS)/ackagg_%.lib: $(VIEW_WORK)/%_undriven.sdc $(view_design) $(REPO_DIR)/flow/views.tcl
+	$(call view_case,$*) $(view_env) VIEW_SDC=$< VIEW_LIB=$@ \
+	    $(call run_layout,$(REPO_DIR)/flow/views.tcl,$(VIEW_WORK)/$*_model.log)
+
+$(VIEWS)/ackagg.lef: $(view_design) $(REPO_DIR)/flow/views.tcl
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	$(view_env) VIEW_LEF=$@ $(call run_layout,$(REPO_DIR)/flow/views.tcl,$(VIEW_WORK)/abstract.log)
+
+$(VIEWS)/ackagg.v: $(VIEW_SOURCE)/ackagg.v
 	@mkdir -p $(@D)
 	cp $< $@
-	if grep -q '$(SDC_PROCS)' $<; then cp $(SDC_PROCS) $(@D)/; fi
 
-views-check: views
-	$(view_check) > $(VIEW_WORK)/check.log 2>&1 || { grep -E '^(FAIL|views)' $(VIEW_WORK)/check.log; exit 1; }
-	@grep -E '^(pass|note|views)' $(VIEW_WORK)/check.log
+$(VIEWS)/ackagg.spef: $(VIEW_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
 
-# A slow model without the port s_axi_arready must fail the check.
-views-check-bad: views
-	@mkdir -p $(VIEW_WORK)/bad
-	awk 'index($$0, "pin(\"s_axi_arready\")") { skip = 1; depth = 0 } \
-	    skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) skip = 0; next } 1' \
-	    $(VIEWS)/ackagg_slow.lib > $(VIEW_WORK)/bad/ackagg_slow.lib
-	if CHECK_SLOW_LIB=$(VIEW_WORK)/bad/ackagg_slow.lib $(view_check) > $(VIEW_WORK)/bad/check.log 2>&1; then \
-	    echo "views-check-bad: the check passed a model without s_axi_arready"; exit 1; fi
-	grep -E '^(FAIL|views)' $(VIEW_WORK)/bad/check.log
+# The check runs in parts, each in a session of its own: the abstract against
+# the layout and the pin order, then for each case the SDC in a fresh session,
+# the block's port slacks and the model's in the same bench. Every part runs,
+# and the target fails if any rule failed or a part ended without its verdict.
+check_views := $(REPO_DIR)/scripts/check_views.tcl
+view_check_abstract = $(view_env) CHECK_STEP=abstract CHECK_DEF=$(VIEW_SOURCE)/ackagg.def PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
+    $(OPENROAD) -exit -no_splash $(check_views)
+# $(call view_check_step,CASE,STEP)
+view_check_step = $(call view_case,$(1)) $(view_env) CHECK_STEP=$(2) \
+    $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(check_views)
+view_check_logs := $(VIEW_WORK)/check_abstract.log \
+    $(foreach case,$(view_cases),$(foreach step,sdc block model,$(VIEW_WORK)/check_$(case)_$(step).log))
+
+views-check: views $(view_cases:%=$(VIEW_WORK)/%_undriven.sdc) $(view_cases:%=$(VIEW_WORK)/%_resolved.sdc)
+	@rm -f $(view_check_logs)
+	@status=0; \
+	$(view_check_abstract) > $(VIEW_WORK)/check_abstract.log 2>&1 || status=1; \
+	$(foreach case,$(view_cases),$(foreach step,sdc block model,\
+	    $(call view_check_step,$(case),$(step)) > $(VIEW_WORK)/check_$(case)_$(step).log 2>&1 || status=1;)) \
+	for log in $(view_check_logs); do \
+	    grep -E '^(pass|note|FAIL|views)' $$log; \
+	    if ! grep -q '^views .*: every rule passed$$' $$log; then \
+	        grep -q '^views ' $$log || { echo "FAIL run: $$log ends without a verdict"; tail -3 $$log; }; status=1; fi; \
+	done; \
+	exit $$status
+
+# Each bad view must fail its part of the check by the named rules: a LEF with
+# pt_out_flit[5] one M4 track (48 nm) north, the functional slow model with
+# in_record[0]'s setup arc 40 ps longer, the fast corner's SDC in place of the
+# slow one's, and the mode's own SDC, which sources the sign-off's procedures.
+VIEW_BAD := $(VIEW_WORK)/bad
+# $(call view_must_fail,NAME,COMMAND,RULES)
+view_must_fail = $(2) > $(VIEW_BAD)/$(1).log 2>&1; status=$$?; grep -E '^(FAIL|views)' $(VIEW_BAD)/$(1).log | cut -c1-240; \
+    if [ $$status -eq 0 ]; then echo "views-check-bad: the $(1) case passed"; exit 1; fi; \
+    for rule in $(3); do grep -q "^FAIL $$rule:" $(VIEW_BAD)/$(1).log \
+        || { echo "views-check-bad: the $(1) case did not fail by rule $$rule"; exit 1; }; done
+
+views-check-bad: views $(VIEW_WORK)/func_slow_undriven.sdc $(VIEW_WORK)/func_slow_resolved.sdc
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)
+	awk '/^  PIN pt_out_flit\[5\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; pin = 0 } 1' \
+	    $(VIEWS)/ackagg.lef > $(VIEW_BAD)/ackagg.lef
+	@$(call view_must_fail,lef,CHECK_LEF=$(VIEW_BAD)/ackagg.lef $(view_check_abstract),pin-order pass-through)
+	awk 'index($$0, "pin(\"in_record[0]\")") { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	    setup && /values\(/ { table = 1 } \
+	    table { rest = $$0; line = ""; \
+	        while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { line = line substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 40); \
+	            rest = substr(rest, RSTART + RLENGTH) } \
+	        $$0 = line rest; if (rest ~ /\);/) { table = 0; if (++tables == 2) setup = pin = 0 } } 1' \
+	    $(VIEWS)/ackagg_func_slow.lib > $(VIEW_BAD)/ackagg_func_slow.lib
+	CHECK_OUT=$(VIEW_BAD) $(call view_check_step,func_slow,block) > $(VIEW_BAD)/block.log 2>&1 \
+	    || { tail -5 $(VIEW_BAD)/block.log; exit 1; }
+	@$(call view_must_fail,model,CHECK_OUT=$(VIEW_BAD) CHECK_LIB=$(VIEW_BAD)/ackagg_func_slow.lib \
+	    $(call view_check_step,func_slow,model),func_slow-arcs)
+	@$(call view_must_fail,sdc_corner,CHECK_SDC=$(VIEWS)/ackagg_func_fast.sdc $(call view_check_step,func_slow,sdc),sdc-ports)
+	@$(call view_must_fail,sdc_source,CHECK_SDC=$(REPO_DIR)/constraints/ackagg_func.sdc \
+	    $(call view_check_step,func_slow,sdc),sdc-alone)
