@@ -42,6 +42,9 @@ set south_pin_pitch 0.432
 # power grid
 set rail_width 0.018
 set mesh_strip_width 0.2
+set band_bar_height 1.6
+set band_bar_gap 0.5
+set band_hole_clearance 0.06
 set edge_strap_offset 1.0
 set strap_width 1.6
 set m9_pair_spacing 1.7
