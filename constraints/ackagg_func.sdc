@@ -12,6 +12,14 @@ create_clock -name axi_clk -period 1882 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# between the clocks
+# The chip divides axi_clk from the core root, so its pin may arrive up to
+# 40 ps from clk's either way. Paths between the clocks carry that on top.
+set_clock_uncertainty -setup 70 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 70 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # scan held off
 # scan_en is 0 in this mode; shift paths through SI are timed in the shift mode.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {

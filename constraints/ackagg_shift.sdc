@@ -7,6 +7,13 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# between the clocks
+# The two pins may arrive up to 40 ps apart, as in the functional mode.
+set_clock_uncertainty -setup 70 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 70 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # scan enabled
 # scan_en is 1 for the whole mode, so every register loads from its SI pin.
 set_case_analysis 1 [get_ports scan_en]
