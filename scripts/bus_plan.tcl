@@ -46,12 +46,16 @@ step "libraries ($corner)"
 
 read_def $def_file
 step "layout"
+
+# The port delays count from the mean clock arrival, which the constraints
+# take when they are read, so the parasitics must be in before them.
+read_spef $spef_file
+step "parasitics"
 set ::clock_tree_built 1
 load_design_settings
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-read_spef $spef_file
-step "parasitics"
+step "constraints"
 report_worst_slack -$side -digits 1
 
 set block [ord::get_db_block]
