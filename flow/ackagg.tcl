@@ -42,9 +42,6 @@ set south_pin_pitch 0.432
 # power grid
 set rail_width 0.018
 set mesh_strip_width 0.2
-set band_bar_height 1.6
-set band_bar_gap 0.5
-set band_hole_clearance 0.06
 set edge_strap_offset 1.0
 set strap_width 1.6
 set m9_pair_spacing 1.7
@@ -74,12 +71,10 @@ set clock_max_sink_slew 55
 set macro_clock_pins {rclk wclk}
 
 # Each macro's clock buffer stands in the channel just past the pin keep-out.
-# Its delay is first taken as estimated and then as measured, and the way to
-# the tree net that feeds it is priced in ps per um.
+# Its delay is first taken as estimated and then as measured.
 set macro_tap_cell BUFx12f_ASAP7_75t_SL
 set macro_tap_offset 2.0
 set macro_tap_delay 25
-set macro_clock_distance_price 0.5
 
 # One buffer of the chain that delays the AXI tree to the core tree, about
 # 20 ps at the slow corner.

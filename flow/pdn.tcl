@@ -69,8 +69,6 @@ foreach name {VDD VSS} {
 }
 puts "power grid: $strips M8 strips over the rails"
 
-source $flow_dir/pdn_band.tcl
-
 # every shape of both nets joined
 foreach name {VDD VSS} {
     if {![check_power_grid -net $name]} { error "power grid: $name is not connected" }
