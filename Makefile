@@ -11,6 +11,7 @@ BENCH_TESTS := $(shell python3 -c "import json;print(' '.join(a.split('=')[1].sp
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include scripts/hold.mk
 
 # two-state bench in Verilator, as sign-off builds it
 VERILATOR ?= verilator
@@ -54,9 +55,9 @@ ci-flow: place check-floorplan equivalence
 
 .PHONY: ci ci-signoff ci-flow
 
-# pin order for the neighbours, generated from the placed design
-pin-order: $(OUT)/place/ackagg.def
-	python3 scripts/pin_order.py $(OUT)/place/ackagg.def doc/pin_order.rst
+# pin order for the neighbours, generated from the final layout
+pin-order: $(VIEW_SOURCE)/ackagg.def
+	python3 scripts/pin_order.py $(VIEW_SOURCE)/ackagg.def $(PIN_ORDER_DOC)
 
 .PHONY: pin-order
 
@@ -72,49 +73,7 @@ bump-sites-check: $(OUT)/final/ackagg.def
 
 .PHONY: bump-sites bump-sites-check
 
-# bus plan of the crossbars and the pass-through, from the routed layout
-BUS_PLAN_DEF ?= $(OUT)/final/ackagg.def
-BUS_PLAN_SPEF ?= $(OUT)/final/ackagg.spef
-BUS_PLAN_DIR ?= $(OUT)/bus_plan
-BUS_PLAN_DOC ?= $(ROOT)/doc/bus_plan.rst
-bus_plan_inputs = BUS_PLAN_DEF=$(BUS_PLAN_DEF) BUS_PLAN_SPEF=$(BUS_PLAN_SPEF)
-
-bus-plan: $(BUS_PLAN_DEF)
-	mkdir -p $(BUS_PLAN_DIR)
-	rm -f $(BUS_PLAN_DIR)/slow.tsv $(BUS_PLAN_DIR)/fast.tsv
-	$(bus_plan_inputs) BUS_PLAN_CORNER=slow BUS_PLAN_OUT=$(BUS_PLAN_DIR)/slow.tsv \
-	    $(call run_layout,$(ROOT)/scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/slow.log)
-	$(bus_plan_inputs) BUS_PLAN_CORNER=fast BUS_PLAN_OUT=$(BUS_PLAN_DIR)/fast.tsv \
-	    $(call run_layout,$(ROOT)/scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/fast.log)
-	python3 $(ROOT)/scripts/bus_plan.py --def $(BUS_PLAN_DEF) --spef $(BUS_PLAN_SPEF) \
-	    --slow $(BUS_PLAN_DIR)/slow.tsv --fast $(BUS_PLAN_DIR)/fast.tsv --out $(BUS_PLAN_DOC)
-
-# The bus plan must refuse a missing SPEF, the placed layout, the final layout
-# with its wires taken out and a session file with a broken line.
-BUS_PLAN_BAD := $(OUT)/bus_plan_bad
-BUS_PLAN_PLACED ?= $(OUT)/place/ackagg.def
-bus_plan_bad_check = grep -m1 '^FAIL bus plan' $(BUS_PLAN_BAD)/$(1).log \
-    || { echo "bus-plan-bad: no FAIL line for the $(1) case"; tail -5 $(BUS_PLAN_BAD)/$(1).log; exit 1; }
-# $(call bus_plan_refused,CASE,SETTINGS)
-bus_plan_refused = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bus-plan $(2) \
-    BUS_PLAN_DIR=$(BUS_PLAN_BAD)/$(1) BUS_PLAN_DOC=$(BUS_PLAN_BAD)/$(1).rst > $(BUS_PLAN_BAD)/$(1).log 2>&1; \
-    then echo "bus-plan-bad: the $(1) case was accepted"; exit 1; fi; $(call bus_plan_bad_check,$(1))
-
-bus-plan-bad: $(BUS_PLAN_DEF)
-	rm -rf $(BUS_PLAN_BAD)
-	mkdir -p $(BUS_PLAN_BAD)
-	@$(call bus_plan_refused,spef,BUS_PLAN_SPEF=$(BUS_PLAN_BAD)/missing.spef)
-	@$(call bus_plan_refused,placed,BUS_PLAN_DEF=$(BUS_PLAN_PLACED))
-	awk '/^ *(\+ ROUTED|NEW) / { if (/;$$/) print "      ;"; next } { print }' $(BUS_PLAN_DEF) > $(BUS_PLAN_BAD)/unrouted.def
-	@$(call bus_plan_refused,unrouted,BUS_PLAN_DEF=$(BUS_PLAN_BAD)/unrouted.def)
-	sed '5s/\t[^\t]*$$//' $(BUS_PLAN_BAD)/unrouted/slow.tsv > $(BUS_PLAN_BAD)/broken.tsv
-	@if python3 $(ROOT)/scripts/bus_plan.py --def $(BUS_PLAN_BAD)/unrouted.def --spef $(BUS_PLAN_SPEF) \
-	    --slow $(BUS_PLAN_BAD)/broken.tsv --fast $(BUS_PLAN_BAD)/unrouted/fast.tsv --out $(BUS_PLAN_BAD)/broken.rst \
-	    > $(BUS_PLAN_BAD)/broken.log 2>&1; then echo "bus-plan-bad: the broken case was accepted"; exit 1; fi; \
-	    $(call bus_plan_bad_check,broken)
-	rm -f $(BUS_PLAN_BAD)/unrouted.def
-
-.PHONY: bus-plan bus-plan-bad
+include scripts/bus_plan.mk
 
 # the project's own targets on the final layout: outline, utilization, SLVT,
 # macros, keep-outs, pins, supply layers, chains, and port-register skew
@@ -153,7 +112,8 @@ SIGNOFF_FLAGS ?=
 CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
     scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-bad \
-    views-check views-check-bad bus-plan-bad equivalence equivalence-bad
+    views-check views-check-bad bus-plan-bad bus-plan-check-bad hold-classes hold-classes-bad \
+    equivalence equivalence-bad
 
 signoff: gds
 	$(MAKE) --no-print-directory images views bus-plan

@@ -1,10 +1,12 @@
 # ackagg clock trees: clk and axi_clk from the south pins, macros on the
-# register tree, then setup and hold repair at both corners
+# register tree, chains along its leaves, then setup and hold repair at both
+# corners
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/stage.tcl
+source $flow_dir/scan.tcl
 
 read_db $build_dir/place/ackagg.odb
 load_design_settings
@@ -45,10 +47,16 @@ set core_mean [mean_clock_arrival clk slow]
 
 # macros on the register tree
 # Each macro gets a buffer of its own in the channel beside its clock pins. It
-# hangs on the tree net near the macro whose arrival, with the buffer's delay,
-# comes closest to the mean arrival of the registers, so the macro is clocked
-# with the registers around it. A second pass corrects the buffer's delay by
-# what was measured.
+# hangs on a tree net near the macro whose arrival, with the buffer's delay,
+# comes closest to the mean arrival of the registers less a lead.
+#
+# The register file wants 50 ps of hold at its inputs and gives its read data
+# 218 ps after the clock, so it is clocked ahead of the registers that write
+# and read it. A lead of 80 ps at the slow corner is about 50 ps at the fast
+# one, where the write side's hold binds, and the write side had 190 ps of
+# setup to spare in run R3.
+set macro_lead 80
+
 proc tree_nets {roots} {
     set found {}
     set queue $roots
@@ -68,14 +76,14 @@ proc tree_nets {roots} {
     dict values $found
 }
 
-# Midpoint of the early and late rising arrival at a pin, slow corner.
-proc rise_arrival {pin_name} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+# Midpoint of the early and late rising arrival at a pin, slow corner unless named.
+proc rise_arrival {pin_name {scene slow}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin_name]]
     if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return "" }
     expr {($early + $late) / 2}
 }
 
-# {net x y arrival} for every tree net driven by a buffer.
+# net name -> {net x y arrival} for every tree net driven by a buffer
 set taps_of_tree {}
 foreach net [tree_nets [list [$block findNet clk]]] {
     foreach term [$net getITerms] {
@@ -84,26 +92,35 @@ foreach net [tree_nets [list [$block findNet clk]]] {
         set arrival [rise_arrival "[$driver getName]/Y"]
         if {$arrival eq ""} continue
         lassign [$term getAvgXY] found x y
-        lappend taps_of_tree [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $arrival]
+        dict set taps_of_tree [$net getName] [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $arrival]
     }
 }
 
-# The distance to the net's driver is priced too, since a long wire costs
-# delay and slew that the estimate of the buffer's delay leaves out.
-proc best_net {x y aim} {
-    global taps_of_tree macro_clock_distance_price
-    set best ""
-    set best_error 1e30
-    foreach entry $taps_of_tree {
+# A tap hangs on a branch of the tree nets nearest to it: those nets and the
+# nets above them, as {net arrival}. A net higher up is driven from farther
+# away but already reaches the area.
+proc branch_nets {x y {count 4}} {
+    global taps_of_tree
+    set near {}
+    dict for {name entry} $taps_of_tree {
         lassign $entry net net_x net_y arrival
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        set error [expr {abs($arrival - $aim) + $macro_clock_distance_price * $distance}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best $net
+        lappend near [list $name [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    }
+    set branch {}
+    foreach item [lrange [lsort -real -index 1 $near] 0 [expr {$count - 1}]] {
+        set name [lindex $item 0]
+        while {[dict exists $taps_of_tree $name] && ![dict exists $branch $name]} {
+            lassign [dict get $taps_of_tree $name] net net_x net_y arrival
+            dict set branch $name [list $net $arrival]
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq ""} break
+            set name [[[$driver findITerm A] getNet] getName]
         }
     }
-    return $best
+    dict values $branch
 }
 
 set macro_taps {}
@@ -115,7 +132,10 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     set box [$inst getBBox]
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -1 : 1}]
     set tap_x [expr {$pin_x + $side * $macro_tap_offset}]
-    set net [best_net $tap_x $pin_y [expr {$core_mean - $macro_tap_delay}]]
+    set aim [expr {$core_mean - $macro_lead - $macro_tap_delay}]
+    set net [lindex [lsort -real -index 1 [lmap entry [branch_nets $tap_x $pin_y] {
+        list [lindex $entry 0] [expr {abs([lindex $entry 1] - $aim)}]
+    }]] 0 0]
     set pins {}
     foreach pin $macro_clock_pins {
         [$inst findITerm $pin] connect $net
@@ -124,30 +144,70 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
     insert_buffer -buffer_cell $macro_tap_cell -load_pins $pins -location [list $tap_x $pin_y] \
         -buffer_name clock_macro_$name -net_name clock_macro_$name
-    lappend macro_taps [list $inst $tap_x $pin_y]
+    set tap [net_driver [[$inst findITerm [lindex $macro_clock_pins 0]] getNet]]
+    insert_buffer -buffer_cell $macro_tap_cell -load_pins [list "[$tap getName]/A"] -location [list $tap_x $pin_y] \
+        -buffer_name clock_macro_feed_$name -net_name clock_macro_feed_$name
+    lappend macro_taps [list $inst $tap_x $pin_y [net_driver [[$tap findITerm A] getNet]]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-foreach entry $macro_taps {
-    lassign $entry inst tap_x tap_y
-    foreach term [[[$inst findITerm [lindex $macro_clock_pins 0]] getNet] getITerms] {
-        if {[$term isOutputSignal]} { set tap_inst [$term getInst] }
+# The buffer's delay grows with the wire from a net higher up, so each
+# macro tries the nets of its branches that could come near the aim, as
+# measured, and keeps the closest. A feed buffer stands at the point of the
+# tree net nearest to the macro and drives the way to the tap, so that the
+# long wire loads neither the tree net nor the registers below it. Taps that
+# share a net change each other's wire, so a second round measures again.
+proc nearest_point {net x y dbu skip} {
+    set best {}
+    set best_distance 1e30
+    foreach term [$net getITerms] {
+        if {[$term getInst] eq $skip} continue
+        lassign [$term getAvgXY] found term_x term_y
+        set distance [expr {abs($term_x - $x * $dbu) + abs($term_y - $y * $dbu)}]
+        if {$distance < $best_distance} {
+            set best [list [expr {int($term_x)}] [expr {int($term_y)}]]
+            set best_distance $distance
+        }
     }
-    set input [$tap_inst findITerm A]
-    set arrival [rise_arrival "[$inst getName]/[lindex $macro_clock_pins 0]"]
-    set delay [expr {$arrival - [rise_arrival "[$tap_inst getName]/A"]}]
-    set net [best_net $tap_x $tap_y [expr {$core_mean - $delay}]]
-    if {$net ne [$input getNet]} {
-        $input disconnect
-        $input connect $net
+    return $best
+}
+
+set macro_aim [expr {$core_mean - $macro_lead}]
+for {set round 0} {$round < 2} {incr round} {
+    foreach entry $macro_taps {
+        lassign $entry inst tap_x tap_y feed
+        set pin "[$inst getName]/[lindex $macro_clock_pins 0]"
+        set input [$feed findITerm A]
+        set kept [$input getNet]
+        set kept_place [$feed getLocation]
+        set kept_miss [expr {abs([rise_arrival $pin] - $macro_aim)}]
+        foreach candidate [branch_nets $tap_x $tap_y] {
+            lassign $candidate net arrival
+            if {$arrival > $macro_aim || $arrival < $macro_aim - 100} continue
+            $input disconnect
+            $feed setLocation {*}[nearest_point $net $tap_x $tap_y $dbu $feed]
+            $input connect $net
+            estimate_parasitics -placement
+            set miss [expr {abs([rise_arrival $pin] - $macro_aim)}]
+            if {$miss < $kept_miss} {
+                set kept $net
+                set kept_place [$feed getLocation]
+                set kept_miss $miss
+            }
+        }
+        if {[$input getNet] ne $kept} {
+            $input disconnect
+            $input connect $kept
+        }
+        $feed setLocation {*}$kept_place
+        estimate_parasitics -placement
     }
 }
-estimate_parasitics -placement
 foreach entry $macro_taps {
     set inst [lindex $entry 0]
-    puts [format "clock tree: %s at %.1f ps, registers at %.1f ps" [$inst getName] \
-        [rise_arrival "[$inst getName]/[lindex $macro_clock_pins 0]"] $core_mean]
+    puts [format "clock tree: %s at %.1f ps, registers at %.1f ps, aim %.1f ps" [$inst getName] \
+        [rise_arrival "[$inst getName]/[lindex $macro_clock_pins 0]"] $core_mean $macro_aim]
 }
 report_cts -out_file $reports/cts.txt
 
@@ -167,6 +227,20 @@ for {set step 0} {$step < 40} {incr step} {
         -buffer_name clock_axi_delay -net_name clock_axi_delay
     estimate_parasitics -placement
 }
+
+# scan chains along the leaves
+# Restitched now, so that hold repair below sees the new order. Leaves are
+# ranked by their arrival at the fast corner, where hold is repaired.
+set leaf_arrivals {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_arrivals $leaf]} continue
+    set arrival [rise_arrival "[$inst getName]/CLK" fast]
+    if {$arrival eq ""} { error "no clock arrival at [$inst getName]/CLK" }
+    dict set leaf_arrivals $leaf $arrival
+}
+scan_restitch $block $scan_chains $lockup_cell $leaf_arrivals
 detailed_placement
 read_sdc $sdc_func
 estimate_parasitics -placement
