@@ -6,7 +6,7 @@ usage: bump_sites.py LAYOUT.def OUT.toml [--shift DX,DY]
 The chip's bump plan is not known yet, so the specification (section Layers
 and power) assumes bumps on a 50 um pitch per net, VDD and VSS taking turns
 every 25 um along each row, with the rows 50 um apart and staggered. One row
-runs along the middle of the macro band, ROW_Y above the die's lower edge, and
+runs ROW_Y above the die's lower edge, which centres the two rows on the die, and
 the columns are centred on the die. Each bump is taken as a 16 um square pad
 that feeds every M9 strap of its net under it, at points 2 um apart along the
 strap. A pad that overhangs the die feeds the part of the strap under it.
@@ -19,7 +19,7 @@ import sys
 PITCH = 50.0
 PAD = 16.0
 STEP = 2.0
-ROW_Y = 105.5
+ROW_Y = 36.7
 NETS = ("VDD", "VSS")
 
 

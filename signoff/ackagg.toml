@@ -2,9 +2,9 @@
 include = ["signoff/ackagg.limits.toml", "signoff/ackagg.bumps.toml"]
 design = "design.json"
 
-# The timing audit searches from each of the 2,567 ports in turn, about 2 s a
-# port at this size, which the default time-out of 60 minutes cuts short.
-patience = 4
+# The timing audit searches from every input twice, about 3 s an input at this
+# size, and took 2 h 41 min on the routed layout, so its time-out is 8 hours.
+patience = 8
 
 # clk and axi_clk come from one root, axi_clk divided by two outside the block
 related_clocks = [["clk", "axi_clk"]]
