@@ -71,7 +71,7 @@ $(OUT)/route/stamp: $(OUT)/grt/ackagg.odb FORCE
 $(OUT)/final/stamp: $(OUT)/route/ackagg.odb FORCE
 	$(call stamp,$(final_inputs),)
 
-$(OUT)/gds/stamp: $(OUT)/final/ackagg.odb FORCE
+$(OUT)/gds/stamp: $(OUT)/final/ackagg.def FORCE
 	$(call stamp,$(gds_inputs),ALLOW_EMPTY=$(GDS_ALLOW_EMPTY))
 
 $(OUT)/synth/ackagg.v: $(OUT)/synth/stamp
@@ -92,8 +92,16 @@ $(OUT)/grt/ackagg.odb $(OUT)/grt/ackagg.guide &: $(OUT)/grt/stamp
 $(OUT)/route/ackagg.odb: $(OUT)/route/stamp
 	$(call run_layout,$(REPO_DIR)/flow/route.tcl,$(OUT)/route/ackagg.log)
 
-$(OUT)/final/ackagg.odb $(OUT)/final/ackagg.def $(OUT)/final/ackagg.v $(OUT)/final/ackagg.spef &: $(OUT)/final/stamp
+$(OUT)/final/ackagg.odb $(OUT)/final/ackagg.v $(OUT)/final/ackagg.spef &: $(OUT)/final/stamp
 	$(call run_layout,$(REPO_DIR)/flow/finish.tcl,$(OUT)/final/ackagg.log)
+
+include $(REPO_DIR)/flow/eco.mk
+
+# Sign-off reads the DEF and GDS under final/. The ECO stage's DEF takes the
+# place of the one that the final stage wrote there, and the GDS is streamed
+# from it.
+$(OUT)/final/ackagg.def: $(OUT)/eco/ackagg.def FORCE
+	cmp -s $< $@ || cp $< $@
 
 # The register file has no layout of its own and stays an empty cell.
 GDS_ALLOW_EMPTY ?= fakeregfile_.*
@@ -125,12 +133,12 @@ check-floorplan: $(OUT)/place/ackagg.odb
 	CHECK_DEF=$(OUT)/place/ackagg.def $(OPENROAD) -exit -no_splash $(REPO_DIR)/scripts/check_floorplan.tcl
 
 clean-layout:
-	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/place $(OUT)/cts $(OUT)/grt $(OUT)/route $(OUT)/final $(OUT)/gds
+	rm -rf $(OUT)/synth $(OUT)/floorplan $(OUT)/place $(OUT)/cts $(OUT)/grt $(OUT)/route $(OUT)/final $(OUT)/eco $(OUT)/gds
 
 # hand-off views: abstract, timing models and stand-alone constraints of both
 # modes at each corner, netlist and parasitics
 VIEWS := $(OUT)/views
-VIEW_SOURCE ?= $(OUT)/final
+VIEW_SOURCE ?= $(OUT)/eco
 VIEW_SPEF ?= $(VIEW_SOURCE)/ackagg.spef
 VIEW_WORK := $(OUT)/views_run
 PIN_ORDER_DOC ?= $(REPO_DIR)/doc/pin_order.rst

@@ -2,7 +2,7 @@
 # its agreement with the routed database and the sign-off's timing
 
 BUS_PLAN_DEF ?= $(OUT)/final/ackagg.def
-BUS_PLAN_SPEF ?= $(OUT)/final/ackagg.spef
+BUS_PLAN_SPEF ?= $(OUT)/eco/ackagg.spef
 BUS_PLAN_SPEC ?= $(ROOT)/doc/spec.rst
 BUS_PLAN_DIR ?= $(OUT)/bus_plan
 BUS_PLAN_DOC ?= $(ROOT)/doc/bus_plan.rst
