@@ -78,7 +78,7 @@ include scripts/bus_plan.mk
 # the project's own targets on the final layout: outline, utilization, SLVT,
 # macros, keep-outs, pins, supply layers, chains, and port-register skew
 TARGET_DEF ?= $(OUT)/final/ackagg.def
-TARGET_SPEF ?= $(basename $(TARGET_DEF)).spef
+TARGET_SPEF ?= $(OUT)/eco/ackagg.spef
 TARGET_DIR ?= $(OUT)/targets
 
 check-targets: $(TARGET_DEF)
