@@ -15,7 +15,7 @@ sim4-all:
 # register starts at X, and the netlist runs with -nospecify, so the kit's
 # cell models have no delays at all. The simulator settles the clock trees
 # before any register output moves, which scan-cells checks.
-NETLIST ?= $(BUILD)/ackagg/final/ackagg.v
+NETLIST ?= $(BUILD)/ackagg/eco/ackagg.v
 SIM_THREADS ?= 4
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_DIR := $(BUILD)/sim/gate
