@@ -23,21 +23,29 @@ Views
    * - ``ackagg.lef``
      - abstract, 370.17 x 123.39 um, every signal pin on M4 or M6, supply pins
        on M9, every layer blocked over the whole die
-   * - ``ackagg_slow.lib``, ``ackagg_fast.lib``
-     - timing models of the functional mode at the slow and the fast corner,
-       each written in a session of its own with extracted parasitics and the
-       block's own clock trees, in ps and fF
+   * - ``ackagg_func_slow.lib``, ``ackagg_func_fast.lib``,
+       ``ackagg_shift_slow.lib``, ``ackagg_shift_fast.lib``
+     - timing models of both modes at the slow and the fast corner, each
+       written in a session of its own with extracted parasitics, the block's
+       own clock trees and no port driver, in ps and fF
    * - ``ackagg.v``
      - final netlist, with the scan chains
    * - ``ackagg.spef``
      - extracted parasitics (one set of RC rules serves both corners)
-   * - ``ackagg_func.sdc``, ``ackagg_shift.sdc``
-     - constraints of the two modes, which source the sign-off command's port
-       budget procedures by their installed path
+   * - ``ackagg_func_slow.sdc`` and the three others
+     - constraints of each mode and corner that stand alone, with the port
+       budgets written out against the register clock pin nearest the mean
+       arrival at that corner
 
-``make views-check`` reads the views back and holds them to the layout. The
-models have no arcs on ``scan_en``, which the functional mode holds low, nor
-on the AXI inputs that the block does not read.
+``make views-check`` reads the views back and holds them to the layout, the
+LEF to the pin order, each SDC to what the block's own constraints resolve to,
+and each model's port slacks to the block's within 0.5 ps optimistic and 2 ps
+pessimistic. The models' delay arcs carry no derate, so the top applies its
+own 5% to the block's instance; their setup and hold arcs include the block's
+derates and no clock uncertainty. The functional models have no arcs on
+``scan_en``, which that mode holds low, nor on the AXI inputs that the block
+does not read. Hold inside the block reads 4 to 6 ps worse in flat timing at a
+top than alone, so the chip should keep that margin on the block's ports.
 
 Time the models with propagated clocks, one corner at a time. With both models
 in one session and ideal clocks, the first model's tree latency was
@@ -70,6 +78,11 @@ registers see. In run R3 the mean arrivals at the port registers were:
      - 191.9
      - 3.0 (slow), 8.4 (fast)
 
+The chip must deliver the ``clk`` and ``axi_clk`` pins within 40 ps of each
+other at every corner. The block times every path between the two clocks with
+that much on top of each clock's own uncertainty (70 ps for setup, 48 ps for
+hold), as the specification derives in section Clocks.
+
 In the shift mode both clocks run at 100 MHz in phase.
 
 Reset
@@ -94,17 +107,30 @@ Power
 
 Power comes in on M9 only. The grid is M9 straps, 1.6 um wide in VDD and VSS
 pairs, with an M8 strip over every cell rail and via stacks down to the rails
-and the macros. The block assumes bumps on a 50 um pitch per net, VDD and
-VSS taking turns every 25 um along two rows 50 um apart, each a 16 um pad
-over the straps. ``scripts/bump_sites.py`` writes those points for the drop
-analysis, and a different bump plan must be entered there. The drop at those
-points is over its 3% limit (see the pending list).
+and the macros. The drop is computed with each of the sixteen register files
+at its Liberty power at the workload, about 5.85 mW, which covers the
+specification's 4 mW per SRAM at full rate, and the logic at the workload's
+activity, 145 mW in all.
+
+The block assumes a regular bump array that the chip must honour: 16 um square
+pads on a 50 um pitch per net, VDD and VSS taking turns every 25 um along each
+row, rows 50 um apart and staggered, with the rows at 36.7 and 86.7 um above
+the block's lower edge and the columns centred on the block.
+``scripts/bump_sites.py`` writes the feed points for the drop analysis, and a
+different bump plan must be entered there. At this array the drop is 6.14%
+(VDD) and 6.35% (VSS) on run R3's layout, over the 3% limit. On a trial grid of
+run R4, shifting the array by half a pitch moved the VDD drop from 3.12% to
+4.36%, so the result depends on where the chip puts its bumps. The drop is open (see the pending
+list).
 
 Pins
 ====
 
 The pin order for the neighbours is ``doc/pin_order.rst``, generated from the
-placed layout by ``make pin-order``. Ingress link pins are on the north half of
+final layout by ``make pin-order``, pin by pin with layer, track and offset
+along each edge. Each pass-through input on the west edge stands at the same
+offset and layer as its output on the east edge, so neighbours that abut line
+up. Ingress link pins are on the north half of
 the west edge and egress link pins on the north half of the east edge; the
 pass-through enters on the south half of the west edge and leaves at the same
 heights on the east edge. Clocks, resets, AXI and scan pins are on the south

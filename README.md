@@ -12,11 +12,13 @@ in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 
 The design is **not signed off**. `make signoff` builds it from a clean
 checkout and runs the whole sign-off in both modes at every corner on the
-routed and merged layout (run R3, 1 h 22 min, 17.4 GB). Routing, DRC, LVS,
-timing, power, equivalence and the bench pass. The static drop at the assumed
-bump sites is over its limit, and the sign-off's timing audit (clocks, sdc,
-constrained, exceptions) needs about three hours a mode at this size and was
-stopped. Both are listed in `signoff/pending` and in `runs/r3_release_build.rst`.
+routed and merged layout. Run R3 (commit bc1955b) passed routing, DRC, LVS,
+timing, power, equivalence and the bench, and the timing audit (clocks, sdc,
+constrained, exceptions) passed on R3's layout when given its time, 2 h 41 min
+(run R4, `runs/r4_closure.rst`). The static drop at the assumed bump sites is
+over its limit and is the one item in `signoff/pending`, with three recorded
+attempts. A whole `make signoff` takes about three hours because of the audit.
+No whole sign-off of the current commit has been run yet.
 
 **RTL freeze** is declared at commit d8a2c3c. The RTL has not changed since
 commit e43733c. From here on an RTL change needs a reason from a report, a
@@ -34,6 +36,7 @@ scan netlist fills 47.9% of it).
 | Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +33.6 ps worst setup slack, extracted | R3, sign-off slack | bc1955b |
 | Hold, SS and FF | met, 8 ps uncertainty | +20.3 ps (SS), +8.4 ps (FF) | R3, sign-off slack | bc1955b |
 | Shift mode at 100 MHz | met | +4.68 ns setup, +8.4 ps hold | R3, sign-off slack | bc1955b |
+| Hold buffers | no target | 5,411 (R3: 14,513); by class in `runs/r4_closure.rst` | F4, `make hold-classes` | b9087b5 |
 | Port registers from the mean clock arrival | within 30 ps | 12.7 ps (SS), 12.3 ps (FF) | R3, `make check-targets` | bc1955b |
 | Cells with scan | about 50,000 | 113,278 at synthesis, 146,052 placed with the trees and repair | R3 | bc1955b |
 | Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | R3 | d8a2c3c |
@@ -41,10 +44,10 @@ scan netlist fills 47.9% of it).
 | SLVT share | at most 32% | 17.6% of the routed cells | R3, `make check-targets` | bc1955b |
 | Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain, 0.04% apart; every bit shifted through | R3, `make check-targets scan-shift` | bc1955b |
 | Control outputs after reset | known | none unknown, on the RTL and the netlist | R3, `make reset-x reset-x-rtl` | bc1955b |
-| Static IR drop | at most 3% per rail | 10.09% (VDD), 10.44% (VSS) at the bump sites, worst in the macros | R3, sign-off ir | bc1955b |
+| Static IR drop | at most 3% per rail | 6.14% (VDD), 6.35% (VSS) with the register files at their Liberty power; best trial 3.12% (VDD) | R4, sign-off ir on R3's layout | bc1955b |
 | Router, DRC, LVS | clean | 0 router violations, 0 deck markers in 99 windows, no short or open | R3 | bc1955b |
 | Power at the workload | no limit | 209.1 mW, of it 157.5 mW in the macros | R3, sign-off power | bc1955b |
-| Sign-off | SIGNOFF PASS | FAIL: static drop open, timing audit stopped | R3 | bc1955b |
+| Sign-off | SIGNOFF PASS | not signed off: the static drop is open; the audit passed on R3's layout | R3, R4 | bc1955b |
 
 The bench figures are the sign-off command's. It also measured 98.5% of lines
 and 95.6% of branches covered, 27 of 30 mutants caught and 19 of 20 in
