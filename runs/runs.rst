@@ -64,6 +64,33 @@ typical-only view are estimates.
      - 0
      - 0 router violations, 0 deck markers in 99 windows; drop 10.09% and 10.44% at bump sites
      - 19,469 um2 of cells, 54.2% utilization
+   * - R4, record R4
+     - bc1955b (R3's layout)
+     - timing audit alone, and drop trials, on R3's routed layout
+     - +33.6 (R3)
+     - 0
+     - audit passed in 2 h 41 min
+     - 0
+     - drop 6.14% and 6.35% with the new limits; best trial 3.12% (its M8 bars broke 19,473 router rules)
+     - as R3
+   * - E2, record E2
+     - R3's layout, new inter-clock uncertainty
+     - ECO stage, then sign-off slack, electrical and routing
+     - +33.6 (sign-off)
+     - 0
+     - -31.6 FF before, +10.3 after (sign-off)
+     - 0
+     - 0 router violations after the ECO
+     - 24,337 um2 of cells (2,615 hold buffers added)
+   * - F4, record R4
+     - b9087b5
+     - flow to the final stage (3 min 15 s, 8 threads)
+     - +25.1 (flow)
+     - 0
+     - +24.9 slow, +7.6 fast (flow); 5,411 hold buffers
+     - 0
+     - 0 router violations; not signed off
+     - 23,569 um2 of cells, 53% utilization
 
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1
