@@ -112,7 +112,7 @@ SIGNOFF_FLAGS ?=
 CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
     scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-bad \
-    views-check views-check-bad bus-plan-bad bus-plan-check-bad hold-classes hold-classes-bad \
+    views-check views-check-bad bus-plan-bad bus-plan-check bus-plan-check-bad hold-classes hold-classes-bad \
     equivalence equivalence-bad
 
 signoff: gds
