@@ -278,14 +278,23 @@ the testbench run (``test=...``) or flow run that covers the case.
        its stop bit stays set.
      - ``test=backpressure`` (held link only)
    * - 30
-     - At 90% load with the age limit at 1,000 ticks, the oldest expired pair
-       was found 18,904 cycles after it became pending, about two sweep
-       rounds later than the limit plus one round allows.
-     - low
-     - Open. The bench allows the limit plus three rounds and records the
-       observation. The cause (cancelled and skipped sweeps, or tick
-       rounding) is not traced yet.
-     - ``test=expiry``
+     - At 90% load with the age limit at 1,000 ticks, the expiry run found
+       expired pairs up to 4,400 cycles late, about three sweep rounds, and
+       failed on 2 of 30 seeds. A busy row is passed over for a whole round
+       when its own record sits in the bank input register as the pointer
+       reaches it, about once in nine rounds, and again in the next round
+       with the same odds. Worse, a row busy every third slot with one other
+       row between cancels every sweep of its row, the pointer stays there,
+       and no other row of the bank is swept while the pattern lasts.
+     - medium
+     - Records test the expiry as sweeps do, so the record that bars or
+       cancels a sweep finds the pair expired in the sweep's place, and a
+       cancelled sweep moves the pointer past its row. Every idle slot now
+       moves the pointer on, every row is read within 128 idle slots of its
+       bank, and the bound of the specification, section Age and expiry,
+       holds. The bench holds each acknowledgment to that bound, counted
+       from the bank's own idle slots.
+     - ``test=expiry``, ``make bench-seeds``
    * - 31
      - Fed at bumps 50 um apart per net, the register files draw 157.5 mW of
        the block's 209.3 mW, about 14 mA each, and each takes it through the
@@ -298,3 +307,53 @@ the testbench run (``test=...``) or flow run that covers the case.
        bumps at both of its ends or a second vertical supply layer over the
        macros.
      - run R3, sign-off ir
+
+Mutants
+=======
+
+The sign-off's mutant check of run R3 left four mutants alive. The two in the
+M2 prefix AND are now caught, and no input reaches the other two. With the
+changes of run E1 the check catches 29 of 30 and 19 of 20 in control logic,
+and only those two survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Outcome
+   * - ``from_zero[213]`` and ``from_zero[306]`` stuck at 1 in the M2 prefix
+       AND of bank 4, that is bit 21 of level 3 as it enters bit 29 of
+       level 4, and bit 50 of level 2 as it enters bit 54 of level 3
+     - Caught by ``test=window``. The run that wraps from bit 63 then skips a
+       hole at bits 14 to 21 (or 47 to 50) and clears received bits beyond
+       it, and the acknowledgment is wrong. The case covers every hole
+       position in every bank, which catches an operand stuck at 1 in any
+       AND of the tree from bit 0 that drives a bit below 63.
+   * - bit 1 of ``above | below_last`` stuck at 0 in ``last_range`` of bank 3
+     - Not reachable, see below.
+   * - ``input_is_sweep`` stuck at 1 in bank 5
+     - Not reachable, see below.
+
+The last range only enters the due test as due_below and not reach_last, and
+due_below is the wrap flag, which is set only when (cum_seq − last_fwd) mod
+2^24 is 2^24 − 64 or more. With fwd_pending set the op is due anyway, so the
+range matters only with fwd_pending clear. Every op leaves its pair in one of
+three ways: with fwd_pending set, emitted with last_fwd = cum_seq, or not due,
+which means that the lag is below the threshold and so at most 65,534. OPEN
+and the init walk leave a lag of 0, and READ changes nothing. With fwd_pending
+clear the lag therefore never exceeds 65,534, the wrap flag stays clear, and
+the range never reaches an output while the threshold has 16 bits.
+
+With the sweep flag stuck at 1, a cancel would also drop a record or command
+in the bank input register whenever the station delivers an op for the same
+row one cycle later. The arbiter bars every requester, the command slot
+included, whose row is the row it granted in the previous cycle, and the
+station passes the grants on in order. After the init walk the input register
+holds an op or a sweep in every cycle. No op reaches a bank before that,
+because the core reports ready one cycle after every walk has ended and only
+then takes records or commands, and the first sweep fills the input register
+in the cycle after the walk. Two
+ops of one row are therefore never one cycle apart, which the bank pipeline
+model also checks, and the flag only decides the sweep case, where it is 1
+anyway.

@@ -713,7 +713,7 @@ Sweeps against records
      - Outcome
    * - sweep in the bank input register, op for the same row arrives next
      - the sweep is cancelled with no write and no acknowledgment, and the
-       row is tried again at the next idle slot
+       pointer moves past the row, whose op tests the expiry in its place
    * - op for a row in the bank input register, sweep pointer at that row,
        idle slot
      - the sweep reads the next row, and the pointer moves past it

@@ -61,7 +61,9 @@ module ackagg_bank #(
     wire input_is_sweep = input_valid && input_kind == KIND_SWEEP;
 
     // A sweep one op ahead of a record for its row would miss the record's
-    // write, so it is dropped and its row swept again later.
+    // write, so it is dropped. The pointer still moves past the row, because
+    // the record checks the pair's age itself, and waiting would let a row
+    // that is busy every third slot hold up the sweeps of the whole bank.
     wire cancel = input_is_sweep && accept && op_row == input_row;
 
     // A sweep never follows an op for its own row. It takes the next row
@@ -122,7 +124,7 @@ module ackagg_bank #(
         if (rst) begin
             sweep_row <= 7'd0;
         end else if (cancel) begin
-            sweep_row <= input_row;
+            sweep_row <= input_row + 7'd1;
         end else if (init_done) begin
             sweep_row <= sweep_pick + 7'd1;
         end else begin
@@ -267,7 +269,6 @@ module ackagg_bank #(
     wire        merge_duplicate;
 
     ackagg_bank_merge u_merge (
-        .kind            (read_kind),
         .seq             (read_seq),
         .mask            (read_mask),
         .open_port       (read_port),

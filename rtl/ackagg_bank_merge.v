@@ -5,7 +5,6 @@
 // flags and two window ranges, so that M2 only checks whether the run of set
 // bits covers a range.
 module ackagg_bank_merge (
-    input  [1:0]  kind,
     input  [23:0] seq,
     input  [7:0]  mask,
     input  [3:0]  open_port,
@@ -42,8 +41,6 @@ module ackagg_bank_merge (
     output        beyond,
     output        duplicate
 );
-
-    localparam KIND_SWEEP = 2'd3;
 
     // forwarding select, youngest source first
     // The write-back register holds last_fwd and age_stamp from before its
@@ -180,10 +177,12 @@ module ackagg_bank_merge (
     assign threshold_range = (threshold_pos >= cum_seq[5:0]) ? (above & below_threshold) : (above | below_threshold);
     assign last_range = (last_pos >= cum_seq[5:0]) ? (above & below_last) : (above | below_last);
 
-    // expiry for sweeps
+    // expiry, for records and sweeps alike
+    // A sweep passes over a row whose record is one slot away, so that
+    // record must find the pair expired in its place.
     wire [10:0] age = age_now - age_stamp;
     wire        expired = !lag_zero && age >= {1'b0, age_limit};
 
-    assign due_early = fwd_pending | beyond | (kind == KIND_SWEEP && expired);
+    assign due_early = fwd_pending | beyond | expired;
 
 endmodule

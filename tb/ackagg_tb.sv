@@ -18,6 +18,8 @@ module ackagg_tb;
   localparam int FLIT_W = 576;
   localparam int MAX_LATENCY = 13;
   localparam int WALK_TIMEOUT = 2000;
+  // record to ack, plus one for the record behind a cancelled sweep
+  localparam int EXPIRY_LATENCY = 13;
   localparam real SAMPLE_NS = 0.2;
 
   // register map
@@ -175,7 +177,6 @@ module ackagg_tb;
   int exp_total;
   int latency_min;
   int latency_max;
-  longint oldest_expiry;
   longint acks_per_link [LINKS];
   longint last_ack_cycle;
 
@@ -198,6 +199,18 @@ module ackagg_tb;
   int pair_maybe_duplicates [PAIRS];
   longint beyond_slack;
   longint duplicate_slack;
+
+  // Expiry bound. In the expiry run each bank is fed by the link of its own
+  // number, so a cycle without a handshake on that link is an idle slot of
+  // the bank four edges later.
+  bit expiry_check;
+  int expiry_cycles;
+  int expiry_slots;
+  longint idle_slots [NUM_BANKS][$];
+  bit expiry_late [PAIRS];
+  int expiry_acked_pair [$];
+  longint expiry_acked_start [$];
+  longint expiry_acked_cycle [$];
 
   // pass-through
   logic [FLIT_W-1:0] pt_expected [$];
@@ -296,6 +309,8 @@ module ackagg_tb;
     max_pending_age = 0;
     pending_exempt = '0;
     max_stall_allowed = 0;
+    expiry_check = 1'b0;
+    expiry_slots = 128;
     core_reset_edges = 0;
     axi_reset_edges = 0;
     core_quiet = 1'b1;
@@ -601,6 +616,10 @@ module ackagg_tb;
         core_reset_edges++;
       else
         core_reset_edges = 0;
+      if (expiry_check)
+        for (int b = 0; b < NUM_BANKS; b++)
+          if (!accepted[b])
+            idle_slots[b].push_back(cycle);
       if (accepted != '0) begin
         take_records(accepted);
         for (int l = 0; l < LINKS; l++)
@@ -650,8 +669,8 @@ module ackagg_tb;
         end
       end
     end
-    if (pend_start[pair] >= 0 && cycle - pend_start[pair] > oldest_expiry)
-      oldest_expiry = cycle - pend_start[pair];
+    if (expiry_check && !free_order[pair] && pend_start[pair] >= 0)
+      judge_expiry(pair, 1'b1);
     if (min_pending_age > 0 && !free_order[pair] && pend_start[pair] >= 0 && cycle - pend_start[pair] < min_pending_age)
       fail($sformatf("pair %0d acknowledged %0d cycles after it became pending, the age limit allows %0d",
                      pair, cycle - pend_start[pair], min_pending_age));
@@ -660,6 +679,103 @@ module ackagg_tb;
       pend_start[pair] = -1;
     else
       pend_start[pair] = cycle;
+  endtask
+
+  // An op that enters the bank expiry_cycles or more after the one that made
+  // the pair pending finds it expired. Every idle slot moves the sweep pointer
+  // on by at least one row, and a row that the pointer passes is read by the
+  // sweep or by the record next to it, so the pair is found within
+  // expiry_slots idle slots of its bank. Counting starts one slot late, so
+  // that the record ahead of a barred sweep is old enough too.
+  function automatic longint expiry_deadline(int pair);
+    int bank;
+    int low;
+    int high;
+    int middle;
+    longint due_slot;
+    bank = bank_of(pair);
+    due_slot = pend_start[pair] + expiry_cycles + 1;
+    low = 0;
+    high = idle_slots[bank].size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (idle_slots[bank][middle] < due_slot)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    if (low + expiry_slots > idle_slots[bank].size())
+      return -1;
+    return idle_slots[bank][low + expiry_slots - 1] + EXPIRY_LATENCY;
+  endfunction
+
+  task automatic judge_expiry(int pair, bit acked);
+    longint deadline;
+    longint age;
+    deadline = expiry_deadline(pair);
+    age = cycle - pend_start[pair];
+    if (acked) begin
+      expiry_acked_pair.push_back(pair);
+      expiry_acked_start.push_back(pend_start[pair]);
+      expiry_acked_cycle.push_back(cycle);
+      if (deadline >= 0 && cycle > deadline && !expiry_late[pair])
+        fail($sformatf("pair %0d acknowledged %0d cycles after it became pending, %0d past its bound",
+                       pair, age, cycle - deadline));
+      expiry_late[pair] = 1'b0;
+    end else if (deadline >= 0 && cycle > deadline && !expiry_late[pair]) begin
+      fail($sformatf("pair %0d pending for %0d cycles, past its bound of %0d (seq %h, last ack %h)",
+                     pair, age, deadline - pend_start[pair], cum_seq[pair], last_ack[pair]));
+      expiry_late[pair] = 1'b1;
+    end
+  endtask
+
+  task automatic start_expiry_check(int age_limit);
+    expiry_cycles = age_limit * 16;
+    expiry_acked_pair.delete();
+    expiry_acked_start.delete();
+    expiry_acked_cycle.delete();
+    for (int b = 0; b < NUM_BANKS; b++)
+      idle_slots[b].delete();
+    for (int p = 0; p < PAIRS; p++)
+      expiry_late[p] = 1'b0;
+    expiry_check = 1'b1;
+  endtask
+
+  // Each ack taken while the check ran, against the bound that the idle slots
+  // after it give. Bounds that reach past the end of the check are not known.
+  task automatic report_expiry(string phase);
+    longint deadline;
+    longint age;
+    longint worst_age;
+    longint worst_bound;
+    longint least_margin;
+    int unknown;
+    int pair;
+    longint saved;
+    worst_age = -1;
+    worst_bound = -1;
+    least_margin = 1 << 30;
+    unknown = 0;
+    foreach (expiry_acked_pair[i]) begin
+      pair = expiry_acked_pair[i];
+      saved = pend_start[pair];
+      pend_start[pair] = expiry_acked_start[i];
+      deadline = expiry_deadline(pair);
+      pend_start[pair] = saved;
+      age = expiry_acked_cycle[i] - expiry_acked_start[i];
+      if (deadline < 0) begin
+        unknown++;
+      end else if (deadline - expiry_acked_cycle[i] < least_margin) begin
+        least_margin = deadline - expiry_acked_cycle[i];
+      end
+      if (age > worst_age) begin
+        worst_age = age;
+        worst_bound = (deadline < 0) ? -1 : deadline - expiry_acked_start[i];
+      end
+    end
+    expiry_check = 1'b0;
+    $display("expiry %s: %0d acks, oldest pending pair acknowledged after %0d cycles, its bound %0d; least margin %0d cycles; %0d idle slots a round, %0d bounds not known",
+             phase, expiry_acked_pair.size(), worst_age, worst_bound, least_margin, expiry_slots, unknown);
   endtask
 
   task automatic ack_monitor();
@@ -686,6 +802,11 @@ module ackagg_tb;
       for (int l = 0; l < LINKS; l++)
         if (known_check && out_valid[l] === 1'b1 && out_ready[l])
           check_ack(l, out_ack[l*ACK_W +: ACK_W]);
+
+      if (expiry_check && cycle % 16 == 0)
+        for (int p = 0; p < PAIRS; p++)
+          if (pend_start[p] >= 0 && !free_order[p])
+            judge_expiry(p, 1'b0);
 
       if (max_pending_age > 0 && cycle % 16 == 0) begin
         for (int p = 0; p < PAIRS; p++) begin
@@ -1712,26 +1833,87 @@ module ackagg_tb;
     wait_exact_drain(200);
     check_counters();
     check_pair_state(pairs[5]);
+
+    // A run that starts at bit 63, wraps and stops at a hole, for every hole
+    // position and in every bank. Two pairs a bank take turns on its link.
+    change_threshold(1);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int j = 0; j < 2; j++)
+        open_pair_command(pair_at(b, 110 + j), {18'($urandom()), 6'd63}, 4'(2 * b + j));
+    for (int hole = 0; hole < 63; hole++) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int k = 0; k < 10; k++)
+          for (int j = 0; j < 2; j++)
+            push_wrap_record(b, pair_at(b, 110 + j), hole, k);
+      wait_links_idle(100);
+    end
+    wait_exact_drain(200);
+    check_counters();
+    check_pair_state(pair_at(4, 110));
+    check_pair_state(pair_at(3, 111));
   endtask
 
-  // expiry at about 90% load with the age limit near the top of its range
+  // Step k of the wrap case for a pair whose cum_seq sits at window bit 63.
+  // Steps 0 to 7 set bits 0 to 62 except the hole, step 8 sets bit 63 so
+  // that the run wraps to the hole, and step 9 fills the hole.
+  task automatic push_wrap_record(int link, int pair, int hole, int step);
+    logic [23:0] base;
+    logic [7:0] mask;
+    base = cum_seq[pair];
+    if (step < 8) begin
+      mask = (step == 7) ? 8'h7f : 8'hff;
+      if (hole / 8 == step)
+        mask[hole % 8] = 1'b0;
+      push_record(link, pair, base + 24'(1 + 8 * step), mask, 0);
+    end else if (step == 8) begin
+      push_record(link, pair, base, 8'h01, 0);
+    end else begin
+      push_record(link, pair, base + 24'(1 + hole), 8'h01, 0);
+    end
+  endtask
+
+  // Expiry at about 90% load with the age limit near the top of its range.
+  // Rows 0 to 7 of each bank are busy, and four quiet rows get one record
+  // each and are found only by sweeps. The quiet rows lie 32 apart, so one of
+  // them is always at least 96 rows ahead of the sweep pointer.
   task automatic test_expiry();
     int age_limit;
     int previous [LINKS];
+    int quiet_rows [4] = '{16, 48, 80, 112};
+    int quiet_start;
     int row;
     int gap;
     int cycles;
-    watchdog_limit = 28000;
-    oldest_expiry = 0;
+    int busy;
+    int other;
+    int quiet_pair;
+    watchdog_limit = 40000;
     age_limit = 1000;
+    void'($value$plusargs("expiry_slots=%d", expiry_slots));
     start_run(16'hffff, age_limit, 0);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int r = 0; r < 8; r++)
+        open_pair_command(pair_at(b, r), 24'($urandom()), 4'(2 * b + r % 2));
+      foreach (quiet_rows[j])
+        open_pair_command(pair_at(b, quiet_rows[j]), 24'($urandom()), 4'(2 * b + 1));
+    end
+
+    // Busy rows at random, never one row twice in a row. The quiet rows
+    // become pending 2,000 cycles later than the busy ones, so that their
+    // acks do not meet the busy rows' acks at the per-link cap.
     cycles = age_limit * 16 + 4400;
-    // Each link feeds its own bank, rows 0 to 7, no row twice in a row.
+    quiet_start = 2000;
+    min_pending_age = (age_limit - 1) * 16;
+    start_expiry_check(age_limit);
     for (int l = 0; l < NUM_BANKS; l++) begin
       previous[l] = -1;
       gap = 0;
       for (int t = 0; t < cycles; t++) begin
-        if ($urandom_range(9) != 0) begin
+        if (t >= quiet_start && t < quiet_start + 4) begin
+          push_fresh(l, pair_at(l, quiet_rows[t - quiet_start]), 8, gap);
+          previous[l] = quiet_rows[t - quiet_start];
+          gap = 0;
+        end else if ($urandom_range(9) != 0) begin
           do
             row = $urandom_range(7);
           while (row == previous[l]);
@@ -1743,21 +1925,43 @@ module ackagg_tb;
         end
       end
     end
-    // A sweep round at 90% load is 1280 cycles. Three rounds are allowed
-    // because a row that is busy when the pointer reaches it may wait a round.
-    min_pending_age = (age_limit - 1) * 16 - 32;
-    max_pending_age = age_limit * 16 + 16 + 3 * 1280;
     wait_links_idle(cycles + 2000);
+    report_expiry("under load");
     min_pending_age = 0;
-    max_pending_age = 0;
-    $display("expiry: %0d acks during %0d cycles of traffic, oldest pending pair acknowledged after %0d cycles",
-             count_acks, cycles, oldest_expiry);
-    if (count_acks < 64)
+    if (count_acks < 12 * NUM_BANKS)
       fail($sformatf("only %0d pairs expired under load", count_acks));
     axi_write(REG_AGE_LIMIT, 1);
     wait_flush(1500);
     check_counters();
     check_pair_state(pair_at(2, 3));
+    check_pair_state(pair_at(5, quiet_rows[2]));
+
+    // Row 1 every third slot with row 2 between, so that every sweep of row 1
+    // meets a record of its row one slot behind and is cancelled. A quiet row
+    // must still be found within one round.
+    age_limit = 8;
+    axi_write(REG_AGE_LIMIT, age_limit);
+    quiet_pair = pair_at(0, 40);
+    open_pair_command(quiet_pair, 24'($urandom()), 4'd3);
+    busy = pair_at(0, 1);
+    other = pair_at(0, 2);
+    min_pending_age = (age_limit - 1) * 16;
+    start_expiry_check(age_limit);
+    for (int n = 0; n < 540; n++) begin
+      push_fresh(0, busy, 1, (n == 0 || n == 151) ? 0 : 1);
+      push_fresh(0, other, 1, 0);
+      if (n == 150)
+        push_fresh(0, quiet_pair, 1, 0);
+    end
+    wait_links_idle(2000);
+    report_expiry("with cancelled sweeps");
+    min_pending_age = 0;
+    if (last_ack[quiet_pair] != cum_seq[quiet_pair])
+      fail($sformatf("quiet pair %0d not acknowledged while the sweeps of row 1 were cancelled", quiet_pair));
+    axi_write(REG_AGE_LIMIT, 1);
+    wait_flush(1500);
+    check_counters();
+    check_pair_state(quiet_pair);
   endtask
 
   // one egress link held for 1000 cycles while the others run
