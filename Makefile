@@ -16,6 +16,7 @@ include scripts/hold.mk
 # two-state bench in Verilator, as sign-off builds it
 VERILATOR ?= verilator
 SIM_DIR := $(BUILD)/sim
+include tb/seeds.mk
 
 $(SIM_DIR)/Vackagg_tb: $(shell sed 's|\$$FLOW_HOME|$(FLOW_HOME)|' tb/files.f) tb/files.f
 	mkdir -p $(SIM_DIR)
@@ -113,7 +114,7 @@ CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
     scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-bad \
     views-check views-check-bad bus-plan-bad bus-plan-check bus-plan-check-bad hold-classes hold-classes-bad \
-    equivalence equivalence-bad
+    bench-seeds bench-seeds-bad equivalence equivalence-bad
 
 signoff: gds
 	$(MAKE) --no-print-directory images views bus-plan

@@ -113,3 +113,10 @@ typical-only view are estimates.
        prefix AND in bank 4, bit 1 of the M1 threshold range in bank 3, and
        the sweep flag of the cancel rule in bank 5, which only a same-row op
        at distance 1 would show, and the arbiters never send one
+   * - E1, record E1
+     - the commit that fixes the sweep pointer
+     - lock, design, bench, coverage, mutants; 20 seeds of six runs
+     - bench 16 of 16 with the same figures; every seed of expiry within the
+       derived bound (least margin 1 cycle); coverage 98.5% and 95.6%;
+       mutants 29 of 30 and 19 of 20, the two survivors argued unreachable
+       in the review table

@@ -20,9 +20,13 @@ over its limit and is the one item in `signoff/pending`, with three recorded
 attempts. A whole `make signoff` takes about three hours because of the audit.
 No whole sign-off of the current commit has been run yet.
 
-**RTL freeze** is declared at commit d8a2c3c. The RTL has not changed since
-commit e43733c. From here on an RTL change needs a reason from a report, a
-review or a failing test, recorded in `runs/`.
+**RTL freeze** was declared at commit d8a2c3c. The RTL then stayed unchanged
+from commit e43733c until the expiry fix of record E1 (`runs/e1_expiry.rst`):
+a sweep cancelled by a record for its row now moves the pointer past the row,
+and records test expiry as sweeps do, because `test=expiry` failed on seeds 6
+and 29 and a row busy every third slot stopped every sweep of its bank. Any
+further RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`.
 
 **Outline**, fixed at freeze from the frozen scan netlist at 48% and 3:1:
 die 370.17 x 123.39 um, 45,675 um2 (core 368.01 x 121.23 um, 44,614 um2; the
@@ -84,10 +88,15 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make scan-shift` | a shift through all eight chains of the final netlist |
 | `make reset-x`, `make reset-x-rtl` | the four-state reset run on the netlist and on the RTL |
 | `make bump-sites-check` | the committed bump feed points against the layout |
+| `make bench-seeds`, `make bench-seeds-short` | six seed-sensitive bench runs on 20 (or 4) seeds |
+| `make hold-classes` | the hold buffers of the final layout by class |
+| `make bus-plan-check` | the bus plan against the routed database and sign-off timing |
+| `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
 
 Each own check has a `-bad` twin that feeds it a bad input and passes only
 when the check fails (`check-targets-bad`, `scan-shift-bad`, `reset-x-bad`,
-`views-check-bad`, `bus-plan-bad`, `equivalence-bad`). `make signoff` runs
+`views-check-bad`, `bus-plan-bad`, `bus-plan-check-bad`, `hold-classes-bad`,
+`bench-seeds-bad`, `equivalence-bad`). `make signoff` runs
 them all. A stage runs again only when the content of one of its inputs
 changes. `build/` may be a link to a folder elsewhere.
 
