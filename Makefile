@@ -105,25 +105,29 @@ check-targets-bad: $(TARGET_DEF)
 
 # whole rebuild and sign-off
 # From a clean checkout this builds every result: the flow to GDS, pictures,
-# hand-off views and bus plan. The sign-off command's whole run then starts,
-# and the project's own checks run beside it. Every check runs even when an
+# hand-off views and pin order. The sign-off command's whole run then starts,
+# and the project's own checks run beside it. The bus plan and its checks time
+# the routed design as the sign-off does, from its database and parasitics, so
+# they start once the sign-off has judged slack. Every check runs even when an
 # earlier one fails; the summary lists each, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CHECKS_DIR := $(BUILD)/checks
 OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
     scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-bad \
-    views-check views-check-bad bus-plan-bad bus-plan-check bus-plan-check-bad hold-classes hold-classes-bad \
+    views-check views-check-bad hold-classes hold-classes-bad \
     bench-seeds bench-seeds-bad equivalence equivalence-bad
+TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
+run_check = if $(MAKE) --no-print-directory $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
+    else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
 signoff: gds
-	$(MAKE) --no-print-directory images views bus-plan
+	$(MAKE) --no-print-directory images views pin-order
 	@mkdir -p $(CHECKS_DIR)
 	@signoff run signoff/ackagg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
-	status=0; for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then echo "PASS  $$check"; \
-	    else echo "FAIL  $$check, see $(CHECKS_DIR)/$$check.log"; status=1; fi; \
-	done; \
+	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
+	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
+	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \
 	wait $$run || status=1; \
 	cat $(CHECKS_DIR)/signoff.log; \
 	exit $$status
