@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bus plan table from the two timing sessions and the routed DEF."""
+"""Write the bus plan table from the routed DEF, its trace and the two timing sessions."""
 
 import argparse
 import hashlib
@@ -57,76 +57,107 @@ class PlanError(Exception):
     pass
 
 
-def read_session(path):
+def session_lines(path, label):
     if not os.path.isfile(path):
-        raise PlanError(f"no session results at {path}")
-    session = {"inputs": {}, "segments": {}, "cells": {}, "nets": {}}
-    complete = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.rstrip("\n").split("\t")
-            where = f"{path}:{number}"
-            if complete:
-                raise PlanError(f"{where}: line after the end mark")
-            kind = fields[0]
-            try:
-                if kind == "input" and len(fields) == 5:
-                    session["inputs"][fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
-                elif kind == "corner" and len(fields) == 3:
-                    session["corner"] = fields[1]
-                    session["side"] = fields[2]
-                elif kind == "segment" and len(fields) == 14:
-                    name = fields[1]
-                    if not SEGMENT_NAME.match(name):
-                        raise ValueError(name)
-                    session["segments"][name] = {
-                        "start": fields[2],
-                        "end": fields[3],
-                        "station": fields[4],
-                        "bits": int(fields[5]),
-                        "endpoints": int(fields[6]),
-                        "startpoints": int(fields[7]),
-                        "slack": float(fields[8]),
-                        "slack_path": (fields[9], fields[10]),
-                        "used": float(fields[11]),
-                        "used_path": (fields[12], fields[13]),
-                    }
-                    session["cells"][name] = []
-                    session["nets"][name] = []
-                elif kind == "cell" and len(fields) == 7:
-                    session["cells"][fields[1]].append(
-                        (fields[2], fields[3], fields[4], float(fields[5]), float(fields[6])))
-                elif kind == "net" and len(fields) == 4:
-                    session["nets"][fields[1]].append((fields[2], fields[3]))
-                elif kind == "end" and len(fields) == 1:
-                    complete = True
-                else:
-                    raise ValueError(kind)
-            except (ValueError, KeyError) as error:
-                raise PlanError(f"{where}: unparsed line ({error}): {line.strip()[:120]}")
-    if not complete:
+        raise PlanError(f"no {label} at {path}")
+    lines = open(path).read().split("\n")
+    if lines and lines[-1] == "":
+        lines.pop()
+    if not lines or lines[-1] != "end":
         raise PlanError(f"{path} has no end mark, so its session did not finish")
-    if "corner" not in session or not session["segments"]:
-        raise PlanError(f"{path} names no corner or no segment")
-    for name, segment in session["segments"].items():
-        roles = {cell[0] for cell in session["cells"][name]}
+    for number, line in enumerate(lines[:-1], 1):
+        yield f"{path}:{number}", line, line.split("\t")
+
+
+def read_trace(path):
+    trace = {"inputs": {}, "segments": {}, "cells": {}, "nets": {}}
+    for where, line, fields in session_lines(path, "trace"):
+        kind = fields[0]
+        try:
+            if kind == "input" and len(fields) == 5:
+                trace["inputs"][fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
+            elif kind == "design" and len(fields) == 3:
+                trace["design"] = (int(fields[1]), int(fields[2]))
+            elif kind == "segment" and len(fields) == 6:
+                name = fields[1]
+                if not SEGMENT_NAME.match(name):
+                    raise ValueError(name)
+                trace["segments"][name] = {"start": fields[2], "end": fields[3], "station": fields[4],
+                                           "bits": int(fields[5])}
+                trace["cells"][name] = []
+                trace["nets"][name] = []
+            elif kind == "cell" and len(fields) == 7:
+                trace["cells"][fields[1]].append(
+                    (fields[2], fields[3], fields[4], float(fields[5]), float(fields[6])))
+            elif kind == "net" and len(fields) == 5:
+                trace["nets"][fields[1]].append((fields[2], fields[3], fields[4].split()))
+            else:
+                raise ValueError(kind)
+        except (ValueError, KeyError) as error:
+            raise PlanError(f"{where}: unparsed line ({error}): {line.strip()[:120]}")
+    if "design" not in trace or not trace["segments"]:
+        raise PlanError(f"{path} names no design or no segment")
+    for name in trace["segments"]:
+        roles = {cell[0] for cell in trace["cells"][name]}
         for role in ("driver", "load", "station"):
             if role not in roles:
                 raise PlanError(f"{path}: segment {name} has no {role} cell")
-        if not session["nets"][name] or segment["endpoints"] == 0:
-            raise PlanError(f"{path}: segment {name} has no net or no timed path")
-    return session
+        if not trace["nets"][name]:
+            raise PlanError(f"{path}: segment {name} has no net")
+    return trace
 
 
-def check_inputs(session, label, path):
+def read_timing(path):
+    timing = {"inputs": {}, "segments": {}, "unannotated": set()}
+    for where, line, fields in session_lines(path, "timing results"):
+        kind = fields[0]
+        try:
+            if kind == "input" and len(fields) == 5:
+                timing["inputs"][fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
+            elif kind == "design" and len(fields) == 3:
+                timing["design"] = (int(fields[1]), int(fields[2]))
+            elif kind == "corner" and len(fields) == 3:
+                timing["corner"] = fields[1]
+                timing["side"] = fields[2]
+            elif kind == "worst" and len(fields) == 2:
+                timing["worst"] = float(fields[1])
+            elif kind == "segment" and len(fields) == 13:
+                timing["segments"][fields[1]] = {
+                    "start": fields[2],
+                    "end": fields[3],
+                    "station": fields[4],
+                    "endpoints": int(fields[5]),
+                    "startpoints": int(fields[6]),
+                    "slack": float(fields[7]),
+                    "slack_path": (fields[8], fields[9]),
+                    "used": float(fields[10]),
+                    "used_path": (fields[11], fields[12]),
+                }
+                if int(fields[5]) == 0:
+                    raise ValueError("no timed path")
+            elif kind == "unannotated" and len(fields) == 2:
+                timing["unannotated"].add(fields[1])
+            else:
+                raise ValueError(kind)
+        except (ValueError, KeyError) as error:
+            raise PlanError(f"{where}: unparsed line ({error}): {line.strip()[:120]}")
+    for needed in ("design", "corner", "worst"):
+        if needed not in timing:
+            raise PlanError(f"{path} names no {needed}")
+    if not timing["segments"]:
+        raise PlanError(f"{path} names no segment")
+    return timing
+
+
+def check_inputs(session, label, path, what):
     if label not in session["inputs"]:
-        raise PlanError(f"the {session['corner']} session names no {label}")
+        raise PlanError(f"the {what} names no {label}")
     named, size, mtime = session["inputs"][label]
     if os.path.realpath(named) != os.path.realpath(path):
-        raise PlanError(f"the {session['corner']} session read {named}, not {path}")
+        raise PlanError(f"the {what} read {named}, not {path}")
     status = os.stat(path)
     if status.st_size != size or int(status.st_mtime) != mtime:
-        raise PlanError(f"{path} changed after the {session['corner']} session read it")
+        raise PlanError(f"{path} changed after the {what} read it")
 
 
 def file_digest(path):
@@ -290,33 +321,53 @@ def matched_names(names):
 
 
 def build(args):
-    for path in (args.def_file, args.spef):
+    inputs = {"def": args.def_file, "db": args.db, "slow spef": args.slow_spef, "fast spef": args.fast_spef}
+    for path in inputs.values():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise PlanError(f"no input at {path}")
-    slow = read_session(args.slow)
-    fast = read_session(args.fast)
+    trace = read_trace(args.trace)
+    check_inputs(trace, "def", args.def_file, "trace")
+    slow = read_timing(args.slow)
+    fast = read_timing(args.fast)
     if (slow["corner"], slow["side"]) != ("slow", "max") or (fast["corner"], fast["side"]) != ("fast", "min"):
-        raise PlanError("the sessions must be the slow corner for setup and the fast corner for hold")
-    for session in (slow, fast):
-        check_inputs(session, "def", args.def_file)
-        check_inputs(session, "spef", args.spef)
-    if set(slow["segments"]) != set(fast["segments"]):
-        raise PlanError("the two sessions found different segments")
-    for name in slow["segments"]:
-        if sorted(slow["cells"][name]) != sorted(fast["cells"][name]) or \
-                sorted(slow["nets"][name]) != sorted(fast["nets"][name]):
-            raise PlanError(f"the two sessions traced segment {name} differently")
+        raise PlanError("the timing sessions must be the slow corner for setup and the fast corner for hold")
+    for session, spef in ((slow, args.slow_spef), (fast, args.fast_spef)):
+        what = f"{session['corner']} timing session"
+        check_inputs(session, "db", args.db, what)
+        check_inputs(session, "spef", spef, what)
+        if "sdc" not in session["inputs"]:
+            raise PlanError(f"the {what} names no sdc")
+
+        # The slacks come from the sign-off's database and the rest from the
+        # DEF, so both must hold the same design and segments.
+        if session["design"] != trace["design"]:
+            raise PlanError(f"{args.def_file} has {trace['design'][0]} instances and {trace['design'][1]} nets, "
+                            f"and {args.db} {session['design'][0]} and {session['design'][1]}, so the plan's "
+                            f"layout is not the one that the sign-off timed")
+        if set(session["segments"]) != set(trace["segments"]):
+            raise PlanError(f"the {what} and the trace found different segments")
+        for name, segment in trace["segments"].items():
+            timed = session["segments"][name]
+            if (timed["start"], timed["end"], timed["station"]) != \
+                    (segment["start"], segment["end"], segment["station"]):
+                raise PlanError(f"the {what} timed segment {name} between other cells than the trace")
+            for _, net, drivers in trace["nets"][name]:
+                bare = [plain(driver) for driver in drivers if plain(driver) in session["unannotated"]]
+                if bare:
+                    raise PlanError(f"{name}: net {plain(net)} has no parasitics in {spef} "
+                                    f"(driver {bare[0]}), so it would be timed without its wire")
     budgets = read_budgets(args.spec)
 
-    wanted = {plain(net) for nets in slow["nets"].values() for _, net in nets}
+    wanted = {plain(net) for nets in trace["nets"].values() for _, net, _ in nets}
     routes = read_routes(args.def_file, wanted)
 
     rows = []
-    for name, segment in slow["segments"].items():
+    for name, traced in trace["segments"].items():
         kind, bank = SEGMENT_NAME.match(name).groups()
         if kind not in KIND_LABELS:
             raise PlanError(f"segment {name} is of no known kind")
-        cells = slow["cells"][name]
+        segment = slow["segments"][name]
+        cells = trace["cells"][name]
 
         def where(role):
             points = [(x, y) for cell_role, _, _, x, y in cells if cell_role == role]
@@ -328,7 +379,7 @@ def build(args):
 
         layers = {}
         per_bit = {}
-        for bit, net in slow["nets"][name]:
+        for bit, net, _ in trace["nets"][name]:
             _, lengths = routes[plain(net)]
             for layer, length in lengths.items():
                 layers[layer] = layers.get(layer, 0.0) + length
@@ -353,13 +404,13 @@ def build(args):
             "station": station,
             "station_name": segment["station"],
             "span": span,
-            "bits": segment["bits"],
+            "bits": traced["bits"],
             "routed_mean": statistics.fmean(per_bit.values()),
             "routed_max": max(per_bit.values()),
             "layers": layers,
             "repeaters": len(repeaters),
             "repeater_names": {cell[1]: cell[0] for cell in repeaters},
-            "nets": {plain(net) for _, net in slow["nets"][name]},
+            "nets": {plain(net) for _, net, _ in trace["nets"][name]},
             "hold": sum(1 for cell in repeaters if cell[0] == "hold"),
             "local": sum(1 for cell in cells if cell[0] == "local"),
             "runs": runs or "none",
@@ -373,7 +424,7 @@ def build(args):
             "length_margin": length_budget - round(span) if length_budget else None,
             "time_margin": left - used if left else None,
             "drivers": [cell[1] for cell in cells if cell[0] == "driver"],
-            "start_pattern": segment["start"],
+            "start_pattern": traced["start"],
         })
     order = {kind: index for index, (kind, _) in enumerate(KINDS)}
     rows.sort(key=lambda row: (order[row["kind"]], int(row["bank"] or 0)))
@@ -400,8 +451,10 @@ def write(args, slow, rows, routes):
     root = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     def_sum = file_digest(args.def_file)
     def_name = shown(args.def_file, root)
-    spef_name = shown(args.spef, root)
-    sdc_name = shown(slow["inputs"]["sdc"][0], root) if "sdc" in slow["inputs"] else "unknown"
+    db_name = shown(args.db, root)
+    slow_spef_name = shown(args.slow_spef, root)
+    fast_spef_name = shown(args.fast_spef, root)
+    sdc_name = shown(slow["inputs"]["sdc"][0], root)
     run = f"run {args.run}" if args.run else "a run without a name"
 
     def bank(row):
@@ -420,7 +473,7 @@ def write(args, slow, rows, routes):
         ".. Generated by scripts/bus_plan.py (make bus-plan); do not edit by hand.",
         f".. Commit {args.commit}, {run}.",
         f".. Layout {def_name}, sha256 {def_sum}.",
-        f".. Parasitics {spef_name}.",
+        f".. Timed on {db_name} with {slow_spef_name} and {fast_spef_name}.",
         "",
         "========",
         "Bus plan",
@@ -428,15 +481,18 @@ def write(args, slow, rows, routes):
         "",
         "This page is generated by ``scripts/bus_plan.py`` from the routed layout",
         f"of {run} at commit ``{args.commit}``, ``{def_name}`` (sha256 ``{def_sum[:16]}``),",
-        f"and its extracted parasitics ``{spef_name}``. Edits by hand are lost",
+        "and from the sign-off's timing of the same layout. Edits by hand are lost",
         "at the next ``make bus-plan``.",
         "",
         "It lists every segment of the ingress crossbar, the return crossbar, the",
         "credit and stop-bit returns and the pass-through, each from its start",
-        "registers to the unit that receives it. Setup slack is timed at the slow",
-        "corner and hold slack at the fast corner, each in a session of its own",
-        f"with the functional constraints (``{sdc_name}``, ``scan_en`` held low)",
-        "and propagated clocks. One set of parasitics serves both corners.",
+        "registers to the unit that receives it. Positions and wire come from the",
+        "DEF. Setup slack is timed at the slow corner and hold slack at the fast",
+        "corner, each in a session of its own on the sign-off's database",
+        f"``{db_name}`` with that corner's parasitics (``{slow_spef_name}`` and",
+        f"``{fast_spef_name}``), the functional constraints (``{sdc_name}``,",
+        "``scan_en`` held low), propagated clocks and the settings of the",
+        "sign-off's timing, so the slacks are those of the sign-off.",
         "``make bus-plan-check`` compares the lengths and positions with the routed",
         "database and the slacks with the sign-off's timing of the same paths.",
         "",
@@ -601,14 +657,15 @@ def write(args, slow, rows, routes):
     # The same figures unrounded, for the agreement check
     if args.figures:
         lines = [f"input\tdef\t{os.path.abspath(args.def_file)}\t{def_sum}",
-                 f"input\tspef\t{os.path.abspath(args.spef)}",
+                 f"input\tdb\t{os.path.abspath(args.db)}",
+                 f"input\tspef\t{os.path.abspath(args.slow_spef)}\t{os.path.abspath(args.fast_spef)}",
                  f"commit\t{args.commit}\t{args.run}"]
         for row in rows:
             lines.append("\t".join(["segment", row["name"]]
                                    + [f"{value:.3f}" for value in row["start"] + row["end"] + row["station"]]
                                    + [f"{row['span']:.3f}", f"{row['routed_mean']:.3f}", f"{row['routed_max']:.3f}",
-                                      f"{row['setup']:.1f}", *row["setup_path"],
-                                      f"{row['hold_slack']:.1f}", *row["hold_path"]]))
+                                      f"{row['setup']:.4f}", *row["setup_path"],
+                                      f"{row['hold_slack']:.4f}", *row["hold_path"]]))
             lines.append("\t".join(["layers", row["name"]]
                                    + [f"{layer}={row['layers'][layer]:.3f}" for layer in sorted(row["layers"])]))
         for net in sorted(set().union(*(row["nets"] for row in rows))):
@@ -639,7 +696,11 @@ def main():
     build_dir = os.environ.get("BUILD_DIR", os.path.join(root, "build", "ackagg"))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default=os.path.join(build_dir, "final", "ackagg.def"))
-    parser.add_argument("--spef", default=os.path.join(build_dir, "final", "ackagg.spef"))
+    signoff_dir = os.path.join(os.path.dirname(build_dir), "signoff", "ackagg")
+    parser.add_argument("--db", default=os.path.join(signoff_dir, "layout", "final.odb"))
+    parser.add_argument("--slow-spef", default=os.path.join(signoff_dir, "parasitics", "SS.spef"))
+    parser.add_argument("--fast-spef", default=os.path.join(signoff_dir, "parasitics", "FF.spef"))
+    parser.add_argument("--trace", default=os.path.join(build_dir, "bus_plan", "trace.tsv"))
     parser.add_argument("--slow", default=os.path.join(build_dir, "bus_plan", "slow.tsv"))
     parser.add_argument("--fast", default=os.path.join(build_dir, "bus_plan", "fast.tsv"))
     parser.add_argument("--spec", default=os.path.join(root, "doc", "spec.rst"))

@@ -1,17 +1,8 @@
-# Crossbar and pass-through segments at one corner (BUS_PLAN_CORNER), for scripts/bus_plan.py
+# Crossbar and pass-through segments for scripts/bus_plan.py: cells and nets
+# from the routed DEF (BUS_PLAN_STEP trace), or slacks at one corner (slow or fast)
 
 set started [clock milliseconds]
 set repo [file dirname [file dirname [file normalize [info script]]]]
-proc default {name value} {
-    if {![info exists ::env($name)]} { set ::env($name) $value }
-}
-default REPO_DIR $repo
-if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
-default BUILD_DIR $repo/build/ackagg
-default BUS_PLAN_CORNER slow
-default BUS_PLAN_DEF $::env(BUILD_DIR)/final/ackagg.def
-default BUS_PLAN_SPEF $::env(BUILD_DIR)/final/ackagg.spef
-default BUS_PLAN_OUT $::env(BUILD_DIR)/bus_plan/$::env(BUS_PLAN_CORNER).tsv
 
 proc fail {text} {
     puts "FAIL bus plan: $text"
@@ -22,44 +13,90 @@ proc step {text} {
     puts [format "bus plan: %-28s %6.1f s" $text [expr {([clock milliseconds] - $::started) / 1000.0}]]
 }
 
-set corner $::env(BUS_PLAN_CORNER)
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    return $::env($name)
+}
+
+proc input {name} {
+    set file [file normalize [setting $name]]
+    if {![file isfile $file] || [file size $file] == 0} { fail "no input at $file ($name)" }
+    return $file
+}
+
+proc stamp {label file} {
+    join [list input $label $file [file size $file] [file mtime $file]] \t
+}
+
+set plan_step [setting BUS_PLAN_STEP]
 set corner_sides {slow max fast min}
-if {![dict exists $corner_sides $corner]} {
-    fail "corner $corner is neither slow nor fast"
+if {$plan_step ne "trace" && ![dict exists $corner_sides $plan_step]} {
+    fail "BUS_PLAN_STEP is $plan_step, not trace, slow or fast"
 }
-set side [dict get $corner_sides $corner]
-set def_file [file normalize $::env(BUS_PLAN_DEF)]
-set spef_file [file normalize $::env(BUS_PLAN_SPEF)]
-set out_file [file normalize $::env(BUS_PLAN_OUT)]
-foreach file [list $def_file $spef_file] {
-    if {![file isfile $file] || [file size $file] == 0} {
-        fail "no input at $file"
+set out_file [file normalize [setting BUS_PLAN_OUT]]
+
+# design
+# The trace reads the DEF in the router with the flow's settings. Timing reads
+# the sign-off's own database, its parasitics of the corner and the
+# functional constraints in OpenROAD, with the settings of the sign-off's
+# timing session, so that the slacks are the sign-off's.
+if {$plan_step eq "trace"} {
+    set def_file [input BUS_PLAN_DEF]
+    if {![info exists ::env(BUILD_DIR)]} { set ::env(BUILD_DIR) $repo/build/ackagg }
+    set flow_corners {slow}
+    source $repo/flow/setup.tcl
+    step "libraries (slow)"
+    read_def $def_file
+    step "layout"
+    set inputs [list [stamp def $def_file]]
+} else {
+    set corner $plan_step
+    set side [dict get $corner_sides $corner]
+    set db_file [input BUS_PLAN_DB]
+    set spef_file [input BUS_PLAN_SPEF]
+    set sdc_file [input BUS_PLAN_SDC]
+
+    # the sign-off's libraries of this corner
+    # The kit holds a second release of some groups at the fast corner, and
+    # the sign-off reads the one named here.
+    suppress_message STA 1212
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set suffix [dict get {slow SS fast FF} $corner]
+    set libraries {}
+    foreach flavour {RVT LVT SLVT} {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+            set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_${release}.lib*]
+            if {[llength $found] != 1} {
+                fail "no library ${group}_${flavour}_${suffix} of release $release in $lib_dir"
+            }
+            lappend libraries {*}$found
+        }
     }
+    foreach library [concat $libraries [list $lib_dir/fakeregfile_128x64.lib]] {
+        read_liberty $library
+    }
+    step "libraries ($suffix)"
+
+    read_db $db_file
+    step "database"
+
+    # The port delays count from the mean clock arrival, which the
+    # constraints take when they are read, so the parasitics come first.
+    read_spef $spef_file
+    step "parasitics"
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+    set sta_recovery_removal_checks_enabled 1
+    set sta_gated_clock_checks_enabled 1
+    step "constraints"
+    set inputs [list [stamp db $db_file] [stamp spef $spef_file] [stamp sdc $sdc_file]]
 }
-
-# libraries of one corner
-# Each session times a single corner, because with both loaded the fast view
-# is timed with slow delays.
-set flow_corners [list $corner]
-source $repo/flow/setup.tcl
-step "libraries ($corner)"
-
-read_def $def_file
-step "layout"
-
-# The port delays count from the mean clock arrival, which the constraints
-# take when they are read, so the parasitics must be in before them.
-read_spef $spef_file
-step "parasitics"
-set ::clock_tree_built 1
-load_design_settings
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-step "constraints"
-report_worst_slack -$side -digits 1
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set design_size [list design [llength [$block getInsts]] [llength [$block getNets]]]
 
 # registers and banks
 set registers {}
@@ -72,7 +109,7 @@ foreach name [dict keys $registers] {
 }
 set banks [lsort -integer [dict keys $banks]]
 if {![llength $banks]} {
-    fail "no bank registers (g_bank\[*\].u_bank.*) in $def_file"
+    fail "no bank registers (g_bank\[*\].u_bank.*) in the layout"
 }
 
 # segments
@@ -102,6 +139,25 @@ proc is_ports {pattern} {
 
 proc in_unit {name unit} {
     string equal -length [string length $unit.] $unit. $name
+}
+
+proc start_objects {pattern} {
+    global registers
+    set starts {}
+    if {[is_ports $pattern]} {
+        return [get_ports -quiet [string range $pattern 6 end]]
+    }
+    foreach cell [get_cells -quiet $pattern] {
+        if {[dict exists $registers [get_full_name $cell]]} { lappend starts $cell }
+    }
+    return $starts
+}
+
+proc end_objects {pattern} {
+    if {[is_ports $pattern]} {
+        return [get_ports -quiet [string range $pattern 6 end]]
+    }
+    get_cells -quiet $pattern.*
 }
 
 proc centre {name} {
@@ -173,14 +229,18 @@ proc follow {net bit} {
     if {$reached} {
         set net_name [get_full_name $net]
         dict set trace net $net_name $bit
+        set drivers {}
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            dict set trace net_driver $net_name [get_full_name $pin]
+            lappend drivers [get_full_name $pin]
         }
+        foreach port [get_ports -quiet -of_objects $net] {
+            if {[get_property $port direction] eq "input"} { lappend drivers [get_full_name $port] }
+        }
+        dict set trace net_driver $net_name [join $drivers " "]
     }
     return $reached
 }
 
-# timing
 # Paths run from the start registers (or ports) to any endpoint of the end
 # unit. The logic and wire time of a path is its arrival at the endpoint less
 # its arrival at the start pin, which is the share that the budgets leave.
@@ -214,142 +274,129 @@ proc segment_timing {starts ends} {
     return $result
 }
 
-# trace and time each segment
-set rows {}
-foreach segment $segments {
-    lassign $segment name start_pattern end_pattern station
-    set end_ports [is_ports $end_pattern]
-    set end_unit [expr {$end_ports ? [string range $end_pattern 6 end] : $end_pattern}]
-
-    set starts {}
-    set start_names {}
-    set start_masters {}
-    if {[is_ports $start_pattern]} {
-        foreach port [get_ports -quiet [string range $start_pattern 6 end]] {
-            lappend starts $port
-            lappend start_names [get_full_name $port]
-            lappend start_masters port
-        }
-    } else {
-        foreach cell [get_cells -quiet $start_pattern] {
-            set cell_name [get_full_name $cell]
-            if {![dict exists $registers $cell_name]} continue
-            lappend starts $cell
-            lappend start_names $cell_name
-            lappend start_masters [get_property $cell ref_name]
-        }
-    }
-    if {![llength $starts]} {
-        fail "$name: no start register or port matches $start_pattern"
-    }
-    set ends [expr {$end_ports ? [get_ports -quiet $end_unit] : [get_cells -quiet $end_unit.*]}]
-    if {![llength $ends]} {
-        fail "$name: nothing matches the end $end_pattern"
-    }
-
-    set trace [dict create load {} repeater {} hold {} local {} net {} net_driver {} seen {} driver {}]
-    foreach start $starts start_name $start_names start_master $start_masters {
-        if {[is_ports $start_pattern]} {
-            set nets [get_nets -of_objects $start]
-        } else {
-            set nets {}
-            foreach pin [get_pins -of_objects $start -filter "direction == output"] {
-                lappend nets [get_nets -quiet -of_objects $pin]
-            }
-        }
-        foreach net $nets {
-            if {$net ne "" && [follow $net $start_name]} {
-                dict set trace driver $start_name $start_master
-            }
-        }
-    }
-    if {![dict size [dict get $trace net]]} {
-        fail "$name: no net leads from $start_pattern to $end_pattern"
-    }
-
-    set timing [segment_timing $starts $ends]
-    if {![dict get $timing endpoints]} {
-        fail "$name: no timed path from $start_pattern to $end_pattern"
-    }
-
-    set station_cells {}
-    foreach cell [get_cells -quiet $station.*] {
-        set cell_name [get_full_name $cell]
-        if {[dict exists $registers $cell_name]} {
-            dict set station_cells $cell_name [get_property $cell ref_name]
-        }
-    }
-    if {![dict size $station_cells]} {
-        fail "$name: station $station has no registers"
-    }
-    dict set rows $name [list $start_pattern $end_pattern $station $trace $timing $station_cells]
-}
-step "segments traced and timed"
-
-# parasitics of the segment nets
-# A segment net whose driver the SPEF does not cover would be timed with no
-# wire at all, which a SPEF of another layout gives.
-set annotation_file [file rootname $out_file].annotation.txt
 file mkdir [file dirname $out_file]
-report_parasitic_annotation -report_unannotated > $annotation_file
-set unannotated {}
-set count_seen 0
-set channel [open $annotation_file]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
-        set count_seen 1
-        continue
-    }
-    if {[regexp {^Found \d+ partially unannotated drivers} $line]} continue
-    if {[regexp {^\s+(\S+)$} $line -> pin]} {
-        dict set unannotated [string map {\\ ""} $pin] 1
-        continue
-    }
-    if {[string trim $line] ne ""} {
-        fail "unparsed line in $annotation_file: $line"
-    }
-}
-close $channel
-if {!$count_seen} {
-    fail "no annotation count in $annotation_file"
-}
-dict for {name row} $rows {
-    dict for {net driver} [dict get [lindex $row 3] net_driver] {
-        if {[dict exists $unannotated $driver]} {
-            fail "$name: net $net has no parasitics in $spef_file"
-        }
-    }
-}
-step "parasitics checked"
-
-# results
 set temporary $out_file.new
 set out [open $temporary w]
-puts $out [join [list input def $def_file [file size $def_file] [file mtime $def_file]] \t]
-puts $out [join [list input spef $spef_file [file size $spef_file] [file mtime $spef_file]] \t]
-puts $out [join [list input sdc $sdc_func [file size $sdc_func] [file mtime $sdc_func]] \t]
-puts $out [join [list corner $corner $side] \t]
-dict for {name row} $rows {
-    lassign $row start_pattern end_pattern station trace timing station_cells
-    set slack_path [dict get $timing slack_path]
-    set used_path [dict get $timing used_path]
-    puts $out [join [list segment $name $start_pattern $end_pattern $station \
-        [dict size [dict get $trace driver]] [dict get $timing endpoints] \
-        [dict size [dict get $timing startpoints]] \
-        [format %.1f [dict get $timing slack]] {*}$slack_path \
-        [format %.1f [dict get $timing used]] {*}$used_path] \t]
-    foreach kind {driver local repeater hold load} {
-        dict for {cell master} [dict get $trace $kind] {
-            puts $out [join [list cell $name $kind $cell $master [centre $cell]] \t]
+foreach line $inputs {
+    puts $out $line
+}
+puts $out [join $design_size \t]
+
+if {$plan_step eq "trace"} {
+    # trace each segment
+    foreach segment $segments {
+        lassign $segment name start_pattern end_pattern station
+        set end_ports [is_ports $end_pattern]
+        set end_unit [expr {$end_ports ? [string range $end_pattern 6 end] : $end_pattern}]
+        set starts [start_objects $start_pattern]
+        if {![llength $starts]} {
+            fail "$name: no start register or port matches $start_pattern"
+        }
+        if {![llength [end_objects $end_pattern]]} {
+            fail "$name: nothing matches the end $end_pattern"
+        }
+
+        set trace [dict create load {} repeater {} hold {} local {} net {} net_driver {} seen {} driver {}]
+        foreach start $starts {
+            set start_name [get_full_name $start]
+            if {[is_ports $start_pattern]} {
+                set start_master port
+                set nets [get_nets -of_objects $start]
+            } else {
+                set start_master [get_property $start ref_name]
+                set nets {}
+                foreach pin [get_pins -of_objects $start -filter "direction == output"] {
+                    lappend nets [get_nets -quiet -of_objects $pin]
+                }
+            }
+            foreach net $nets {
+                if {$net ne "" && [follow $net $start_name]} {
+                    dict set trace driver $start_name $start_master
+                }
+            }
+        }
+        if {![dict size [dict get $trace net]]} {
+            fail "$name: no net leads from $start_pattern to $end_pattern"
+        }
+
+        set station_cells {}
+        foreach cell [get_cells -quiet $station.*] {
+            set cell_name [get_full_name $cell]
+            if {[dict exists $registers $cell_name]} {
+                dict set station_cells $cell_name [get_property $cell ref_name]
+            }
+        }
+        if {![dict size $station_cells]} {
+            fail "$name: station $station has no registers"
+        }
+
+        puts $out [join [list segment $name $start_pattern $end_pattern $station \
+            [dict size [dict get $trace driver]]] \t]
+        foreach kind {driver local repeater hold load} {
+            dict for {cell master} [dict get $trace $kind] {
+                puts $out [join [list cell $name $kind $cell $master [centre $cell]] \t]
+            }
+        }
+        dict for {cell master} $station_cells {
+            puts $out [join [list cell $name station $cell $master [centre $cell]] \t]
+        }
+        dict for {net bit} [dict get $trace net] {
+            puts $out [join [list net $name $bit $net [dict get $trace net_driver $net]] \t]
         }
     }
-    dict for {cell master} $station_cells {
-        puts $out [join [list cell $name station $cell $master [centre $cell]] \t]
+    step "segments traced ([llength $segments])"
+} else {
+    puts $out [join [list corner $corner $side] \t]
+    puts $out [join [list worst [format %.4f [worst_slack -$side]]] \t]
+    step "worst slack"
+
+    # time each segment
+    foreach segment $segments {
+        lassign $segment name start_pattern end_pattern station
+        set starts [start_objects $start_pattern]
+        set ends [end_objects $end_pattern]
+        if {![llength $starts] || ![llength $ends]} {
+            fail "$name: nothing matches $start_pattern or $end_pattern"
+        }
+        set timing [segment_timing $starts $ends]
+        if {![dict get $timing endpoints]} {
+            fail "$name: no timed path from $start_pattern to $end_pattern"
+        }
+        puts $out [join [list segment $name $start_pattern $end_pattern $station \
+            [dict get $timing endpoints] [dict size [dict get $timing startpoints]] \
+            [format %.4f [dict get $timing slack]] {*}[dict get $timing slack_path] \
+            [format %.4f [dict get $timing used]] {*}[dict get $timing used_path]] \t]
     }
-    dict for {net bit} [dict get $trace net] {
-        puts $out [join [list net $name $bit $net] \t]
+    step "segments timed ([llength $segments])"
+
+    # drivers without parasitics
+    # A segment net whose driver the SPEF does not cover is timed with no wire
+    # at all, so bus_plan.py refuses one that the trace found.
+    set annotation_file [file rootname $out_file].annotation.txt
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set count_seen 0
+    set channel [open $annotation_file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+            set count_seen 1
+            continue
+        }
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} continue
+        if {[regexp {^\s+(\S+)$} $line -> pin]} {
+            puts $out [join [list unannotated [string map {\\ ""} $pin]] \t]
+            continue
+        }
+        if {[string trim $line] ne ""} {
+            fail "unparsed line in $annotation_file: $line"
+        }
     }
+    close $channel
+    if {!$count_seen} {
+        fail "no annotation count in $annotation_file"
+    }
+    step "parasitics checked"
 }
+
 puts $out end
 close $out
 file rename -force $temporary $out_file

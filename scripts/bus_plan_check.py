@@ -12,11 +12,12 @@ import sys
 LENGTH_TOLERANCE = 0.002
 POSITION_TOLERANCE = 0.002
 
-# The plan is timed by the router's timer and the check by the sign-off's.
-# Given the same parasitics they agree within about 1.5 ps on paths between
-# registers. Parasitics of another extraction, a missing derate or a misread
-# port delay each move a segment's slack by 5 ps or more.
-SLACK_TOLERANCE = 2.0
+# The plan and the check both time the segments in OpenROAD on the
+# sign-off's database, parasitics and constraints, and both write slacks to
+# 0.1 fs, so they must agree as closely as the check agrees with the sign-off.
+# Another extraction, a missing derate or a misread port delay moves a
+# segment's slack by several ps.
+SLACK_TOLERANCE = 0.01
 
 # The check's own sessions must reproduce the sign-off's slacks, which the
 # sign-off writes to 1 fs.
@@ -80,9 +81,9 @@ def read_figures(path):
     return figures
 
 
-def read_session(path):
+def read_trace(path):
     session = {"segments": {}, "cells": collections.defaultdict(list), "nets": collections.defaultdict(list)}
-    for number, fields in enumerate(lines_of(path, "plan session"), 1):
+    for number, fields in enumerate(lines_of(path, "plan's trace"), 1):
         try:
             kind = fields[0]
             if kind == "segment":
@@ -91,9 +92,7 @@ def read_session(path):
                 session["cells"][fields[1]].append((fields[2], fields[3]))
             elif kind == "net":
                 session["nets"][fields[1]].append((fields[2], fields[3].replace("\\", "")))
-            elif kind == "corner":
-                session["corner"] = fields[1]
-            elif kind != "input":
+            elif kind not in ("input", "design"):
                 raise ValueError(kind)
         except (ValueError, IndexError):
             raise unparsed(path, number, fields)
@@ -352,10 +351,10 @@ def check_timing(report, figures, session, timing, signoff, label):
                 worst = (difference, name)
             if abs(difference) > SLACK_TOLERANCE:
                 same_path = "the same path" if (start, end) == planned_path else f"from {start} to {end}"
-                failures.append(f"{name}: {key} slack {planned:.1f} ps in the plan and {signoff_slack:.2f} ps "
+                failures.append(f"{name}: {key} slack {planned:.4f} ps in the plan and {signoff_slack:.4f} ps "
                                 f"timed as at sign-off, {same_path}")
         report.line(not failures, key, kind,
-                    f"worst slack of {len(names)} segments, worst difference {worst[0]:+.2f} ps"
+                    f"worst slack of {len(names)} segments, worst difference {worst[0]:+.4f} ps"
                     + (f" ({worst[1]})" if worst[1] else "")
                     + f"; the sign-off's report lists {listed} of the plan's worst paths; tolerance {SLACK_TOLERANCE} ps",
                     failures)
@@ -413,8 +412,7 @@ def damage(source, target, lengthen, move):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures")
-    parser.add_argument("--slow")
-    parser.add_argument("--fast")
+    parser.add_argument("--trace")
     parser.add_argument("--layout")
     parser.add_argument("--timing-slow")
     parser.add_argument("--timing-fast")
@@ -429,18 +427,17 @@ def main():
             damage(*args.damage, args.lengthen and (args.lengthen[0], float(args.lengthen[1])),
                    args.move and (args.move[0], float(args.move[1])))
             return 0
-        missing = [option for option in ("figures", "slow", "fast", "layout", "timing_slow", "timing_fast",
+        missing = [option for option in ("figures", "trace", "layout", "timing_slow", "timing_fast",
                                          "signoff_slow", "signoff_fast") if not getattr(args, option)]
         if missing:
             raise CheckError(f"no --{missing[0].replace('_', '-')} given")
         figures = read_figures(args.figures)
-        slow = read_session(args.slow)
-        fast = read_session(args.fast)
+        trace = read_trace(args.trace)
         layout = read_layout(args.layout)
         timing = {"slow": read_timing(args.timing_slow), "fast": read_timing(args.timing_fast)}
         signoff = {"slow": read_signoff(args.signoff_slow, "max"), "fast": read_signoff(args.signoff_fast, "min")}
-        if set(figures["segments"]) != set(slow["segments"]) or set(slow["segments"]) != set(fast["segments"]):
-            raise CheckError("the plan's figures and its two sessions name different segments")
+        if set(figures["segments"]) != set(trace["segments"]):
+            raise CheckError("the plan's figures and its trace name different segments")
         for corner, side in (("slow", "max"), ("fast", "min")):
             if (timing[corner]["corner"], timing[corner]["side"]) != (corner, side):
                 raise CheckError(f"the {corner} timing session timed {timing[corner]['corner']}")
@@ -451,12 +448,12 @@ def main():
     print(f"bus plan check: {len(figures['segments'])} segments of the plan of commit {figures.get('commit')}, "
           f"run {figures.get('run') or 'unnamed'}, layout {figures.get('def')}")
     report = Report()
-    length = check_lengths(report, figures, slow, layout)
-    check_positions(report, figures, slow, layout)
-    setup = check_timing(report, figures, slow, timing["slow"], signoff["slow"], "slow")
-    hold = check_timing(report, figures, fast, timing["fast"], signoff["fast"], "fast")
-    print(f"bus plan check: largest differences {length[0]:+.3f} um ({length[1]}), setup {setup[0]:+.2f} ps "
-          f"({setup[1]}), hold {hold[0]:+.2f} ps ({hold[1]})")
+    length = check_lengths(report, figures, trace, layout)
+    check_positions(report, figures, trace, layout)
+    setup = check_timing(report, figures, trace, timing["slow"], signoff["slow"], "slow")
+    hold = check_timing(report, figures, trace, timing["fast"], signoff["fast"], "fast")
+    print(f"bus plan check: largest differences {length[0]:+.3f} um ({length[1]}), setup {setup[0]:+.4f} ps "
+          f"({setup[1]}), hold {hold[0]:+.4f} ps ({hold[1]})")
     if report.failed:
         print(f"FAIL bus plan check: {report.failed} checks disagree")
         return 1

@@ -34,7 +34,7 @@ set session_file [input BUS_PLAN_SESSION]
 set db_file [input BUS_CHECK_DB]
 set out_file [file normalize [setting BUS_CHECK_OUT]]
 
-# segments, nets and cells of the plan's session
+# segments, nets and cells of the plan's trace
 set segments {}
 set nets {}
 set cells {}
@@ -126,11 +126,20 @@ if {$check_step eq "layout"} {
     puts $out [join [list input sdc $sdc_file [file size $sdc_file]] \t]
     puts $out [join [list corner $corner $side] \t]
 
-    # every cell library of the kit at this corner, as the sign-off reads them
+    # the sign-off's libraries of this corner, one release of each group
+    suppress_message STA 1212
     set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     set suffix [dict get {slow SS fast FF} $corner]
-    set libraries [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*VT_${suffix}_nldm_*.lib*]]
-    if {![llength $libraries]} { fail "no $suffix libraries in $lib_dir" }
+    set libraries {}
+    foreach flavour {RVT LVT SLVT} {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+            set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${suffix}_nldm_${release}.lib*]
+            if {[llength $found] != 1} {
+                fail "no library ${group}_${flavour}_${suffix} of release $release in $lib_dir"
+            }
+            lappend libraries {*}$found
+        }
+    }
     foreach library [concat $libraries [list $lib_dir/fakeregfile_128x64.lib]] {
         read_liberty $library
     }
@@ -146,6 +155,7 @@ if {$check_step eq "layout"} {
     set ::clock_tree_built 1
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
     step "constraints"

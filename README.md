@@ -83,7 +83,7 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make signoff` | everything below from a clean checkout, then the whole sign-off with the own checks beside it |
 | `make images` | pictures of the routed layout and the congestion map |
 | `make views`, `make views-check` | hand-off views (LEF, timing models, netlist, SPEF, SDC) and their check |
-| `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed and extracted layout |
+| `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed layout and the sign-off's timing of it (after a sign-off run) |
 | `make check-targets` | the final layout against outline, utilization, SLVT, macros, pins, supply layers, chains and port-register skew |
 | `make scan-shift` | a shift through all eight chains of the final netlist |
 | `make reset-x`, `make reset-x-rtl` | the four-state reset run on the netlist and on the RTL |
