@@ -23,7 +23,8 @@ sdc_files := $(REPO_DIR)/constraints/ackagg_func.sdc $(REPO_DIR)/constraints/ack
 flow_common := $(addprefix $(REPO_DIR)/flow/,setup.tcl ackagg.tcl scan.tcl report.tcl)
 
 synth_inputs := $(rtl_files) $(sdc_files) $(SYNTH_SCRIPT) $(REPO_DIR)/tools/tools.mk
-floorplan_inputs := $(OUT)/synth/ackagg.v $(flow_common) $(REPO_DIR)/flow/floorplan.tcl $(REPO_DIR)/flow/pdn.tcl
+floorplan_inputs := $(OUT)/synth/ackagg.v $(flow_common) $(REPO_DIR)/flow/floorplan.tcl $(REPO_DIR)/flow/pdn.tcl \
+    $(REPO_DIR)/flow/pdn_band.tcl $(REPO_DIR)/flow/pdn_bars.tcl
 place_inputs := $(OUT)/floorplan/ackagg.odb $(flow_common) $(REPO_DIR)/flow/place.tcl
 late_common := $(flow_common) $(REPO_DIR)/flow/stage.tcl $(sdc_files)
 cts_inputs := $(OUT)/place/ackagg.odb $(late_common) $(REPO_DIR)/flow/cts.tcl

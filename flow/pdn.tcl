@@ -69,6 +69,10 @@ foreach name {VDD VSS} {
 }
 puts "power grid: $strips M8 strips over the rails"
 
+# the macro band: wide M9, and M8 bars tied to it
+source $flow_dir/pdn_band.tcl
+source $flow_dir/pdn_bars.tcl
+
 # every shape of both nets joined
 foreach name {VDD VSS} {
     if {![check_power_grid -net $name]} { error "power grid: $name is not connected" }

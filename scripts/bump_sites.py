@@ -9,7 +9,9 @@ every 25 um along each row, with the rows 50 um apart and staggered. One row
 runs ROW_Y above the die's lower edge, which centres the two rows on the die, and
 the columns are centred on the die. Each bump is taken as a 16 um square pad
 that feeds every M9 strap of its net under it, at points 2 um apart along the
-strap. A pad that overhangs the die feeds the part of the strap under it.
+strap. A pad that overhangs the die feeds the part of the strap under it. The
+wide straps over the macro band are fed only where they lie wholly under a
+pad.
 --shift moves the whole array, to show how much the drop depends on it.
 """
 
@@ -19,6 +21,7 @@ import sys
 PITCH = 50.0
 PAD = 16.0
 STEP = 2.0
+WIDE = 2.0
 ROW_Y = 36.7
 NETS = ("VDD", "VSS")
 
@@ -103,10 +106,16 @@ def main():
     for net, bx, by in sites(die, *shift):
         fed = 0
         for x, y1, y2, width in straps[net]:
-            if abs(x - bx) > PAD / 2 + width / 2:
+            # The analysis feeds a square as wide as the strap around each
+            # point, so a strap wider than a standard one counts only where
+            # that square lies wholly under the pad.
+            wide = width > WIDE
+            reach = PAD / 2 - width / 2 if wide else PAD / 2 + width / 2
+            if abs(x - bx) > reach:
                 continue
-            low = max(y1, by - PAD / 2)
-            high = min(y2, by + PAD / 2)
+            margin = width / 2 if wide else 0.0
+            low = max(y1 + margin, by - PAD / 2 + margin)
+            high = min(y2 - margin, by + PAD / 2 - margin)
             y = low
             while y <= high + 1e-6:
                 points[net].append((x, y))
