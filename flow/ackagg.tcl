@@ -47,6 +47,7 @@ set strap_width 1.6
 set m9_pair_spacing 1.7
 set band_m9_gap 1.02
 set band_reach 15.0
+set band_strip_width 2.0
 set stack_cut_pitch 0.114
 set stack_cuts 2
 

@@ -2,12 +2,11 @@
 #
 # Each register file draws its current from the M9 straps over it, along a
 # band 33.6 um tall that is fed from below. A single 1.6 um strap of each net
-# a macro left about 22 mV of drop along the strap alone. Over the band every
-# M9 strap is widened towards its neighbours: two neighbours of one net are
-# joined into one wide strap, and two of different nets keep band_m9_gap
-# between them, the spacing that the kit's table asks of wide metal. Nothing
-# below M9 changes, so the stacks, the signal tracks and the router's work stay
-# as they were.
+# a macro left about 22 mV of drop along the strap alone. Over the band the
+# space between the straps is filled with more M9 of their nets: neighbours of
+# one net share the space between them, and neighbours of different nets split
+# it. Nothing below M9 changes, so the stacks, the signal tracks and the
+# router's work stay as they were.
 #
 # Needs: block, dbu, band_m9_gap (um), a gap that the spacing table allows
 # between wide shapes of any width and run length, and band_reach (um), how far
@@ -89,7 +88,6 @@ for {set i 0} {$i < $count} {incr i} {
 }
 
 # widen the groups towards their neighbours
-set original_groups $groups
 for {set k 0} {$k < [llength $groups] - 1} {incr k} {
     lassign [lindex $groups $k] left_x1 left_x2 left_name left_wire left_fixed left_members
     lassign [lindex $groups [expr {$k + 1}]] right_x1 right_x2 right_name right_wire right_fixed right_members
@@ -107,27 +105,41 @@ for {set k 0} {$k < [llength $groups] - 1} {incr k} {
     lset groups [expr {$k + 1}] 0 $right_x1
 }
 
-# one shape a group
-# It covers the straps of the group over the band, with their stacks, so the
-# drop analysis joins it to them. It is drawn upright, so that it is written
-# as a strap.
+# strips in each group
+# The deck allows no M9 wider than 2 um and asks 1 um between long M9 edges of
+# any net, so the space that a group covers is filled with upright strips of
+# at most band_strip_width, band_m9_gap from the group's straps and from each
+# other. A strip joins the grid through the V8 cuts of the bars below it.
+set strip_max [expr {round($band_strip_width * $dbu)}]
+set strip_min [expr {round(0.3 * $dbu)}]
 set shapes 0
 set kept 0
-foreach group $groups original $original_groups {
+foreach group $groups {
     lassign $group x1 x2 name wire group_fixed members
     if {$group_fixed} { incr kept; continue }
-    # A path of odd width has no centre on the grid and is lost from the
-    # DEF: an edge that was moved gives up a grid step.
-    if {($x2 - $x1) % 2} {
-        if {$x2 != [lindex $original 1]} {
-            incr x2 -1
-        } elseif {$x1 != [lindex $original 0]} {
-            incr x1
-        } else {
-            incr x2
+    # free spans between the group's own straps
+    set edges [list [list $x1 0]]
+    foreach strap $straps {
+        lassign $strap sx1 sx2
+        if {$sx2 <= $x1 || $sx1 >= $x2} continue
+        lappend edges [list [expr {$sx1 - $gap}] 1] [list [expr {$sx2 + $gap}] 0]
+    }
+    lappend edges [list $x2 1]
+    foreach {from to} [concat {*}[lmap edge $edges { lindex $edge 0 }]] {
+        set free [expr {$to - $from}]
+        if {$free < $strip_min} continue
+        set pieces [expr {int(ceil(double($free + $gap) / ($strip_max + $gap)))}]
+        set width [expr {($free - ($pieces - 1) * $gap) / $pieces}]
+        if {$width < $strip_min} continue
+        for {set k 0} {$k < $pieces} {incr k} {
+            set a [expr {$from + $k * ($width + $gap)}]
+            set b [expr {$a + $width}]
+            # A path of odd width has no centre on the grid and is lost from
+            # the DEF.
+            if {($b - $a) % 2} { incr b -1 }
+            odb::dbSBox_create $wire $m9 $a $band_y1 $b $top STRIPE $::odb::dbSBox_VERTICAL
+            incr shapes
         }
     }
-    odb::dbSBox_create $wire $m9 $x1 $band_y1 $x2 $top STRIPE $::odb::dbSBox_VERTICAL
-    incr shapes
 }
-puts "power grid: $count M9 straps over the macro band, $kept kept narrow, $shapes wide straps over the band with gaps of $band_m9_gap um"
+puts "power grid: $count M9 straps over the macro band, $kept kept narrow, $shapes strips of at most $band_strip_width um between them"
