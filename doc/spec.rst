@@ -761,11 +761,23 @@ then have no way up, which left rows of one supply floating. A strip covers
 only its own rail, so every stack passes through a strip of its own net, and
 the strips of the two nets stand 0.07 µm apart.
 
+The macro band has no cell rails over its macros, so it gets a grid of its
+own. Each rail row of the band's channels runs on across the whole band as a
+0.2 µm M8 bar of its own net, wherever it keeps 40 nm from every other M8
+shape, and V8 cuts tie each bar to every M9 shape of its net above it. The
+space between the band's M9 straps is filled with strips of their nets, at
+most 2 µm wide and 1 µm from any other M9, as the deck asks of long M9 edges.
+Both reach 15 µm past the outer macros. Without them a macro that had no bump
+over its own strap drew its current through the logic's rail strips below the
+band, and the drop there reached 6%.
+
 The mesh is fed at bump sites on M9 on an assumed pitch of 50 µm per net,
 which the Sarawak-ACKAGG integration notes repeat in section Power because the
-chip's bump plan sets it. VDD and VSS bumps take turns every 25 µm along two
-rows 50 µm apart, and each bump is taken as a 16 µm square pad that feeds the
-M9 straps of its net beneath it. The sign-off's drop analysis is fed at those
+chip's bump plan sets it. VDD and VSS bumps take turns every 25 µm along
+rows 50 µm apart, at 11.7, 61.7 and 111.7 µm above the die's lower edge, so
+that one row lies over the middle of the macro band, where most of the current
+is drawn. Each bump is taken as a 16 µm square pad that feeds the M9 straps of
+its net beneath it. The sign-off's drop analysis is fed at those
 points.
 
 Budgets
@@ -960,7 +972,9 @@ Static IR drop
 --------------
 
 The limit is 3% per rail, which is 19 mV of 0.63 V. The 16 macros draw 16 × 4 =
-64 mW at full rate. The logic's power comes from the workload run's activity,
+64 mW at full rate. The sign-off computes the drop at 0.7 V with each macro at
+its Liberty power at the workload, about 5.85 mW (94 mW for the sixteen),
+which covers the 4 mW, and nothing is added to it. The logic's power comes from the workload run's activity,
 and 100 mW is assumed here as an estimate until that figure exists. At 50 µm
 per net the die has 7 × 2 = 14 bumps on each net, which carry (64 + 100) /
 0.63 / 14 ≈ 19 mA each. The mesh must therefore keep the resistance from a bump

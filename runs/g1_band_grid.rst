@@ -1,4 +1,4 @@
-G1 to G7: the grid over the macro band
+G1 to G9: the grid over the macro band
 =======================================
 
 Run R5 (a clean ``make signoff`` of commit 1173588) measured the static drop
@@ -69,8 +69,18 @@ Trials
    * - G7
      - G6, with the bars kept clear of their own net's stack pads (46 bars)
      - as R5
-     - see below
-     - see below
+     - 2.64%
+     - 2.86%
+   * - G8
+     - G7, the wide M9 drawn as strips of at most 2 um, 1.02 um apart
+     - as R5
+     - 3.39%
+     - 3.79%
+   * - G9
+     - G8
+     - shifted by half a pitch, 25 um north (rows at 11.7, 61.7 and 111.7 um)
+     - 2.42%
+     - 2.82%
 
 Wide M9 alone made the worst point worse. The macros whose widened strap took
 in a fed strap fell to 7 mV, but the others still depended on the logic's
@@ -94,4 +104,29 @@ spacing under 40 nm). Both came from the macros' own stack pads, 40 nm tall,
 which stand 10 nm below a bar's edge or 18 nm above it. The bar check now
 refuses a bar that would meet a pad of its own net with a step or a gap
 shorter than 40 nm, as well as any bar near the other net. That leaves 46 of
-the 124 rail rows with a bar (G7).
+the 124 rail rows with a bar (G7), and G7 broke no M8 or V8 rule.
+
+G7 broke two M9 rules instead. The deck allows no M9 wider than 2 um (M9.W.5,
+12 markers), which the kit's LEF does not say, and the 1 nm by which a wide
+strap's edge had been moved to an even width left steps at its lower end
+(M9.L.1, 6 markers). The deck also asks 1 um between any two long M9 edges,
+whatever their nets. In G8 the space that each group of straps covers is
+therefore filled with upright strips of at most 2 um, 1.02 um from the straps
+and from each other, each joined to the grid only through the V8 cuts of the
+bars below it. G8 passed the deck in its 99 windows (``PASS drc 3 of 3 items
+passed``), but with 46 bars and about 40% less M9 over the band than G7 the
+drop rose to 3.39% and 3.79%.
+
+Decision
+--------
+
+G8's grid went into the flow at commit 365c907, which run R8 builds with the
+array as it was, so R8 will read about G8's figures. Moving the array by half
+a pitch puts a row over the middle of the band (G9), and the drop falls to
+2.42% and 2.82%, under the limit on both rails. The bump array is an
+assumption that the chip must honour, so after R8 the assumed array moves
+25 um north (``ROW_Y`` 61.7 um in ``scripts/bump_sites.py``), and the
+integration notes give the new rows. A whole sign-off at that array has not
+been run. More bars would help at either array: 78 of the 124 rail rows have
+none, because a macro stack pad of their own net stands within 40 nm of the
+bar's edge; a bar could be widened by 40 nm around such a pad instead.

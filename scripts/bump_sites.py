@@ -6,8 +6,9 @@ usage: bump_sites.py LAYOUT.def OUT.toml [--shift DX,DY]
 The chip's bump plan is not known yet, so the specification (section Layers
 and power) assumes bumps on a 50 um pitch per net, VDD and VSS taking turns
 every 25 um along each row, with the rows 50 um apart and staggered. One row
-runs ROW_Y above the die's lower edge, which centres the two rows on the die, and
-the columns are centred on the die. Each bump is taken as a 16 um square pad
+runs ROW_Y above the die's lower edge, which puts a row over the middle of the
+macro band (rows at 11.7, 61.7 and 111.7 um), and the columns are centred on
+the die. Each bump is taken as a 16 um square pad
 that feeds every M9 strap of its net under it, at points 2 um apart along the
 strap. A pad that overhangs the die feeds the part of the strap under it. The
 wide straps over the macro band are fed only where they lie wholly under a
@@ -22,7 +23,7 @@ PITCH = 50.0
 PAD = 16.0
 STEP = 2.0
 WIDE = 2.0
-ROW_Y = 36.7
+ROW_Y = 61.7
 NETS = ("VDD", "VSS")
 
 
@@ -135,7 +136,8 @@ def main():
                   + (f", the array shifted by {shift[0]}, {shift[1]} um" if any(shift) else "") + "\n")
         out.write("[power]\n")
         for net in NETS:
-            text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
+            # sorted, so that the file does not follow the order of the DEF
+            text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in sorted(points[net]))
             out.write(f"sources.{net} = [{text}]\n")
     print(f"bump sites: {bumps['VDD']} VDD, {bumps['VSS']} VSS; "
           f"{len(points['VDD'])} and {len(points['VSS'])} feed points")
