@@ -60,23 +60,46 @@ other rising edge of ``clk``. The block delays its AXI tree to match the core
 tree, so that the two arrive together. The port budgets count from the mean
 clock arrival at the port registers, so the top's clock must arrive at the
 block's clock pins with the same skew to the neighbours' pins as its own
-registers see. In run R3 the mean arrivals at the port registers were:
+registers see. In run R8, with extracted parasitics, the trees' insertion
+delays from the clock pins were:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Slow (ps)
-     - Fast (ps)
-     - Port registers from the mean (ps)
-   * - ``clk``
-     - 287.3
-     - 175.3
-     - 12.7 (slow), 12.3 (fast)
-   * - ``axi_clk``
-     - 314.8
-     - 191.9
-     - 3.0 (slow), 8.4 (fast)
+   * - Tree and corner
+     - Registers
+     - Register arrivals, min to max (ps)
+     - Mean (ps)
+     - Port registers, mean and furthest (ps)
+     - Register files (ps)
+   * - ``clk``, slow
+     - 20,114
+     - 288.5 to 327.4
+     - 303.6
+     - 299.5, +26.6
+     - 200.4 to 225.4
+   * - ``clk``, fast
+     - 20,114
+     - 173.1 to 200.5
+     - 183.7
+     - 182.1, +18.4
+     - 130.5 to 145.0
+   * - ``axi_clk``, slow
+     - 166
+     - 311.5 to 316.1
+     - 313.3
+     - 313.5, +2.5
+     - none
+   * - ``axi_clk``, fast
+     - 166
+     - 189.7 to 199.2
+     - 192.3
+     - 191.7, +7.4
+     - none
+
+The register files are clocked about 80 ps ahead of the registers, which
+gives their 50 ps input hold room and their read path time. ``make
+clock-report`` writes these figures for any stage.
 
 The chip must deliver the ``clk`` and ``axi_clk`` pins within 40 ps of each
 other at every corner. The block times every path between the two clocks with
@@ -107,21 +130,48 @@ Power
 
 Power comes in on M9 only. The grid is M9 straps, 1.6 um wide in VDD and VSS
 pairs, with an M8 strip over every cell rail and via stacks down to the rails
-and the macros. The drop is computed with each of the sixteen register files
-at its Liberty power at the workload, about 5.85 mW, which covers the
+and the macros. Over the macro band, and 15 um past the outer macros, the space
+between the M9 straps is filled with M9 strips of their nets, at most 2 um
+wide and 1.02 um apart, and M8 bars on the band's rail rows cross the macros,
+tied to every M9 strap and strip of their net by V8 cuts. The drop is computed with each of the sixteen register files at
+its Liberty power at the workload, about 5.85 mW, which covers the
 specification's 4 mW per SRAM at full rate, and the logic at the workload's
-activity, 145 mW in all.
+activity, 145 mW in all (about 210 mA on each rail).
 
 The block assumes a regular bump array that the chip must honour: 16 um square
 pads on a 50 um pitch per net, VDD and VSS taking turns every 25 um along each
-row, rows 50 um apart and staggered, with the rows at 36.7 and 86.7 um above
-the block's lower edge and the columns centred on the block.
+row, rows 50 um apart and staggered, with the rows at 11.7, 61.7 and 111.7 um
+above the block's lower edge (the last over the middle of the macro band) and
+the columns centred on the block.
 ``scripts/bump_sites.py`` writes the feed points for the drop analysis, and a
-different bump plan must be entered there. At this array the drop is 6.14%
-(VDD) and 6.35% (VSS) on run R3's layout, over the 3% limit. On a trial grid of
-run R4, shifting the array by half a pitch moved the VDD drop from 3.12% to
-4.36%, so the result depends on where the chip puts its bumps. The drop is open (see the pending
-list).
+different bump plan must be entered there. A wide strap over the band counts
+as fed only where it lies wholly under a pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Bump array
+     - VDD
+     - VSS
+   * - R5, before the band grid
+     - rows at 36.7 and 86.7 um
+     - 6.12%
+     - 6.35%
+   * - R5's routing with R8's grid (trial G8)
+     - rows at 36.7 and 86.7 um
+     - 3.39%
+     - 3.79%
+   * - the same (trial G9)
+     - rows at 11.7, 61.7 and 111.7 um, as above
+     - 2.42%
+     - 2.82%
+
+The limit is 3% on each rail. Run R8 was built with the earlier array, and no
+whole sign-off has yet read the drop at the array given here. The two arrays
+lie half a pitch apart, so trials G8 and G9 also show how far the drop moves
+when the array does, and the chip should keep the array where it is given
+here.
 
 Pins
 ====
@@ -136,3 +186,19 @@ pass-through enters on the south half of the west edge and leaves at the same
 heights on the east edge. Clocks, resets, AXI and scan pins are on the south
 edge. The bus plan, ``doc/bus_plan.rst``, gives the stations and repeaters of
 the long buses with their slack.
+
+Open items
+==========
+
+- The static drop. Run R8 read it at the earlier bump array, and no whole
+  sign-off has read it at the array given above (see Power). It stays in the
+  pending list of the sign-off until one does.
+- The sign-off's release bars were not applied to run R8: the command refuses
+  ``--release`` together with ``--record``, and the three hours of a second
+  whole run did not fit.
+- Two findings of the design review stay open and are not part of this
+  release: one offer per east buffer each cycle, and an overloaded egress
+  link slowing the others.
+- The register file has a typical-only timing view and a Liberty power, so
+  every path and power figure that touches it is an estimate.
+- The sign-off's DRC deck ran on 99 of the die's 494 windows.

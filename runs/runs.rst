@@ -91,6 +91,24 @@ typical-only view are estimates.
      - 0
      - 0 router violations; not signed off
      - 23,569 um2 of cells, 53% utilization
+   * - R5, record R7
+     - 1173588
+     - clean ``make signoff``; the sign-off was ended by the kernel for memory after 1 h 39 min, before the timing audit finished
+     - +22.0 (flow), every slack item passed (sign-off)
+     - 0
+     - +20.2 slow (flow); 4,869 hold buffers
+     - 0
+     - 0 router violations, deck clean in 99 windows; drop 6.12% and 6.35%
+     - 23,671 um2 of cells, 53% utilization
+   * - G1 to G7, record G1
+     - 7790205 (grid scripts) on R5's routing
+     - grid over the macro band, then the sign-off's drop and DRC checks alone
+     - as R5
+     - 0
+     - as R5
+     - 0
+     - drop 2.64% and 2.86% (G7); the first bars broke M8.L.1 and M8.S.1
+     - as R5
 
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1

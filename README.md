@@ -8,7 +8,7 @@ them upstream on 16 egress links. A 577-bit flit bus passes straight through
 in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 (941 ps) at the slow corner.
 
-![Routed design, run R3](runs/routed.png)
+![Routed design, run R8](runs/routed.png)
 
 The design is **not signed off**. `make signoff` builds it from a clean
 checkout and runs the whole sign-off in both modes at every corner on the
