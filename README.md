@@ -10,15 +10,18 @@ in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 
 ![Routed design, run R8](runs/routed.png)
 
-The design is **not signed off**. `make signoff` builds it from a clean
-checkout and runs the whole sign-off in both modes at every corner on the
-routed and merged layout. Run R3 (commit bc1955b) passed routing, DRC, LVS,
-timing, power, equivalence and the bench, and the timing audit (clocks, sdc,
-constrained, exceptions) passed on R3's layout when given its time, 2 h 41 min
-(run R4, `runs/r4_closure.rst`). The static drop at the assumed bump sites is
-over its limit and is the one item in `signoff/pending`, with three recorded
-attempts. A whole `make signoff` takes about three hours because of the audit.
-No whole sign-off of the current commit has been run yet.
+The design is **not signed off**. Release 1.0 is commit 365c907, tagged
+`v1.0`, built from a clean clone by `make signoff` as run R8
+(`runs/r8_release.rst`). In R8 every item of the sign-off that has reported
+passed, timing at both corners in both modes included, except the static drop:
+3.39% on VDD against 3% at the bump array that R8 read. The grid over the macro
+band (`runs/g1_band_grid.rst`) brought the drop down from 6.12%, and with the
+bump array moved half a pitch north, so that a row lies over the band, trials
+on the same routing read 2.42% (VDD) and 2.82% (VSS). The main branch now
+assumes that array, and no whole sign-off has read it yet. The drop is the
+one item in `signoff/pending`. The sign-off's release bars were not applied
+(see the open items of the integration notes). A whole `make signoff` takes about three hours, most of it in
+the timing audit.
 
 **RTL freeze** was declared at commit d8a2c3c. The RTL then stayed unchanged
 from commit e43733c until the expiry fix of record E1 (`runs/e1_expiry.rst`):
@@ -34,28 +37,25 @@ scan netlist fills 47.9% of it).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Records per cycle | at least 8.0 | 8.000 | R3, sign-off bench | bc1955b |
-| Ingress record to acknowledgment | at most 13 cycles | 12 | R3, sign-off bench | bc1955b |
-| Pass-through depth | exactly 2 cycles | 2 and 2 | R3, sign-off bench | bc1955b |
-| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +33.6 ps worst setup slack, extracted | R3, sign-off slack | bc1955b |
-| Hold, SS and FF | met, 8 ps uncertainty | +20.3 ps (SS), +8.4 ps (FF) | R3, sign-off slack | bc1955b |
-| Shift mode at 100 MHz | met | +4.68 ns setup, +8.4 ps hold | R3, sign-off slack | bc1955b |
-| Hold buffers | no target | 5,411 (R3: 14,513); by class in `runs/r4_closure.rst` | F4, `make hold-classes` | b9087b5 |
-| Port registers from the mean clock arrival | within 30 ps | 12.7 ps (SS), 12.3 ps (FF) | R3, `make check-targets` | bc1955b |
-| Cells with scan | about 50,000 | 113,278 at synthesis, 146,052 placed with the trees and repair | R3 | bc1955b |
+| Records per cycle | at least 8.0 | 8.000 | R8, sign-off bench | 365c907 |
+| Ingress record to acknowledgment | at most 13 cycles | 12 | R8, sign-off bench | 365c907 |
+| Pass-through depth | exactly 2 cycles | 2 and 2 | R8, sign-off bench | 365c907 |
+| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +21.5 ps worst setup slack, extracted | R8, sign-off slack | 365c907 |
+| Hold, SS and FF | met, 8 ps uncertainty | +18.8 ps (SS), +9.2 ps (FF) | R8, sign-off slack | 365c907 |
+| Shift mode at 100 MHz | met | +4.46 ns setup, +9.2 ps hold | R8, sign-off slack | 365c907 |
+| Hold buffers | no target | 4,869 (R3: 14,513); by class in `runs/r8_release.rst` | R8, `make hold-classes` | 365c907 |
+| Port registers from the mean clock arrival | within 30 ps | +26.6 ps (SS), +18.4 ps (FF) | R8, `make check-targets` | 365c907 |
+| Cells with scan | about 50,000 | 137,259 routed with the trees and repair | R8, `make check-targets` | 365c907 |
 | Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | R3 | d8a2c3c |
-| Utilization of the routed core | from 48% | 53.7% | R3, `make check-targets` | bc1955b |
-| SLVT share | at most 32% | 17.6% of the routed cells | R3, `make check-targets` | bc1955b |
-| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain, 0.04% apart; every bit shifted through | R3, `make check-targets scan-shift` | bc1955b |
-| Control outputs after reset | known | none unknown, on the RTL and the netlist | R3, `make reset-x reset-x-rtl` | bc1955b |
-| Static IR drop | at most 3% per rail | 6.14% (VDD), 6.35% (VSS) with the register files at their Liberty power; best trial 3.12% (VDD) | R4, sign-off ir on R3's layout | bc1955b |
-| Router, DRC, LVS | clean | 0 router violations, 0 deck markers in 99 windows, no short or open | R3 | bc1955b |
-| Power at the workload | no limit | 209.1 mW, of it 157.5 mW in the macros | R3, sign-off power | bc1955b |
-| Sign-off | SIGNOFF PASS | not signed off: the static drop is open; the audit passed on R3's layout | R3, R4 | bc1955b |
+| Utilization of the routed core | from 48% | 52.6% | R8, `make check-targets` | 365c907 |
+| SLVT share | at most 32% | 20.6% of the routed cells | R8, `make check-targets` | 365c907 |
+| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain; every bit shifted through | R8, `make scan-shift` | 365c907 |
+| Control outputs after reset | known | none unknown, on the RTL and the netlist | R8, `make reset-x reset-x-rtl` | 365c907 |
+| Static IR drop | at most 3% per rail | 3.39% (VDD) at the bump array of R8; trial G9 2.42% and 2.82% at the array now assumed | R8, sign-off ir; G9 | 365c907 |
+| Router, DRC, LVS | clean | see `runs/r8_release.rst` | R8 | 365c907 |
+| Sign-off | SIGNOFF PASS | not signed off: the static drop fails at R8's bump array | R8 | 365c907 |
 
-The bench figures are the sign-off command's. It also measured 98.5% of lines
-and 95.6% of branches covered, 27 of 30 mutants caught and 19 of 20 in
-control logic (R3). Coverage is part of CI. The cell count is more than twice the estimate;
+The bench figures are the sign-off command's (R8). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
