@@ -202,6 +202,17 @@ The project's own checks
    PASS  sdc          21 of 21 items passed, 11975 s
    PASS  goals        6 of 6 items passed, 0 s
 
+The verdict, after 3 h 21 min from the second start of ``make signoff``
+(``/usr/bin/time -v``: 19.6 GB at the peak of one process):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ackagg (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The bus plan's agreement check passed on R8 (third exit criterion), and every
+own check passed except ``bump-sites-check``. ``lock`` is not applicable
+because the clone has no locked limits beside it.
+
 What was not run or failed
 --------------------------
 

@@ -109,6 +109,15 @@ typical-only view are estimates.
      - 0
      - drop 2.64% and 2.86% (G7); the first bars broke M8.L.1 and M8.S.1
      - as R5
+   * - R8, record R8
+     - 365c907 (v1.0)
+     - clean ``make signoff`` to the verdict, SIGNOFF FAIL on the drop alone (3 h 21 min, 19.6 GB)
+     - +21.5 (sign-off)
+     - 0
+     - +18.8 slow, +9.2 fast (sign-off); 4,869 hold buffers
+     - 0
+     - 0 router violations, deck clean in 99 windows; drop 3.39% and 3.79%
+     - 18,959 um2 of cells, 52.6% utilization
 
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1

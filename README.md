@@ -12,9 +12,9 @@ in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 
 The design is **not signed off**. Release 1.0 is commit 365c907, tagged
 `v1.0`, built from a clean clone by `make signoff` as run R8
-(`runs/r8_release.rst`). In R8 every item of the sign-off that has reported
-passed, timing at both corners in both modes included, except the static drop:
-3.39% on VDD against 3% at the bump array that R8 read. The grid over the macro
+(`runs/r8_release.rst`). R8 ended in SIGNOFF FAIL with 26 items passed, the
+timing audit and every corner and mode included, and one failed: the static
+drop, 3.39% (VDD) and 3.79% (VSS) against 3% at the bump array that R8 read. The grid over the macro
 band (`runs/g1_band_grid.rst`) brought the drop down from 6.12%, and with the
 bump array moved half a pitch north, so that a row lies over the band, trials
 on the same routing read 2.42% (VDD) and 2.82% (VSS). The main branch now
@@ -51,8 +51,8 @@ scan netlist fills 47.9% of it).
 | SLVT share | at most 32% | 20.6% of the routed cells | R8, `make check-targets` | 365c907 |
 | Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain; every bit shifted through | R8, `make scan-shift` | 365c907 |
 | Control outputs after reset | known | none unknown, on the RTL and the netlist | R8, `make reset-x reset-x-rtl` | 365c907 |
-| Static IR drop | at most 3% per rail | 3.39% (VDD) at the bump array of R8; trial G9 2.42% and 2.82% at the array now assumed | R8, sign-off ir; G9 | 365c907 |
-| Router, DRC, LVS | clean | see `runs/r8_release.rst` | R8 | 365c907 |
+| Static IR drop | at most 3% per rail | 3.39% (VDD) and 3.79% (VSS) at the bump array of R8; trial G9 2.42% and 2.82% at the array now assumed | R8, sign-off ir; G9 | 365c907 |
+| Router, DRC, LVS | clean | 0 router violations, no judged deck marker in 99 windows, no short or open | R8 | 365c907 |
 | Sign-off | SIGNOFF PASS | not signed off: the static drop fails at R8's bump array | R8 | 365c907 |
 
 The bench figures are the sign-off command's (R8). Coverage is part of CI. The cell count is more than twice the estimate;
