@@ -244,9 +244,9 @@ the testbench run (``test=...``) or flow run that covers the case.
        fwd_pending, and the pair sends its acknowledgment twice.
      - medium
      - The sweep is cancelled when the op in the crossbar station has its row.
-       It writes nothing, emits nothing and leaves the sweep pointer in
-       place.
-     - ``test=hazard``
+       It writes nothing and emits nothing. Since the fix of row 30 the
+       pointer still moves past the cancelled row.
+     - ``test=hazard``, bank pipeline model
    * - 27
      - The pipeline model found that a sweep that waits while its row is
        barred never runs when one pair of the bank is granted every third

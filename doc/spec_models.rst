@@ -1,7 +1,7 @@
 Murphi models
 =============
 
-The ordering rules of the pair state and the bank pipeline that applies them are model-checked in Murphi with rumur. There are two small models in ``model/``, each at the smallest size at which requests for one pair or one row collide. ``make model`` generates each verifier, compiles it with ``-O2 -mcx16``, runs it on four threads with a limit of five minutes, and fails on any error, violation, crash or time-out. It runs outside CI.
+The ordering rules of the pair state and the bank pipeline that applies them are model-checked in Murphi with rumur. There are two small models in ``model/``, each at the smallest size at which requests for one pair or one row collide. The bank model has one row more than that, for the sweep pointer. ``make model`` generates each verifier, compiles it with ``-O2 -mcx16``, runs it on four threads with a limit of five minutes, and fails on any error, violation, crash or time-out. It runs outside CI.
 
 Pair protocol model
 -------------------
@@ -56,17 +56,17 @@ Bits beyond the window are dropped by design, so the last property needs the sen
 Bank pipeline model
 -------------------
 
-``model/bank_pipeline.m`` runs one bank cycle by cycle with two pairs that map to two rows of the bank. Each clock edge moves every stage at once: the west arbiter's grant into the select register, the crossbar station, the bank input register, the read data register, M1, the M2 result register (which is the write-back register) and the two history registers. The macro captures the read address on the edge that loads the input register and writes the M2 result register on the next edge. A read of the row that is written on the same edge returns an undefined value. M1 takes its input youngest first from the M2 result register, the first history register, the second history register and then the read data. The history registers advance every cycle, bubbles included.
+``model/bank_pipeline.m`` runs one bank cycle by cycle with three pairs that map to three rows of the bank. Each clock edge moves every stage at once: the west arbiter's grant into the select register, the crossbar station, the bank input register, the read data register, M1, the M2 result register (which is the write-back register) and the two history registers. The macro captures the read address on the edge that loads the input register and writes the M2 result register on the next edge. A read of the row that is written on the same edge returns an undefined value. M1 takes its input youngest first from the M2 result register, the first history register, the second history register and then the read data. The history registers advance every cycle, bubbles included.
 
-The arbiter grants a record or an OPEN for either row, or nothing, and never the row of its previous grant. In a cycle where the station holds no op the bank puts a sweep into the input register. A sweep in the input register becomes a bubble when the station holds an op for its row, and the sweep pointer then stays where it was. The pair state is abstracted to a version number per row (0 to 3). A record or a sweep adds one to the version it reads, and an OPEN sets it to zero without reading it. A reference copy of each row's version is updated in op order as the ops pass M1.
+The arbiter grants a record or an OPEN for any row, or nothing, and never the row of its previous grant. In a cycle where the station holds no op (an idle slot) the bank puts a sweep into the input register. The sweep reads the pointer's row, or the next row when the op leaving the input register has the pointer's row, and the pointer moves to the row after the one the sweep reads. A sweep in the input register becomes a bubble when the station holds an op for its row. The pointer then goes to the row after the cancelled one, which is where the sweep's issue had already put it. The op that cancelled the sweep reads the row one cycle later, and records test the expiry as sweeps do. The pair state is abstracted to a version number per row (0 to 3). A record or a sweep adds one to the version it reads, and an OPEN sets it to zero without reading it. A reference copy of each row's version is updated in op order as the ops pass M1.
 
 The model checks these properties.
 
 * Every record and sweep sees at M1 the reference version of its row, that is, the state left by all older ops to that row.
 * Two ops for one row are never at distance 1.
 * M1 never uses an undefined macro read.
-* When the pipeline is empty, both macro rows hold the reference versions.
-* A row that receives no ops is swept within 4 idle slots (the worst case found is 3).
+* When the pipeline is empty, every macro row holds its reference version.
+* Every row is read by a sweep, a record or an OPEN within 3 idle slots of its previous read, that is, within one idle slot per row. This is the bound of the specification, section Age and expiry (128 idle slots at full size). A row with no ops of its own is read by sweeps alone, so this covers the quiet pair. With a limit of 2 the check fails, so 3 is also the worst case.
 
 There is no deadlock to look for in this model because the pipeline never stalls.
 
@@ -85,9 +85,9 @@ Runs
      - 18,345,344
      - 60 s (14 s search, the rest proving the liveness property)
    * - bank pipeline
-     - 158,655
-     - 567,723
-     - 1 s
+     - 23,765,729
+     - 127,670,543
+     - 112 s
 
 Both models end with no error. Each check was also seen to fail on a model with one rule broken, as listed below.
 
@@ -111,17 +111,19 @@ Both models end with no error. Each check was also seen to fail on a model with 
    * - arbiter without the same-pair rule
      - same row at distance 1
    * - sweep pointer waits for the row of the op in the input register
-     - row with no ops of its own is not swept
+     - row not read within one round of idle slots
+   * - cancelled sweep leaves the pointer on its row
+     - row not read within one round of idle slots
 
 What the models leave out
 -------------------------
 
-The pair model has one pair on one link and abstracts the age counter, so it says nothing about age wraps or the sweep round time. It starts from an opened pair and leaves out commands after the start, the coalescer and the ingress queues. The pipeline model has one bank with two rows, abstracts the state word and the window to a version number, and leaves out READ, the init walk, resets, the emit path and credits. Neither model covers more than one bank or the east arbiters.
+The pair model has one pair on one link and abstracts the age counter, so it says nothing about age wraps or the sweep round time. It starts from an opened pair and leaves out commands after the start, the coalescer and the ingress queues. The pipeline model has one bank with three rows, abstracts the state word and the window to a version number, and leaves out READ, the init walk, resets, the emit path and credits. A READ that meets the pointer at its row costs its pair one more round, which the model does not show. Neither model covers more than one bank or the east arbiters.
 
 Findings and decisions
 ----------------------
 
-**Sweep pointer blocked by a hot pair.** The sweep rules say that a sweep is never issued for the row of the op in the input register, and that a cancelled sweep leaves the pointer where it was. They do not say whether a sweep whose row is barred waits or moves on. If the pointer waits, one pair whose records reach its bank every third cycle stops every sweep in that bank for as long as its traffic lasts. The bank input register then repeats this pattern (row 0 is the busy pair, with the pointer on row 0).
+**Sweep pointer blocked by a hot pair.** The first sweep rules said that a sweep is never issued for the row of the op in the input register, and that a cancelled sweep leaves the pointer where it was. They did not say whether a sweep whose row is barred waits or moves on. If the pointer waits, one pair whose records reach its bank every third cycle stops every sweep in that bank for as long as its traffic lasts. The bank input register then repeats this pattern (row 0 is the busy pair, with the pointer on row 0).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,9 @@ Findings and decisions
      - empty
      - record, row 0
 
-No other pair of the bank is swept, so an advance below the threshold is never acknowledged, however old it is. We settled the rule in the model as follows: when the pointer's row is barred, the sweep takes the next row, and a completed sweep moves the pointer to the row after the one it swept. A row with no ops of its own is then swept within 3 idle slots in the two-row model, and within one sweep round at full size. The busy pair itself is still never swept while its pattern lasts, which only matters if all its records are duplicates.
+No other pair of the bank is swept, so an advance below the threshold is never acknowledged, however old it is. We settled the rule in the model as follows: when the pointer's row is barred, the sweep takes the next row, and a completed sweep moves the pointer to the row after the one it swept. The busy pair itself is still never swept while its pattern lasts, but its own records test the expiry.
+
+**A cancelled sweep that keeps the pointer.** Run E1 found that the rule above is not enough while a cancelled sweep sets the pointer back to its row. A row that is busy every third slot then has every sweep of its row cancelled, and the rows behind it wait. The model with two rows could not show this, because a barred sweep there always reads the other row. The RTL now moves the pointer past a cancelled row, and records test the expiry as sweeps do, so the record that cancels the sweep reads the pair in its place. The model has three rows for this. With the old cancel rule it fails after six cycles: a sweep of row 1 is cancelled by a record of row 1, the pointer goes back from row 2 to row 1, and row 2 waits a fourth idle slot.
 
 **A withheld beyond-window acknowledgment.** Without fwd_pending the pair model fails as follows (sequence space 16, window 4, opened at 13, threshold 1). The sender sends 13 to 2 and stops. A record {14, 0b10} sets the window bit of 15, which does not advance cum_seq. The egress then asserts stop, and a record {1, 0b11} covers 1 and 2, which lie 4 and 5 past cum_seq 13 and so beyond the window. Its acknowledgment is due but withheld. cum_seq still equals last_fwd, so no later sweep is due, and the sender never learns that 1 and 2 were dropped. With fwd_pending the first sweep after stop clears emits {13}.
 

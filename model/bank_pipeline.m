@@ -1,9 +1,8 @@
 -- Bank pipeline, cycle by cycle: same-row ordering through forwarding and the macros
 
 const
-  ROWS : 2;
+  ROWS : 3;
   VERSIONS : 4;
-  SWEEP_WAIT_LIMIT : 4;
 
 type
   row_t : 0..ROWS-1;
@@ -45,7 +44,7 @@ var
   macro : array [row_t] of version_t;
   reference : array [row_t] of version_t;
   sweep_row : row_t;
-  row1_wait : 0..SWEEP_WAIT_LIMIT;
+  read_wait : array [row_t] of 0..ROWS;
 
 procedure clear_request(var slot : request_t);
 begin
@@ -84,9 +83,9 @@ begin
   for r : row_t do
     macro[r] := 0;
     reference[r] := 0;
+    read_wait[r] := 0;
   endfor;
   sweep_row := 0;
-  row1_wait := 0;
 end;
 
 -- One clock edge, with the west arbiter's grant into the select register
@@ -100,7 +99,7 @@ ruleset granted : boolean; grant_kind : kind_t; grant_row : row_t do
   var
     cancel : boolean;
     idle_slot : boolean;
-    row1_swept : boolean;
+    sweep_pick : row_t;
     next_sweep_row : row_t;
     next_input : read_stage_t;
     seen : version_t;
@@ -111,32 +110,36 @@ ruleset granted : boolean; grant_kind : kind_t; grant_row : row_t do
             & station.valid & station.row = input.row;
 
     idle_slot := !station.valid;
-    row1_swept := input.valid & input.kind = SWEEP_OP & input.row = 1 & !cancel;
 
-    -- sweep pointer moves past a sweep that leaves the input register
-    if input.valid & input.kind = SWEEP_OP & !cancel then
+    -- The row of the op in the input register is skipped rather than
+    -- waited for, because a pair granted every second cycle would
+    -- otherwise hold the pointer and stop all sweeps of the bank.
+    if input.valid & input.row = sweep_row then
+      sweep_pick := (sweep_row + 1) % ROWS;
+    else
+      sweep_pick := sweep_row;
+    endif;
+
+    -- sweep pointer
+    -- A cancelled sweep still moves the pointer past its row. The op that
+    -- cancels it reads the row one slot later and tests the expiry itself.
+    if cancel then
       next_sweep_row := (input.row + 1) % ROWS;
+    elsif idle_slot then
+      next_sweep_row := (sweep_pick + 1) % ROWS;
     else
       next_sweep_row := sweep_row;
     endif;
 
     -- input register: station op, else a sweep in the idle slot
     clear_read(next_input);
+    next_input.valid := true;
     if station.valid then
-      next_input.valid := true;
       next_input.kind := station.kind;
       next_input.row := station.row;
     else
-      -- The row of the op in the input register is skipped rather than
-      -- waited for, because a pair granted every second cycle would
-      -- otherwise hold the pointer and stop all sweeps of the bank.
-      next_input.valid := true;
       next_input.kind := SWEEP_OP;
-      if input.valid & input.row = next_sweep_row then
-        next_input.row := (next_sweep_row + 1) % ROWS;
-      else
-        next_input.row := next_sweep_row;
-      endif;
+      next_input.row := sweep_pick;
     endif;
 
     if next_input.valid & input.valid & !cancel & input.row = next_input.row then
@@ -188,6 +191,20 @@ ruleset granted : boolean; grant_kind : kind_t; grant_row : row_t do
       macro[result.row] := result.value;
     endif;
 
+    -- idle slots since each row was last read
+    -- Records and sweeps both test the expiry, and an OPEN restarts the
+    -- pair, so any op that leaves the input register for its row counts.
+    for r : row_t do
+      if input.valid & !cancel & input.row = r then
+        read_wait[r] := 0;
+      elsif idle_slot then
+        if read_wait[r] = ROWS then
+          error "row not read within one round of idle slots";
+        endif;
+        read_wait[r] := read_wait[r] + 1;
+      endif;
+    endfor;
+
     -- shift
     history2 := history1;
     history1 := result;
@@ -208,18 +225,6 @@ ruleset granted : boolean; grant_kind : kind_t; grant_row : row_t do
       clear_request(select);
     endif;
     sweep_row := next_sweep_row;
-
-    -- idle slots that row 1 waits for a sweep while it gets no ops
-    if granted & grant_row = 1 then
-      row1_wait := 0;
-    elsif row1_swept then
-      row1_wait := 0;
-    elsif idle_slot then
-      if row1_wait = SWEEP_WAIT_LIMIT then
-        error "row with no ops of its own is not swept";
-      endif;
-      row1_wait := row1_wait + 1;
-    endif;
   end;
 endruleset;
 

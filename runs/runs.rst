@@ -147,3 +147,16 @@ typical-only view are estimates.
        derived bound (least margin 1 cycle); coverage 98.5% and 95.6%;
        mutants 29 of 30 and 19 of 20, the two survivors argued unreachable
        in the review table
+
+.. list-table:: Model checker runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Models
+     - Result
+   * - M1, record M1
+     - the commit that brings the bank pipeline model up to the sweep pointer fix
+     - pair protocol, bank pipeline at three rows
+     - no error in either (961,664 and 23,765,729 states); the old cancel
+       rule fails the row-wait check
