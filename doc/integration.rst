@@ -60,8 +60,9 @@ other rising edge of ``clk``. The block delays its AXI tree to match the core
 tree, so that the two arrive together. The port budgets count from the mean
 clock arrival at the port registers, so the top's clock must arrive at the
 block's clock pins with the same skew to the neighbours' pins as its own
-registers see. In run R8, with extracted parasitics, the trees' insertion
-delays from the clock pins were:
+registers see. In runs R8 and R9, which route the same netlist the same way,
+the trees' insertion delays from the clock pins with extracted parasitics
+were:
 
 .. list-table::
    :header-rows: 1
@@ -166,12 +167,14 @@ as fed only where it lies wholly under a pad.
      - rows at 11.7, 61.7 and 111.7 um, as above
      - 2.42%
      - 2.82%
+   * - run R9, the release build
+     - rows at 11.7, 61.7 and 111.7 um, as above
+     - 2.42%
+     - 2.82%
 
-The limit is 3% on each rail. Run R8 was built with the earlier array, and no
-whole sign-off has yet read the drop at the array given here. The two arrays
-lie half a pitch apart, so trials G8 and G9 also show how far the drop moves
-when the array does, and the chip should keep the array where it is given
-here.
+The limit is 3% on each rail. The two arrays lie half a pitch apart, so the
+rows above also show how far the drop moves when the array does (about one
+point on each rail), and the chip must keep the array where it is given here.
 
 Pins
 ====
@@ -190,12 +193,6 @@ the long buses with their slack.
 Open items
 ==========
 
-- The static drop. Run R8 read it at the earlier bump array, and no whole
-  sign-off has read it at the array given above (see Power). It stays in the
-  pending list of the sign-off until one does.
-- The sign-off's release bars were not applied to run R8: the command refuses
-  ``--release`` together with ``--record``, and the three hours of a second
-  whole run did not fit.
 - Two findings of the design review stay open and are not part of this
   release: one offer per east buffer each cycle, and an overloaded egress
   link slowing the others.

@@ -119,6 +119,16 @@ typical-only view are estimates.
      - 0 router violations, deck clean in 99 windows; drop 3.39% and 3.79%
      - 18,959 um2 of cells, 52.6% utilization
 
+   * - R9, record R9
+     - 2a9f81e (v1.1)
+     - clean ``make signoff`` with the release bars, SIGNOFF PASS (3 h 34 min, 19.9 GB)
+     - +21.5 (sign-off)
+     - 0
+     - +18.8 slow, +9.2 fast (sign-off); 4,869 hold buffers
+     - 0
+     - 0 router violations, deck clean in 99 windows; drop 2.42% and 2.82%
+     - 18,959 um2 of cells, 52.6% utilization
+
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1
 

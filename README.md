@@ -8,20 +8,28 @@ them upstream on 16 egress links. A 577-bit flit bus passes straight through
 in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 (941 ps) at the slow corner.
 
-![Routed design, run R8](runs/routed.png)
+![Routed design, runs R8 and R9](runs/routed.png)
 
-The design is **not signed off**. Release 1.0 is commit 365c907, tagged
-`v1.0`, built from a clean clone by `make signoff` as run R8
-(`runs/r8_release.rst`). R8 ended in SIGNOFF FAIL with 26 items passed, the
-timing audit and every corner and mode included, and one failed: the static
-drop, 3.39% (VDD) and 3.79% (VSS) against 3% at the bump array that R8 read. The grid over the macro
-band (`runs/g1_band_grid.rst`) brought the drop down from 6.12%, and with the
-bump array moved half a pitch north, so that a row lies over the band, trials
-on the same routing read 2.42% (VDD) and 2.82% (VSS). The main branch now
-assumes that array, and no whole sign-off has read it yet. The drop is the
-one item in `signoff/pending`. The sign-off's release bars were not applied
-(see the open items of the integration notes). A whole `make signoff` takes about three hours, most of it in
-the timing audit.
+The design is **signed off**. Release 1.1 is commit 2a9f81e, tagged `v1.1`,
+built from a clean clone by `make signoff` with the sign-off's release bars as
+run R9 (`runs/r9_release.rst`). R9 ended in SIGNOFF PASS: 29 items passed,
+the timing audit, every corner and mode, the static drop, DRC and LVS
+included, and five had nothing to judge (no frozen database, rebuilt view,
+hardened sub-block or project fault is listed, and the kit has no antenna
+rules). Every own check passed on the same build, the bus plan's agreement
+check among them. The pending list is empty. Release 1.0 (commit 365c907, run
+R8) routed the same layout and failed on the drop alone, 3.39% (VDD) and
+3.79% (VSS), at a bump array half a pitch further south. The array of the
+integration notes brings it to 2.42% and 2.82%. A whole `make signoff` takes
+about three and a half hours, most of it in the timing audit, and needs about
+20 GB of memory, so only one runs at a time on a 47 GB machine.
+
+Still open, and listed under Open items in the integration notes: two
+findings of the design review (one offer per east buffer each cycle, and an
+overloaded egress link slowing the others), which are not part of this
+release. Every timing and power figure that touches the register file rests
+on its typical-only view and Liberty power and is an estimate, and the
+sign-off's DRC deck ran on 99 of the die's 494 windows.
 
 **RTL freeze** was declared at commit d8a2c3c. The RTL then stayed unchanged
 from commit e43733c until the expiry fix of record E1 (`runs/e1_expiry.rst`):
@@ -37,25 +45,27 @@ scan netlist fills 47.9% of it).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Records per cycle | at least 8.0 | 8.000 | R8, sign-off bench | 365c907 |
-| Ingress record to acknowledgment | at most 13 cycles | 12 | R8, sign-off bench | 365c907 |
-| Pass-through depth | exactly 2 cycles | 2 and 2 | R8, sign-off bench | 365c907 |
-| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +21.5 ps worst setup slack, extracted | R8, sign-off slack | 365c907 |
-| Hold, SS and FF | met, 8 ps uncertainty | +18.8 ps (SS), +9.2 ps (FF) | R8, sign-off slack | 365c907 |
-| Shift mode at 100 MHz | met | +4.46 ns setup, +9.2 ps hold | R8, sign-off slack | 365c907 |
-| Hold buffers | no target | 4,869 (R3: 14,513); by class in `runs/r8_release.rst` | R8, `make hold-classes` | 365c907 |
-| Port registers from the mean clock arrival | within 30 ps | +26.6 ps (SS), +18.4 ps (FF) | R8, `make check-targets` | 365c907 |
-| Cells with scan | about 50,000 | 137,259 routed with the trees and repair | R8, `make check-targets` | 365c907 |
+| Records per cycle | at least 8.0 | 8.000 | R9, sign-off bench | 2a9f81e |
+| Ingress record to acknowledgment | at most 13 cycles | 12 | R9, sign-off bench | 2a9f81e |
+| Pass-through depth | exactly 2 cycles | 2 and 2 | R9, sign-off bench | 2a9f81e |
+| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +21.5 ps worst setup slack, extracted | R9, sign-off slack | 2a9f81e |
+| Hold, SS and FF | met, 8 ps uncertainty | +18.8 ps (SS), +9.2 ps (FF) | R9, sign-off slack | 2a9f81e |
+| Shift mode at 100 MHz | met | +4.46 ns setup, +9.2 ps hold | R9, sign-off slack | 2a9f81e |
+| Hold buffers | no target | 4,869 (R3: 14,513); by class in `runs/r8_release.rst` | R9, `make hold-classes` | 2a9f81e |
+| Port registers from the mean clock arrival | within 30 ps | +26.6 ps (SS), +18.4 ps (FF) | R9, `make check-targets` | 2a9f81e |
+| Cells with scan | about 50,000 | 137,259 routed with the trees and repair | R9, `make check-targets` | 2a9f81e |
 | Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | R3 | d8a2c3c |
-| Utilization of the routed core | from 48% | 52.6% | R8, `make check-targets` | 365c907 |
-| SLVT share | at most 32% | 20.6% of the routed cells | R8, `make check-targets` | 365c907 |
-| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain; every bit shifted through | R8, `make scan-shift` | 365c907 |
-| Control outputs after reset | known | none unknown, on the RTL and the netlist | R8, `make reset-x reset-x-rtl` | 365c907 |
-| Static IR drop | at most 3% per rail | 3.39% (VDD) and 3.79% (VSS) at the bump array of R8; trial G9 2.42% and 2.82% at the array now assumed | R8, sign-off ir; G9 | 365c907 |
-| Router, DRC, LVS | clean | 0 router violations, no judged deck marker in 99 windows, no short or open | R8 | 365c907 |
-| Sign-off | SIGNOFF PASS | not signed off: the static drop fails at R8's bump array | R8 | 365c907 |
+| Utilization of the routed core | from 48% | 52.6% | R9, `make check-targets` | 2a9f81e |
+| SLVT share | at most 32% | 20.6% of the routed cells | R9, `make check-targets` | 2a9f81e |
+| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain; every bit shifted through | R9, `make scan-shift` | 2a9f81e |
+| Control outputs after reset | known | none unknown, on the RTL and the netlist | R9, `make reset-x reset-x-rtl` | 2a9f81e |
+| Static IR drop | at most 3% per rail | 2.42% (VDD) and 2.82% (VSS) | R9, sign-off ir | 2a9f81e |
+| Bus plan | agrees with the routed design | largest differences 0.000 um and 0.0000 ps | R9, `make bus-plan-check` | 2a9f81e |
+| Power at the workload | no target; the register files at their Liberty power | 145.6 mW, 93.5 mW of it in the register files | R9, sign-off power | 2a9f81e |
+| Router, DRC, LVS | clean | 0 router violations, no judged deck marker in 99 windows, no short or open | R9 | 2a9f81e |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | R9 | 2a9f81e |
 
-The bench figures are the sign-off command's (R8). Coverage is part of CI. The cell count is more than twice the estimate;
+The bench figures are the sign-off command's (R9). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
@@ -88,7 +98,7 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make scan-shift` | a shift through all eight chains of the final netlist |
 | `make reset-x`, `make reset-x-rtl` | the four-state reset run on the netlist and on the RTL |
 | `make bump-sites-check` | the committed bump feed points against the layout |
-| `make bench-seeds`, `make bench-seeds-short` | six seed-sensitive bench runs on 20 (or 4) seeds |
+| `make bench-seeds`, `make bench-seeds-short` | six seed-sensitive bench runs on 20 (or 4) seeds; outside CI, since the bench's own compile takes over 20 minutes |
 | `make hold-classes` | the hold buffers of the final layout by class |
 | `make bus-plan-check` | the bus plan against the routed database and sign-off timing |
 | `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
