@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Which of the die's DRC windows a set of sign-off drc runs judged.
+
+usage: drc_windows.py LAYOUT.def OUT.tsv RUN_DIR...
+
+Each RUN_DIR is the --out folder of one `signoff run --only drc --seed N`.
+The run's note gives how many windows it judged and how many the die has, and
+its drc folder keeps one GDS clip a window. The clip holds every shape that
+touches the window, so the window is found from the via cuts in it, which
+are small and lie within a micron of its edges. The die is cut into windows
+of at most 10 um, as many across as its width needs and as many up as its
+height needs, and their count must equal the note's.
+
+The table lists, for each run, its seed, its verdict, the windows that it
+judged (column and row, from the die's lower left) and its markers outside
+the rules that stock blocks break. The script exits 1 when a run failed, a
+clip could not be placed, or a window was judged by no run.
+"""
+
+import json
+import math
+import pathlib
+import re
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+CUT_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85, 95)
+
+
+def die_of(layout):
+    with open(layout) as stream:
+        for line in stream:
+            units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if units:
+                dbu = float(units.group(1))
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                return [int(v) / dbu for v in found.groups()]
+    raise SystemExit(f"{layout}: no DIEAREA")
+
+
+def place_clip(path, grid):
+    """(column, row) of the window that a clip was cut for, or None."""
+    x0, y0, width, height, columns, rows = grid
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    box = db.Box()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in CUT_LAYERS:
+            continue
+        for shape in top.shapes(index).each():
+            found = shape.bbox()
+            if found.width() < 400 and found.height() < 400:
+                box += found
+    if box.empty():
+        return None
+    box = box.to_dtype(layout.dbu)
+    column = math.floor((box.center().x - x0) / width)
+    row = math.floor((box.center().y - y0) / height)
+    if not (0 <= column < columns and 0 <= row < rows):
+        return None
+    # the cuts must fill the window, give or take the clip's margin
+    window = db.DBox(x0 + column * width, y0 + row * height, x0 + (column + 1) * width, y0 + (row + 1) * height)
+    if not window.enlarged(1.0, 1.0).contains(box.p1) or not window.enlarged(1.0, 1.0).contains(box.p2):
+        return None
+    return column, row
+
+
+def main():
+    if len(sys.argv) < 4:
+        raise SystemExit(__doc__)
+    die = die_of(sys.argv[1])
+    columns = math.ceil((die[2] - die[0]) / WINDOW_UM)
+    rows = math.ceil((die[3] - die[1]) / WINDOW_UM)
+    grid = (die[0], die[1], (die[2] - die[0]) / columns, (die[3] - die[1]) / rows, columns, rows)
+    judged, lines, problems = set(), [], []
+    for run in map(pathlib.Path, sys.argv[3:]):
+        report = run / "report.json"
+        if not report.is_file():
+            problems.append(f"{run}: no report.json")
+            continue
+        check = json.loads(report.read_text())["checks"].get("drc")
+        if check is None:
+            problems.append(f"{run}: the report has no drc check")
+            continue
+        note = next((re.search(r"ran on (\d+) of the die's (\d+) windows", text) for text in check.get("notes", [])
+                     if "windows" in text), None)
+        if note is None:
+            problems.append(f"{run}: no note of the windows judged")
+            continue
+        count, total = int(note.group(1)), int(note.group(2))
+        if total != columns * rows:
+            problems.append(f"{run}: the note gives {total} windows, the die's grid {columns} x {rows}")
+        clips = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
+        if len(clips) != count:
+            problems.append(f"{run}: {len(clips)} clips for {count} windows")
+        placed = []
+        for clip in clips:
+            window = place_clip(clip, grid)
+            if window is None:
+                problems.append(f"{clip}: could not be placed on the grid")
+                continue
+            placed.append(window)
+        if len(set(placed)) != len(placed):
+            problems.append(f"{run}: two clips on one window")
+        failed = [item["name"] for item in check.get("items", []) if item.get("status") != "pass"]
+        if check.get("status") != "pass":
+            problems.append(f"{run}: drc {check.get('status')}: {', '.join(failed)}")
+        new = set(placed) - judged
+        judged |= set(placed)
+        lines.append("\t".join([run.name, check.get("status", ""), str(len(placed)), str(len(new)), str(len(judged)),
+                                ",".join(failed) or "none", " ".join(f"{c}:{r}" for c, r in sorted(placed))]))
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - judged)
+    with open(sys.argv[2], "w") as out:
+        out.write("run\tdrc\twindows\tnew\tunion\tfailed items\twindows judged (column:row)\n")
+        out.write("\n".join(lines) + "\n")
+        out.write(f"# not judged by any run: {' '.join(f'{c}:{r}' for c, r in missing) or 'none'}\n")
+    for line in lines:
+        print("\t".join(line.split("\t")[:6]))
+    print(f"windows judged: {len(judged)} of {columns * rows} ({columns} x {rows} of "
+          f"{grid[2]:.3f} x {grid[3]:.3f} um); not judged: {len(missing)}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems or missing:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Static drop of one layout at 16 phases of the assumed bump array.
+
+usage: ir_sweep.py LAYOUT.def OUT_DIR [--config CONFIG] [--parallel N] [--cores N]
+                   [--phases DX,DY;...] [--table-only]
+
+The array is shifted by 0, 12.5, 25 and 37.5 um in x and in y. For each phase,
+scripts/bump_sites.py writes the feed points under the shifted pads, and the
+sign-off's ir check runs alone on the layout in a folder of its own. The
+table gives the drop on each rail with the instance and place of the worst
+point, and the script exits 1 when a phase is over the limit of the locked
+limits file, or when a phase did not give both figures.
+"""
+
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import tomllib
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+STEPS = (0.0, 12.5, 25.0, 37.5)
+NETS = ("VDD", "VSS")
+
+
+def phase_name(dx, dy):
+    return f"x{dx:g}_y{dy:g}"
+
+
+def configuration(config, bumps, layout):
+    """The configuration's text with the phase's feed points and the layout's DEF."""
+    text = config.read_text()
+    text, count = re.subn(r'"[^"]*\.bumps\.toml"', f'"{bumps}"', text)
+    if count != 1:
+        raise SystemExit(f"{config}: expected one included .bumps.toml file, found {count}")
+    text, count = re.subn(r'(?m)^def = "[^"]*"', f'def = "{layout}"', text)
+    if count != 1:
+        raise SystemExit(f"{config}: expected one 'def =' line under [files], found {count}")
+    return text
+
+
+def run_phase(layout, out, config, dx, dy, cores):
+    folder = out / phase_name(dx, dy)
+    folder.mkdir(parents=True, exist_ok=True)
+    bumps = folder / "bumps.toml"
+    sites = subprocess.run([sys.executable, str(ROOT / "scripts/bump_sites.py"), str(layout), str(bumps),
+                            "--shift", f"{dx},{dy}"], capture_output=True, text=True)
+    (folder / "bump_sites.log").write_text(sites.stdout + sites.stderr)
+    if sites.returncode:
+        return f"feed points not written: {(sites.stdout + sites.stderr).strip().splitlines()[-1]}"
+    phase_config = folder / f"{config.stem}.toml"
+    phase_config.write_text(configuration(config, bumps, layout))
+    with open(folder / "signoff.log", "w") as log:
+        subprocess.run(["signoff", "run", str(phase_config), "--only", "ir", "-j", str(cores),
+                        "--out", str(folder / "signoff")], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    return None
+
+
+def read_phase(out, dx, dy):
+    """{net: (percent, text)} from the phase's report, or a reason why there is none."""
+    folder = out / phase_name(dx, dy)
+    report = folder / "signoff" / "report.json"
+    if not report.is_file():
+        return f"no report ({folder / 'signoff.log'})"
+    data = json.loads(report.read_text())
+    found = data.get("checks", {}).get("ir")
+    if found is None:
+        return "the report has no ir check"
+    items = {item["name"]: item for item in found.get("items", [])}
+    result = {}
+    for net in NETS:
+        item = items.get(f"drop/{net}")
+        if item is None:
+            return f"no drop/{net} item ({found.get('status')}: {'; '.join(found.get('notes', []))})"
+        figure = re.match(r"([\d.]+) % ", item.get("text", ""))
+        if not figure:
+            raise SystemExit(f"{report}: unparsed drop/{net} item: {item.get('text')}")
+        result[net] = (float(figure.group(1)), item["text"])
+    return result
+
+
+def where(text):
+    """'12.3 mV at INSTANCE (x, y)' as 'INSTANCE (x, y)'."""
+    found = re.search(r" at (\S+) \(([-\d.]+), ([-\d.]+)\)", text)
+    if not found:
+        raise SystemExit(f"unparsed worst point: {text}")
+    return found.group(1), float(found.group(2)), float(found.group(3))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("layout", type=pathlib.Path)
+    parser.add_argument("out", type=pathlib.Path)
+    parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff/ackagg.toml")
+    parser.add_argument("--parallel", type=int, default=4)
+    parser.add_argument("--cores", type=int, default=3)
+    parser.add_argument("--phases", help="a subset, as DX,DY;DX,DY")
+    parser.add_argument("--table-only", action="store_true", help="tabulate the runs already in OUT_DIR")
+    args = parser.parse_args()
+
+    limits = tomllib.loads((ROOT / "signoff/ackagg.limits.toml").read_text())
+    limit = float(limits["limits"]["ir_drop_pct"])
+    layout = args.layout.resolve()
+    out = args.out.resolve()
+    phases = [(dx, dy) for dy in STEPS for dx in STEPS]
+    if args.phases:
+        phases = [tuple(float(v) for v in pair.split(",")) for pair in args.phases.split(";")]
+
+    failed_setup = {}
+    if not args.table_only:
+        if not layout.is_file():
+            raise SystemExit(f"{layout}: no such layout")
+        with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
+            runs = {pool.submit(run_phase, layout, out, args.config.resolve(), dx, dy, args.cores): (dx, dy)
+                    for dx, dy in phases}
+            for run in concurrent.futures.as_completed(runs):
+                if reason := run.result():
+                    failed_setup[runs[run]] = reason
+                print(f"phase {phase_name(*runs[run])} done", flush=True)
+
+    rows, bad = [], []
+    worst = {net: (0.0, None) for net in NETS}
+    for dx, dy in phases:
+        result = failed_setup.get((dx, dy)) or read_phase(out, dx, dy)
+        if isinstance(result, str):
+            bad.append(f"{phase_name(dx, dy)}: {result}")
+            rows.append((dx, dy, None, None))
+            continue
+        rows.append((dx, dy, result["VDD"], result["VSS"]))
+        for net in NETS:
+            if result[net][0] > limit:
+                bad.append(f"{phase_name(dx, dy)}: {net} {result[net][0]:.2f}% over {limit:g}%")
+            if result[net][0] > worst[net][0]:
+                worst[net] = (result[net][0], (dx, dy))
+
+    lines = ["Shift x (um)\tShift y (um)\tVDD (%)\tVDD worst point\tVSS (%)\tVSS worst point"]
+    for dx, dy, vdd, vss in rows:
+        cells = [f"{dx:g}", f"{dy:g}"]
+        for figure in (vdd, vss):
+            if figure is None:
+                cells += ["none", "none"]
+            else:
+                instance, x, y = where(figure[1])
+                cells += [f"{figure[0]:.2f}", f"{instance} ({x:.1f}, {y:.1f})"]
+        lines.append("\t".join(cells))
+    (out / "sweep.tsv").write_text("\n".join(lines) + "\n")
+
+    print(f"layout {layout}")
+    print(f"{'dx':>5} {'dy':>5} {'VDD %':>6} {'VSS %':>6}  worst VDD point / worst VSS point")
+    for dx, dy, vdd, vss in rows:
+        if vdd is None:
+            print(f"{dx:5g} {dy:5g}   none   none")
+            continue
+        print(f"{dx:5g} {dy:5g} {vdd[0]:6.2f} {vss[0]:6.2f}  "
+              f"({where(vdd[1])[1]:.1f}, {where(vdd[1])[2]:.1f}) / ({where(vss[1])[1]:.1f}, {where(vss[1])[2]:.1f})")
+    for net in NETS:
+        if worst[net][1] is not None:
+            print(f"worst {net}: {worst[net][0]:.2f}% at shift {worst[net][1][0]:g}, {worst[net][1][1]:g} um")
+    if bad:
+        for line in bad:
+            print(f"FAIL {line}")
+        print(f"SWEEP FAIL: {len(bad)} of {len(phases)} phases over {limit:g}% or without figures")
+        sys.exit(1)
+    print(f"SWEEP PASS: every one of {len(phases)} phases at or under {limit:g}% on both rails")
+
+
+if __name__ == "__main__":
+    main()
