@@ -1,2 +1,3 @@
 # Grid ECO steps, in order
+source $::env(REPO_DIR)/eco/grid_plates.tcl
 source $::env(REPO_DIR)/eco/grid_bars.tcl
