@@ -8,9 +8,19 @@ export ROOT BUILD THREADS
 
 BENCH_TESTS := $(shell python3 -c "import json;print(' '.join(a.split('=')[1].split()[0] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
+# Release 1.2 is the grid ECO on release 1.1's routed database: hand-off
+# views, own checks and the sign-off read the ECO's layout.
+LAYOUT = $(OUT)/grid
+VIEW_SOURCE = $(LAYOUT)
+HOLD_DB = $(LAYOUT)/ackagg.odb
+BUS_PLAN_DEF = $(LAYOUT)/ackagg.def
+BUS_CHECK_DB = $(LAYOUT)/ackagg.odb
+SIGNOFF_CONFIG ?= signoff/ackagg_grid.toml
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include eco/grid.mk
 include scripts/hold.mk
 
 # two-state bench in Verilator, as sign-off builds it
@@ -62,24 +72,40 @@ pin-order: $(VIEW_SOURCE)/ackagg.def
 
 .PHONY: pin-order
 
-# feed points of the supply nets at the assumed bump sites, from the final
-# layout's M9 straps; bump-sites-check holds the committed copy to the layout
-bump-sites: $(OUT)/final/ackagg.def
-	python3 scripts/bump_sites.py $(OUT)/final/ackagg.def signoff/ackagg.bumps.toml
+# feed points of the supply nets at the assumed bump sites, from the layout's
+# M9 straps; bump-sites-check holds the committed copy to the layout. The
+# ECO's configuration takes the array at the worst phase that the sweep found
+# on the ECO's layout.
+GRID_WORST_SHIFT ?= 25,25
+bump-sites: $(LAYOUT)/ackagg.def
+	python3 scripts/bump_sites.py $(LAYOUT)/ackagg.def signoff/ackagg_grid.bumps.toml --shift $(GRID_WORST_SHIFT)
 
-bump-sites-check: $(OUT)/final/ackagg.def
+bump-sites-check: $(LAYOUT)/ackagg.def
 	mkdir -p $(BUILD)/checks
-	python3 scripts/bump_sites.py $(OUT)/final/ackagg.def $(BUILD)/checks/ackagg.bumps.toml
-	cmp $(BUILD)/checks/ackagg.bumps.toml signoff/ackagg.bumps.toml
+	python3 scripts/bump_sites.py $(LAYOUT)/ackagg.def $(BUILD)/checks/ackagg_grid.bumps.toml --shift $(GRID_WORST_SHIFT)
+	cmp $(BUILD)/checks/ackagg_grid.bumps.toml signoff/ackagg_grid.bumps.toml
 
-.PHONY: bump-sites bump-sites-check
+# static drop at 16 phases of the bump array, each a run of the sign-off's ir
+# check; fails when any phase is over the limit
+SWEEP_DEF ?= $(LAYOUT)/ackagg.def
+SWEEP_DIR ?= $(BUILD)/sweep/grid
+SWEEP_PARALLEL ?= 4
+ir-sweep: $(SWEEP_DEF)
+	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --parallel $(SWEEP_PARALLEL) --cores 3
+
+# DRC windows that the runs under DRC_RUNS judged, on the ECO's GDS
+DRC_RUNS ?= $(wildcard $(BUILD)/drc/seed*)
+drc-windows:
+	python3 scripts/drc_windows.py $(LAYOUT)/ackagg.def $(BUILD)/drc/windows.tsv $(DRC_RUNS)
+
+.PHONY: bump-sites bump-sites-check ir-sweep drc-windows
 
 include scripts/bus_plan.mk
 
 # the project's own targets on the final layout: outline, utilization, SLVT,
 # macros, keep-outs, pins, supply layers, chains, and port-register skew
-TARGET_DEF ?= $(OUT)/final/ackagg.def
-TARGET_SPEF ?= $(OUT)/eco/ackagg.spef
+TARGET_DEF ?= $(LAYOUT)/ackagg.def
+TARGET_SPEF ?= $(LAYOUT)/ackagg.spef
 TARGET_DIR ?= $(OUT)/targets
 
 check-targets: $(TARGET_DEF)
@@ -104,8 +130,9 @@ check-targets-bad: $(TARGET_DEF)
 .PHONY: check-targets check-targets-bad
 
 # whole rebuild and sign-off
-# From a clean checkout this builds every result: the flow to GDS, pictures,
-# hand-off views and pin order. The sign-off command's whole run then starts,
+# From a clean checkout this builds every result: the flow to GDS, the grid
+# ECO, pictures, hand-off views and pin order. The sign-off command's whole
+# run of the ECO's configuration then starts,
 # and the project's own checks run beside it. The bus plan and its checks time
 # the routed design as the sign-off does, from its database and parasitics, so
 # they start once the sign-off has judged slack. Every check runs even when an
@@ -121,10 +148,10 @@ TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
 run_check = if $(MAKE) --no-print-directory $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
-signoff: gds
+signoff: gds grid
 	$(MAKE) --no-print-directory images views pin-order
 	@mkdir -p $(CHECKS_DIR)
-	@signoff run signoff/ackagg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
 	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
 	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
 	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \

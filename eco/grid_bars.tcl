@@ -2,11 +2,13 @@
 #
 # The released grid leaves a rail row of the band without a bar when a macro
 # stack pad of its own net would stick out of the bar by less than the 40 nm
-# step rule, or when a shape of the other net stands within the 40 nm
-# spacing. The plates of eco/grid_plates.tcl now cover the macros, so such a
-# row gets its bar in the channels and at the band's ends, in pieces at the
-# rail strips' height that stop 40 nm short of anything they may not meet.
-# A piece that reaches no M9 of its net through V8 is left out.
+# step rule, or when any shape of the other net stands within the 40 nm
+# spacing. Here such a row gets its bar in pieces. A piece over a macro is
+# widened to take in the pads of its own net, and a widened piece stays
+# clear of the rail strips at the macro's sides, because a change of width
+# shorter than 40 nm is itself a step. Every piece is cut back to 40 nm short
+# of a shape of the other net, and a piece that reaches no M9 of its net
+# through V8 is left out.
 #
 # Needs: block, dbu, mesh_strip_width (um), stack_cut_pitch (um), band_reach (um).
 
@@ -170,21 +172,12 @@ proc joins_cleanly {shape x1 y1 x2 y2} {
     return 0
 }
 
-# pieces of one rail row, between the macros
-# The cut is done three times over, since a cut can expose a shape that the
-# piece had taken in.
-proc row_pieces {name y} {
-    global band_x1 band_x2 macro_spans half spacing shortest_piece
-    set y1 [expr {$y - $half}]
-    set y2 [expr {$y + $half}]
-    set work {}
-    set x $band_x1
-    foreach macro $macro_spans {
-        lassign $macro mx1 mx2
-        lappend work [list $x $mx1]
-        set x $mx2
-    }
-    lappend work [list $x $band_x2]
+# pieces of one span of a rail row, cut around what they may not meet
+# The cut is done three times over, since a cut can expose a pad that the
+# span had taken in.
+proc span_pieces {name x1 x2 y1 y2} {
+    global spacing shortest_piece
+    set work [list [list $x1 $x2]]
     for {set round 0} {$round < 3} {incr round} {
         set next {}
         foreach piece $work {
@@ -202,6 +195,67 @@ proc row_pieces {name y} {
         set work $next
     }
     return [lmap piece $work { list {*}$piece $y1 $y2 }]
+}
+
+proc total_length {pieces} {
+    set length 0
+    foreach piece $pieces { incr length [expr {[lindex $piece 1] - [lindex $piece 0]}] }
+    return $length
+}
+
+# pieces of one rail row
+# A span over a macro is tried both widened over its own pads and at the
+# strips' height with those pads cut out, and keeps the longer result.
+proc row_pieces {name y} {
+    global band_x1 band_x2 macro_spans half spacing widened_pieces
+    set spans {}
+    set x $band_x1
+    foreach macro $macro_spans {
+        lassign $macro mx1 mx2
+        lappend spans [list $x $mx1 0] [list $mx1 $mx2 1]
+        set x $mx2
+    }
+    lappend spans [list $x $band_x2 0]
+
+    set y1 [expr {$y - $half}]
+    set y2 [expr {$y + $half}]
+    set pieces {}
+    foreach span $spans {
+        lassign $span x1 x2 over_macro
+        set narrow [span_pieces $name $x1 $x2 $y1 $y2]
+        if {$over_macro} {
+            set wide_y1 $y1
+            set wide_y2 $y2
+            foreach shape [m8_near $x1 $y1 $x2 $y2] {
+                lassign $shape other sx1 sy1 sx2 sy2
+                if {$other ne $name || $sx1 < $x1 || $sx2 > $x2} continue
+                set wide_y1 [expr {min($wide_y1, $sy1)}]
+                set wide_y2 [expr {max($wide_y2, $sy2)}]
+            }
+            if {$wide_y1 != $y1 || $wide_y2 != $y2} {
+                set wide [span_pieces $name $x1 $x2 $wide_y1 $wide_y2]
+                if {[total_length $wide] > [total_length $narrow]} {
+                    set narrow $wide
+                    incr widened_pieces [llength $wide]
+                }
+            }
+        }
+        lappend pieces {*}$narrow
+    }
+
+    # Pieces of unequal height that touch would leave a short step, so the
+    # one at the strips' height stops short of the other.
+    for {set k 0} {$k < [llength $pieces] - 1} {incr k} {
+        lassign [lindex $pieces $k] ax1 ax2 ay1 ay2
+        lassign [lindex $pieces [expr {$k + 1}]] bx1 bx2 by1 by2
+        if {$ax2 + $spacing <= $bx1 || ($ay1 == $by1 && $ay2 == $by2)} continue
+        if {$ay2 - $ay1 <= $by2 - $by1} {
+            lset pieces $k 1 [expr {$bx1 - $spacing}]
+        } else {
+            lset pieces [expr {$k + 1}] 0 [expr {$ax2 + $spacing}]
+        }
+    }
+    return [lmap piece $pieces { if {[lindex $piece 1] - [lindex $piece 0] < $::shortest_piece} continue; set piece }]
 }
 
 # Neighbouring pieces of equal height are joined into one shape.
@@ -226,6 +280,7 @@ proc merge_pieces {pieces} {
 set rows_done 0
 set rows_skipped 0
 set shapes_added 0
+set widened_pieces 0
 set dropped 0
 set cuts_added 0
 foreach name {VDD VSS} {
@@ -268,4 +323,4 @@ foreach name {VDD VSS} {
         if {$drawn} { incr rows_done } else { incr rows_skipped }
     }
 }
-puts "grid ECO: M8 bars on $rows_done more rail rows of the band ($shapes_added shapes), $rows_skipped rows still without, $dropped pieces with no V8, $cuts_added V8 cuts"
+puts "grid ECO: M8 bars on $rows_done more rail rows of the band ($shapes_added shapes, $widened_pieces pieces widened over pads), $rows_skipped rows still without, $dropped pieces with no V8, $cuts_added V8 cuts"

@@ -1,3 +1,2 @@
 # Grid ECO steps, in order
-source $::env(REPO_DIR)/eco/grid_plates.tcl
 source $::env(REPO_DIR)/eco/grid_bars.tcl
