@@ -98,7 +98,13 @@ DRC_RUNS ?= $(wildcard $(BUILD)/drc/seed*)
 drc-windows:
 	python3 scripts/drc_windows.py $(LAYOUT)/ackagg.def $(BUILD)/drc/windows.tsv $(DRC_RUNS)
 
-.PHONY: bump-sites bump-sites-check ir-sweep drc-windows
+# picture of M8 and M9 over the west end of the macro band
+BAND_AREA ?= 64 86 130 123.39
+band-image: $(LAYOUT)/ackagg.def
+	BAND_DEF=$(LAYOUT)/ackagg.def BAND_IMAGE=$(LAYOUT)/band_grid.png BAND_AREA="$(BAND_AREA)" QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash scripts/band_image.tcl > $(LAYOUT)/band_image.log 2>&1 || { tail -5 $(LAYOUT)/band_image.log; exit 1; }
+
+.PHONY: bump-sites bump-sites-check ir-sweep drc-windows band-image
 
 include scripts/bus_plan.mk
 

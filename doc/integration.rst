@@ -11,8 +11,8 @@ them (see the run table of the project).
 Views
 =====
 
-``make views`` writes the hand-off views of the final layout into
-``build/ackagg/views``:
+``make views`` writes the hand-off views of release 1.2's layout, the grid
+ECO's, into ``build/ackagg/views``:
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,8 @@ Views
      - Contents
    * - ``ackagg.lef``
      - abstract, 370.17 x 123.39 um, every signal pin on M4 or M6, supply pins
-       on M9, every layer blocked over the whole die
+       on M9, every layer blocked over the whole die, M8 and M9 with the
+       ECO's bars among them
    * - ``ackagg_func_slow.lib``, ``ackagg_func_fast.lib``,
        ``ackagg_shift_slow.lib``, ``ackagg_shift_fast.lib``
      - timing models of both modes at the slow and the fast corner, each
@@ -133,54 +134,47 @@ Power comes in on M9 only. The grid is M9 straps, 1.6 um wide in VDD and VSS
 pairs, with an M8 strip over every cell rail and via stacks down to the rails
 and the macros. Over the macro band, and 15 um past the outer macros, the space
 between the M9 straps is filled with M9 strips of their nets, at most 2 um
-wide and 1.02 um apart, and M8 bars on the band's rail rows cross the macros,
-tied to every M9 strap and strip of their net by V8 cuts. The drop is computed with each of the sixteen register files at
-its Liberty power at the workload, about 5.85 mW, which covers the
-specification's 4 mW per SRAM at full rate, and the logic at the workload's
-activity, 145 mW in all (about 210 mA on each rail).
+wide and 1.02 um apart, and an M8 bar on every rail row of the band crosses
+the macros, tied to every M9 strap and strip of its net by V8 cuts. Release
+1.2 adds the bars of 78 of those rows as a grid ECO on release 1.1's routed
+database (M8 and V8 only). The drop is computed with each of the sixteen
+register files at its Liberty power at the workload, about 5.85 mW, which
+covers the specification's 4 mW per SRAM at full rate, and the logic at the
+workload's activity, 145 mW in all (about 210 mA on each rail).
 
-The block assumes a regular bump array that the chip must honour: 16 um square
-pads on a 50 um pitch per net, VDD and VSS taking turns every 25 um along each
-row, rows 50 um apart and staggered, with the rows at 11.7, 61.7 and 111.7 um
-above the block's lower edge (the last over the middle of the macro band) and
-the columns centred on the block.
-``scripts/bump_sites.py`` writes the feed points for the drop analysis, and a
-different bump plan must be entered there. A wide strap over the band counts
-as fed only where it lies wholly under a pad.
+The drop is computed for a regular bump array: 16 um square pads on a 50 um
+pitch per net, VDD and VSS taking turns every 25 um along each row, rows 50 um
+apart and staggered. The block needs no particular phase of that array. The
+sign-off's drop was run at 16 phases, the array shifted by 0, 12.5, 25 and
+37.5 um in x and in y (``make ir-sweep``), and every phase stays under the
+3% limit on both rails:
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
-     - Bump array
-     - VDD
-     - VSS
-   * - R5, before the band grid
-     - rows at 36.7 and 86.7 um
-     - 6.12%
-     - 6.35%
-   * - R5's routing with R8's grid (trial G8)
-     - rows at 36.7 and 86.7 um
-     - 3.39%
-     - 3.79%
-   * - the same (trial G9)
-     - rows at 11.7, 61.7 and 111.7 um, as above
-     - 2.42%
-     - 2.82%
-   * - run R9, the release build
-     - rows at 11.7, 61.7 and 111.7 um, as above
-     - 2.42%
-     - 2.82%
+     - Best phase
+     - Worst phase
+   * - run R9, release 1.1
+     - 2.29% (VDD), 2.67% (VSS)
+     - 3.40% (VDD), 3.82% (VSS), with no row over the band
+   * - trial G10, the grid ECO of release 1.2
+     - 2.00% (VDD), 2.20% (VSS)
+     - 2.90% (VDD), 2.93% (VSS), with no row over the band
 
-The limit is 3% on each rail. The two arrays lie half a pitch apart, so the
-rows above also show how far the drop moves when the array does (about one
-point on each rail), and the chip must keep the array where it is given here.
+At the worst phases the rows lie 36.7 and 86.7 um above the block's lower
+edge, the upper one at the band's lower edge, and the phases with a row over
+the middle of the band are among the best. The sign-off configuration of release 1.2 feeds the
+worst phase. ``scripts/bump_sites.py`` writes the feed points, and a different
+bump plan must be entered there. A wide strap over the band counts as fed only
+where it lies wholly under a pad. The chip's own grid adds its drop to the
+block's, and the two must share the budget.
 
 Pins
 ====
 
 The pin order for the neighbours is ``doc/pin_order.rst``, generated from the
-final layout by ``make pin-order``, pin by pin with layer, track and offset
+grid ECO's layout by ``make pin-order``, pin by pin with layer, track and offset
 along each edge. Each pass-through input on the west edge stands at the same
 offset and layer as its output on the east edge, so neighbours that abut line
 up. Ingress link pins are on the north half of
@@ -198,4 +192,3 @@ Open items
   link slowing the others.
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
-- The sign-off's DRC deck ran on 99 of the die's 494 windows.

@@ -763,22 +763,32 @@ the strips of the two nets stand 0.07 µm apart.
 
 The macro band has no cell rails over its macros, so it gets a grid of its
 own. Each rail row of the band's channels runs on across the whole band as a
-0.2 µm M8 bar of its own net, wherever it keeps 40 nm from every other M8
-shape, and V8 cuts tie each bar to every M9 shape of its net above it. The
-space between the band's M9 straps is filled with strips of their nets, at
-most 2 µm wide and 1 µm from any other M9, as the deck asks of long M9 edges.
-Both reach 15 µm past the outer macros. Without them a macro that had no bump
-over its own strap drew its current through the logic's rail strips below the
-band, and the drop there reached 6%.
+0.2 µm M8 bar of its own net, and V8 cuts tie each bar to every M9 shape of
+its net above it. The space between the band's M9 straps is filled with
+strips of their nets, at most 2 µm wide and 1 µm from any other M9, as the
+deck asks of long M9 edges. Both reach 15 µm past the outer macros. Without
+them a macro that had no bump over its own strap drew its current through the
+logic's rail strips below the band, and the drop there reached 6%.
+
+The band has no horizontal M9, so the bars carry the current sideways from a
+bump to the macros beside it, up to 25 µm away. The released flow draws a bar
+only where it keeps 40 nm from every other M8 shape, which left 46 of the rows
+with a bar, because the macros' stack pads stand on their pin rows and not on
+the rail rows. Release 1.2 adds the other 78 as a grid ECO on the routed
+database (``make grid``). Each such bar is drawn in pieces that stop 40 nm
+short of the other net's shapes, and over a macro a piece widens to take in
+the pads of its own net where that gives the longer bar. The bars must stay
+continuous across the channels: plates on the macros' pin rows, with more
+M8 over each macro but none across the channels, raised the drop to 7%.
 
 The mesh is fed at bump sites on M9 on an assumed pitch of 50 µm per net,
 which the Sarawak-ACKAGG integration notes repeat in section Power because the
 chip's bump plan sets it. VDD and VSS bumps take turns every 25 µm along
-rows 50 µm apart, at 11.7, 61.7 and 111.7 µm above the die's lower edge, so
-that one row lies over the middle of the macro band, where most of the current
-is drawn. Each bump is taken as a 16 µm square pad that feeds the M9 straps of
-its net beneath it. The sign-off's drop analysis is fed at those
-points.
+rows 50 µm apart. Each bump is taken as a 16 µm square pad that feeds the M9
+straps of its net beneath it. The block must meet the limit at any phase of
+that array, so the drop is checked with the array shifted in steps of 12.5 µm
+in x and y, and the sign-off is fed at the worst phase, which has its rows at
+36.7 and 86.7 µm above the die's lower edge, with none over the band.
 
 Budgets
 =======
@@ -980,9 +990,10 @@ per net the die has 7 × 2 = 14 bumps on each net, which carry (64 + 100) /
 0.63 / 14 ≈ 19 mA each. The mesh must therefore keep the resistance from a bump
 to the farthest cell rail, about 25 µm away on each axis, below
 19 / 19 ≈ 1.0 Ω. The drop is an estimate while the macro power and the bump pitch are
-assumptions. In the release run (R9) the workload drew 145.6 mW, 93.5 mW of it
-in the macros and 52 mW in the logic, and the drop was 2.42% on VDD and 2.82%
-on VSS.
+assumptions. In the release 1.1 run (R9) the workload drew 145.6 mW, 93.5 mW of it
+in the macros and 52 mW in the logic. With the grid ECO of release 1.2 the
+drop lies between 2.00% and 2.90% on VDD and between 2.20% and 2.93% on VSS
+over 16 phases of the bump array (trial G10).
 
 Threshold voltage
 -----------------

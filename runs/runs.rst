@@ -128,6 +128,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations, deck clean in 99 windows; drop 2.42% and 2.82%
      - 18,959 um2 of cells, 52.6% utilization
+   * - G10 and G11, record G10
+     - 13ac93c and 8e9a274 (grid ECO scripts) on R9's routing
+     - M8 and V8 over the macro band, then the sign-off's drop at 16 bump phases
+     - as R9
+     - 0
+     - as R9
+     - 0
+     - no router marker on M8, V8 or M9; drop at the worst phase 3.40% and 3.82% (R9), 2.90% and 2.93% (G10), 5.57% and 6.99% (G11, two phases)
+     - as R9
 
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1
