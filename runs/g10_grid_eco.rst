@@ -137,11 +137,14 @@ grid`` shape for shape:
      - 2.00 / 2.29
      - 2.15 / 2.47
      - 2.90 / 2.82
-     - G10_X37Y37
+     - 2.03 / 2.30
 
 Every phase is at or under 3% on both rails. The worst is (25, 25) for VSS,
 2.93%, with VDD at 2.89% there; VDD's worst is 2.90% at (37.5, 25). The best
-is (37.5, 0) for VDD, 2.00%, and (12.5, 0) for VSS, 2.20%. The margin at the
+is (37.5, 0) for VDD, 2.00%, and (12.5, 0) for VSS, 2.20%. The sweep's own
+summary line read ``SWEEP PASS: every one of 16 phases at or under 3% on both
+rails``. Three phases were ended by the kernel for memory while other runs
+shared the machine and were run again alone. The margin at the
 worst phase is small, 0.07 points, and the drop is an estimate while the
 register files' power and the bump map are assumptions.
 

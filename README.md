@@ -90,7 +90,7 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make equivalence` | the placed netlist against the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make docs` | the documents parse without warnings |
-| `make signoff` | everything below from a clean checkout, then the whole sign-off with the own checks beside it |
+| `make signoff` | everything below from a clean checkout, the grid ECO included, then the whole sign-off of the ECO's configuration with the own checks beside it |
 | `make images` | pictures of the routed layout and the congestion map |
 | `make views`, `make views-check` | hand-off views (LEF, timing models, netlist, SPEF, SDC) and their check |
 | `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed layout and the sign-off's timing of it (after a sign-off run) |
@@ -102,6 +102,10 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make hold-classes` | the hold buffers of the final layout by class |
 | `make bus-plan-check` | the bus plan against the routed database and sign-off timing |
 | `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
+| `make grid` | the grid ECO of release 1.2 on the released routed database, into `build/ackagg/grid/` |
+| `make ir-sweep` | the sign-off's drop at 16 phases of the bump array, each run on its own; fails when a phase is over 3% |
+| `make drc-windows` | which of the die's 494 windows the sign-off's seeded DRC runs under `build/drc/seed*` judged |
+| `make band-image` | a picture of M8 and M9 over the west end of the macro band |
 
 Each own check has a `-bad` twin that feeds it a bad input and passes only
 when the check fails (`check-targets-bad`, `scan-shift-bad`, `reset-x-bad`,
@@ -126,9 +130,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `model/` | Murphi models of the pair protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement and report scripts |
+| `eco/` | the grid ECO of release 1.2, on the released routed database |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configurations of the released design and of the grid ECO, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review, generated pin order and bus plan |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
