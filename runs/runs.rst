@@ -137,6 +137,18 @@ typical-only view are estimates.
      - 0
      - no router marker on M8, V8 or M9; drop at the worst phase 3.40% and 3.82% (R9), 2.90% and 2.93% (G10), 5.57% and 6.99% (G11, two phases)
      - as R9
+   * - R10, record R10
+     - cd3fad0 (v1.2)
+     - clean ``make signoff`` with the release bars, R9's database and the grid ECO G10, the ECO's configuration whole: SIGNOFF PASS (2 h 18 min, 21.4 GB)
+     - +22.2 (sign-off)
+     - 0
+     - +19.2 slow, +9.4 fast (sign-off); 4,869 hold buffers
+     - 0
+     - 0 router violations, deck clean in 99 windows; drop 2.89% and 2.93% at the worst bump phase
+     - 18,959 um2 of cells, 52.6% utilization
+
+The base configuration, ``signoff/ackagg.toml``, last ran whole as R9; R10
+ran the grid ECO's configuration, ``signoff/ackagg_grid.toml``.
 
 .. list-table:: Bench and mutant runs of the sign-off command
    :header-rows: 1
