@@ -8,28 +8,36 @@ them upstream on 16 egress links. A 577-bit flit bus passes straight through
 in exactly two cycles. The block is hardened flat in ASAP7 at 1.0625 GHz
 (941 ps) at the slow corner.
 
-![Routed design, runs R8 and R9](runs/routed.png)
+![Routed design, runs R8 to R10](runs/routed.png)
 
-The design is **signed off**. Release 1.1 is commit 2a9f81e, tagged `v1.1`,
-built from a clean clone by `make signoff` with the sign-off's release bars as
-run R9 (`runs/r9_release.rst`). R9 ended in SIGNOFF PASS: 29 items passed,
-the timing audit, every corner and mode, the static drop, DRC and LVS
-included, and five had nothing to judge (no frozen database, rebuilt view,
-hardened sub-block or project fault is listed, and the kit has no antenna
-rules). Every own check passed on the same build, the bus plan's agreement
-check among them. The pending list is empty. Release 1.0 (commit 365c907, run
-R8) routed the same layout and failed on the drop alone, 3.39% (VDD) and
-3.79% (VSS), at a bump array half a pitch further south. The array of the
-integration notes brings it to 2.42% and 2.82%. A whole `make signoff` takes
-about three and a half hours, most of it in the timing audit, and needs about
-20 GB of memory, so only one runs at a time on a 47 GB machine.
+The design is **signed off**. Release 1.2 is commit cd3fad0, tagged `v1.2`:
+release 1.1's routed database with a grid ECO that gives every rail row of
+the macro band its M8 bar (M8 and V8 only), so that the static drop stays
+under 3% at any phase of the chip's bump array. A clean clone built it with
+`make signoff` and the sign-off's release bars as run R10
+(`runs/r10_release.rst`), which ran the ECO's configuration
+(`signoff/ackagg_grid.toml`) whole and ended in SIGNOFF PASS: 30 items
+passed, the timing audit, every corner and mode, the frozen layers, the drop
+at the worst bump phase, DRC and LVS included. Every own check passed on the
+same build, the bus plan's agreement check among them. The pending list is
+empty. The released design's own configuration (`signoff/ackagg.toml`) last
+ran whole as R9, release 1.1 (commit 2a9f81e, `runs/r9_release.rst`), which
+passes the drop only with a bump row over the band. The sweep of record G10
+(`runs/g10_grid_eco.rst`) reads the drop at 16 phases of the array: R9's
+layout reaches 3.40% (VDD) and 3.82% (VSS), the ECO's at most 2.90% and
+2.93%. A whole `make signoff` took 2 h 18 min and 21.4 GB of memory, so only one runs
+at a time on a 47 GB machine.
 
 Still open, and listed under Open items in the integration notes: two
 findings of the design review (one offer per east buffer each cycle, and an
 overloaded egress link slowing the others), which are not part of this
 release. Every timing and power figure that touches the register file rests
-on its typical-only view and Liberty power and is an estimate, and the
-sign-off's DRC deck ran on 99 of the die's 494 windows.
+on its typical-only view and Liberty power and is an estimate. The
+sign-off's DRC deck judged 438 of the die's 494 windows of the ECO's GDS
+over 23 seeded runs, all clean, and 56 windows were never drawn
+(`runs/d1_drc_windows.rst`); the deck run outside the sign-off on the ECO's
+M8, V8 and M9 over the whole die found only rules that the sign-off leaves to
+stock blocks. The drop at the worst phase has 0.07 points of margin.
 
 **RTL freeze** was declared at commit d8a2c3c. The RTL then stayed unchanged
 from commit e43733c until the expiry fix of record E1 (`runs/e1_expiry.rst`):
@@ -45,27 +53,27 @@ scan netlist fills 47.9% of it).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Records per cycle | at least 8.0 | 8.000 | R9, sign-off bench | 2a9f81e |
-| Ingress record to acknowledgment | at most 13 cycles | 12 | R9, sign-off bench | 2a9f81e |
-| Pass-through depth | exactly 2 cycles | 2 and 2 | R9, sign-off bench | 2a9f81e |
-| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +21.5 ps worst setup slack, extracted | R9, sign-off slack | 2a9f81e |
-| Hold, SS and FF | met, 8 ps uncertainty | +18.8 ps (SS), +9.2 ps (FF) | R9, sign-off slack | 2a9f81e |
-| Shift mode at 100 MHz | met | +4.46 ns setup, +9.2 ps hold | R9, sign-off slack | 2a9f81e |
-| Hold buffers | no target | 4,869 (R3: 14,513); by class in `runs/r8_release.rst` | R9, `make hold-classes` | 2a9f81e |
-| Port registers from the mean clock arrival | within 30 ps | +26.6 ps (SS), +18.4 ps (FF) | R9, `make check-targets` | 2a9f81e |
-| Cells with scan | about 50,000 | 137,259 routed with the trees and repair | R9, `make check-targets` | 2a9f81e |
+| Records per cycle | at least 8.0 | 8.000 | R10, sign-off bench | cd3fad0 |
+| Ingress record to acknowledgment | at most 13 cycles | 12 | R10, sign-off bench | cd3fad0 |
+| Pass-through depth | exactly 2 cycles | 2 and 2 | R10, sign-off bench | cd3fad0 |
+| Core clock at SS with 5% OCV | 941 ps, 30 ps setup uncertainty | +22.2 ps worst setup slack, extracted | R10, sign-off slack | cd3fad0 |
+| Hold, SS and FF | met, 8 ps uncertainty | +19.2 ps (SS), +9.4 ps (FF) | R10, sign-off slack | cd3fad0 |
+| Shift mode at 100 MHz | met | +4.46 ns setup, +9.4 ps hold | R10, sign-off slack | cd3fad0 |
+| Hold buffers | no target | 4,869 (R3: 14,513); by class in `runs/r8_release.rst` | R10, `make hold-classes` | cd3fad0 |
+| Port registers from the mean clock arrival | within 30 ps | +26.6 ps (SS), +18.4 ps (FF) | R10, `make check-targets` | cd3fad0 |
+| Cells with scan | about 50,000 | 137,259 routed with the trees and repair | R10, `make check-targets` | cd3fad0 |
 | Outline | 3:1 at 48% | 370.17 x 123.39 um, 47.9% from the scan netlist | R3 | d8a2c3c |
-| Utilization of the routed core | from 48% | 52.6% | R9, `make check-targets` | 2a9f81e |
-| SLVT share | at most 32% | 20.6% of the routed cells | R9, `make check-targets` | 2a9f81e |
-| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain; every bit shifted through | R9, `make scan-shift` | 2a9f81e |
-| Control outputs after reset | known | none unknown, on the RTL and the netlist | R9, `make reset-x reset-x-rtl` | 2a9f81e |
-| Static IR drop | at most 3% per rail | 2.42% (VDD) and 2.82% (VSS) | R9, sign-off ir | 2a9f81e |
-| Bus plan | agrees with the routed design | largest differences 0.000 um and 0.0000 ps | R9, `make bus-plan-check` | 2a9f81e |
-| Power at the workload | no target; the register files at their Liberty power | 145.6 mW, 93.5 mW of it in the register files | R9, sign-off power | 2a9f81e |
-| Router, DRC, LVS | clean | 0 router violations, no judged deck marker in 99 windows, no short or open | R9 | 2a9f81e |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | R9 | 2a9f81e |
+| Utilization of the routed core | from 48% | 52.6% | R10, `make check-targets` | cd3fad0 |
+| SLVT share | at most 32% | 20.6% of the routed cells | R10, `make check-targets` | cd3fad0 |
+| Scan | 8 chains within 10% | 2,534 and 2,535 flops a chain; every bit shifted through | R10, `make scan-shift` | cd3fad0 |
+| Control outputs after reset | known | none unknown, on the RTL and the netlist | R10, `make reset-x reset-x-rtl` | cd3fad0 |
+| Static IR drop | at most 3% per rail | 2.89% (VDD) and 2.93% (VSS) at the worst of 16 bump phases; 2.00% and 2.20% at the best | R10, sign-off ir; G10, `make ir-sweep` | cd3fad0 |
+| Bus plan | agrees with the routed design | largest differences 0.000 um and 0.0000 ps | R10, `make bus-plan-check` | cd3fad0 |
+| Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
+| Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in 438 of 494 windows over 23 seeded runs (56 never drawn) | R10; D1 | cd3fad0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
 
-The bench figures are the sign-off command's (R9). Coverage is part of CI. The cell count is more than twice the estimate;
+The bench figures are the sign-off command's (R10). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
