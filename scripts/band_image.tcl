@@ -16,4 +16,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6 V7} {
 }
 set arguments {}
 foreach option $options { lappend arguments -display_option $option }
-save_image -area $::env(BAND_AREA) -resolution 0.02 {*}$arguments $::env(BAND_IMAGE)
+save_image -area $::env(BAND_AREA) -resolution 0.04 {*}$arguments $::env(BAND_IMAGE)
