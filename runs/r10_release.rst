@@ -159,3 +159,6 @@ What failed or went unchecked
   shared the machine. They were marked to go first if memory ran out, and the
   kernel ended one sweep run and one DRC run, which were run again. No
   process of R10 was ended.
+- Every ``make`` runs the ECO stage of the frozen flow again as a no-op,
+  because that stage copies the final database through with its older date.
+  The outputs do not change, and the flow was left as released.
