@@ -94,7 +94,7 @@ ir-sweep: $(SWEEP_DEF)
 	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --parallel $(SWEEP_PARALLEL) --cores 3
 
 # DRC windows that the runs under DRC_RUNS judged, on the ECO's GDS
-DRC_RUNS ?= $(wildcard $(BUILD)/drc/seed*)
+DRC_RUNS ?= $(wildcard $(BUILD)/drc/seed*/)
 drc-windows:
 	python3 scripts/drc_windows.py $(LAYOUT)/ackagg.def $(BUILD)/drc/windows.tsv $(DRC_RUNS)
 

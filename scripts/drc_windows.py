@@ -2,6 +2,7 @@
 """Which of the die's DRC windows a set of sign-off drc runs judged.
 
 usage: drc_windows.py LAYOUT.def OUT.tsv RUN_DIR...
+       drc_windows.py --prune RUN_DIR...
 
 Each RUN_DIR is the --out folder of one `signoff run --only drc --seed N`.
 The run's note gives how many windows it judged and how many the die has, and
@@ -10,6 +11,13 @@ touches the window, so the window is found from the via cuts in it, which
 are small and lie within a micron of its edges. The die is cut into windows
 of at most 10 um, as many across as its width needs and as many up as its
 height needs, and their count must equal the note's.
+
+--prune shrinks a finished run's folder to what this script reads: each
+clip is written again with its via cuts only, as windowN.cuts.gds.gz, and
+the clip, the run's copy of the layout and its routing folder are removed.
+The report, the markers (windowN.lyrdb) and the logs stay. A clip is removed
+only once its cut copy has been read back with the same cuts. Every run must
+have judged the same GDS, by the hash in its report.
 
 The table lists, for each run, its seed, its verdict, the windows that it
 judged (column and row, from the die's lower left) and its markers outside
@@ -21,6 +29,7 @@ import json
 import math
 import pathlib
 import re
+import shutil
 import sys
 
 import klayout.db as db
@@ -70,20 +79,73 @@ def place_clip(path, grid):
     return column, row
 
 
+def cuts_of(layout):
+    """Sorted cut shapes of a clip, as (layer, box) strings."""
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in CUT_LAYERS:
+            continue
+        for cell in layout.each_cell():
+            found += [f"{info.layer}/{info.datatype} {shape.bbox()}" for shape in cell.shapes(index).each()]
+    return sorted(found)
+
+
+def prune(runs):
+    problems = []
+    for run in map(pathlib.Path, runs):
+        if not (run / "report.json").is_file():
+            problems.append(f"{run}: no report.json, left as it is")
+            continue
+        for clip in sorted((run / "drc").glob("window*.gds")):
+            layout = db.Layout()
+            layout.read(str(clip))
+            before = cuts_of(layout)
+            for index in layout.layer_indexes():
+                if layout.get_info(index).layer not in CUT_LAYERS:
+                    layout.clear_layer(index)
+            target = clip.with_name(clip.stem + ".cuts.gds.gz")
+            layout.write(str(target))
+            again = db.Layout()
+            again.read(str(target))
+            if cuts_of(again) != before:
+                problems.append(f"{clip}: the cut copy differs, clip kept")
+                continue
+            clip.unlink()
+        for folder in ("layout", "routing"):
+            if (run / folder).is_dir():
+                shutil.rmtree(run / folder)
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        sys.exit(1)
+
+
 def main():
+    if len(sys.argv) >= 2 and sys.argv[1] == "--prune":
+        prune(sys.argv[2:])
+        return
     if len(sys.argv) < 4:
         raise SystemExit(__doc__)
     die = die_of(sys.argv[1])
     columns = math.ceil((die[2] - die[0]) / WINDOW_UM)
     rows = math.ceil((die[3] - die[1]) / WINDOW_UM)
     grid = (die[0], die[1], (die[2] - die[0]) / columns, (die[3] - die[1]) / rows, columns, rows)
-    judged, lines, problems = set(), [], []
+    judged, lines, problems, judged_gds = set(), [], [], None
     for run in map(pathlib.Path, sys.argv[3:]):
         report = run / "report.json"
         if not report.is_file():
             problems.append(f"{run}: no report.json")
             continue
-        check = json.loads(report.read_text())["checks"].get("drc")
+        data = json.loads(report.read_text())
+        gds = sorted(value for key, value in data.get("inputs", {}).items() if key.endswith(".gds"))
+        if len(gds) != 1:
+            problems.append(f"{run}: the report names {len(gds)} GDS inputs")
+        elif judged_gds is None:
+            judged_gds = gds[0]
+        elif gds[0] != judged_gds:
+            problems.append(f"{run}: judged GDS {gds[0][:12]}, other runs {judged_gds[:12]}")
+        check = data["checks"].get("drc")
         if check is None:
             problems.append(f"{run}: the report has no drc check")
             continue
@@ -95,7 +157,8 @@ def main():
         count, total = int(note.group(1)), int(note.group(2))
         if total != columns * rows:
             problems.append(f"{run}: the note gives {total} windows, the die's grid {columns} x {rows}")
-        clips = sorted((run / "drc").glob("window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
+        clips = sorted(list((run / "drc").glob("window*.gds")) + list((run / "drc").glob("window*.cuts.gds.gz")),
+                       key=lambda path: int(re.match(r"window(\d+)", path.name).group(1)))
         if len(clips) != count:
             problems.append(f"{run}: {len(clips)} clips for {count} windows")
         placed = []
@@ -122,7 +185,7 @@ def main():
     for line in lines:
         print("\t".join(line.split("\t")[:6]))
     print(f"windows judged: {len(judged)} of {columns * rows} ({columns} x {rows} of "
-          f"{grid[2]:.3f} x {grid[3]:.3f} um); not judged: {len(missing)}")
+          f"{grid[2]:.3f} x {grid[3]:.3f} um); not judged: {len(missing)}; GDS sha256 {judged_gds}")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems or missing:
