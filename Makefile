@@ -94,9 +94,30 @@ ir-sweep: $(SWEEP_DEF)
 	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --parallel $(SWEEP_PARALLEL) --cores 3
 
 # DRC windows that the runs under DRC_RUNS judged, on the ECO's GDS
-DRC_RUNS ?= $(wildcard $(BUILD)/drc/seed*/)
+DRC_RUNS ?= $(shell ls -d $(BUILD)/drc/seed*/ 2>/dev/null | sort -V)
 drc-windows:
 	python3 scripts/drc_windows.py $(LAYOUT)/ackagg.def $(BUILD)/drc/windows.tsv $(DRC_RUNS)
+
+# The flow's DRC deck on the windows that no run under DRC_RUNS judged, as a
+# stand-in for the sign-off's check there, with control windows that the runs
+# judged; the bad case puts an M3 sliver in one window and must fail there.
+DRC_REST_DIR ?= $(BUILD)/drc/rest
+DRC_REST_PARALLEL ?= 8
+DRC_CONTROL ?= 0:0,1:0,11:11,24:1
+DRC_BAD_WINDOW ?= 27:1
+drc-rest:
+	python3 scripts/drc_rest.py $(LAYOUT)/ackagg.gds $(BUILD)/drc/windows.tsv $(DRC_REST_DIR) \
+	    --parallel $(DRC_REST_PARALLEL) --control $(DRC_CONTROL) $(DRC_RUNS)
+
+drc-rest-bad:
+	@mkdir -p $(BUILD)/drc/rest_bad
+	python3 tests/cases/drc_rest_bad.py $(LAYOUT)/ackagg.gds $(BUILD)/drc/rest_bad/bad.gds \
+	    $(BUILD)/drc/rest_bad/windows.tsv $(DRC_BAD_WINDOW)
+	@log=$(BUILD)/drc/rest_bad/rest.log; python3 scripts/drc_rest.py $(BUILD)/drc/rest_bad/bad.gds \
+	    $(BUILD)/drc/rest_bad/windows.tsv $(BUILD)/drc/rest_bad/out $(DRC_RUNS) > $$log 2>&1; status=$$?; \
+	grep '^FAIL' $$log | cut -c1-200; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL window $(DRC_BAD_WINDOW): .*M3\.W\.1' $$log; then \
+	    echo "drc-rest-bad: the stand-in did not fail on window $(DRC_BAD_WINDOW) by M3.W.1"; exit 1; fi
 
 # picture of M8 and M9 over the west end of the macro band
 BAND_AREA ?= 64 86 130 123.39
@@ -104,7 +125,7 @@ band-image: $(LAYOUT)/ackagg.def
 	BAND_DEF=$(LAYOUT)/ackagg.def BAND_IMAGE=$(LAYOUT)/band_grid.png BAND_AREA="$(BAND_AREA)" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_splash scripts/band_image.tcl > $(LAYOUT)/band_image.log 2>&1 || { tail -5 $(LAYOUT)/band_image.log; exit 1; }
 
-.PHONY: bump-sites bump-sites-check ir-sweep drc-windows band-image
+.PHONY: bump-sites bump-sites-check ir-sweep drc-windows drc-rest drc-rest-bad band-image
 
 include scripts/bus_plan.mk
 
