@@ -17,7 +17,9 @@ the flow's KLayout deck
 (platforms/asap7/drc/asap7.lydrc under $FLOW_HOME) runs on the clip, in a
 process of its own. A marker counts when its box touches the window; those
 in the margin alone come from the clip's cut edges and are left out. The
-table OUT_DIR/rest.tsv gives, for each window, its markers by rule.
+table OUT_DIR/rest.tsv gives, for each window, its markers by rule. A
+window's deck run is kept for the next call while its clip and the deck keep
+their content (their hashes in window_C_R.lyrdb.key).
 
 Control windows (--control) are windows that the runs did judge. The deck
 runs on them the same way, and their markers, rule by rule, must equal the
@@ -33,6 +35,7 @@ control window's markers differ from the runs', or when no window is listed.
 """
 
 import concurrent.futures
+import hashlib
 import math
 import os
 import pathlib
@@ -141,10 +144,27 @@ def clip_flat(layout, top, window, margin, keep):
     return clipped
 
 
+def digest(path):
+    found = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            found.update(block)
+    return found.hexdigest()
+
+
 def run_deck(deck, clip, report, log):
+    """Runs the deck on a clip, unless the report beside it was written from
+    a clip and a deck of the same content (their hashes in REPORT.key)."""
+    key = pathlib.Path(f"{report}.key")
+    want = f"{digest(clip)} {digest(deck)}\n"
+    if key.is_file() and key.read_text() == want and pathlib.Path(report).is_file():
+        return 0
+    key.unlink(missing_ok=True)
     with open(log, "w") as stream:
         status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={clip}", "-rd", f"report_file={report}"],
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
+    if status == 0 and pathlib.Path(report).is_file():
+        key.write_text(want)
     return status
 
 
@@ -188,6 +208,7 @@ def main():
         layout.cell(clipped).name = f"clip_{column}_{row}"
         options = db.SaveLayoutOptions()
         options.select_this_cell(clipped)
+        options.gds2_write_timestamps = False
         layout.write(str(clip_path), options)
     del layout
 

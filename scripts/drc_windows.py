@@ -19,6 +19,12 @@ The report, the markers (windowN.lyrdb) and the logs stay. A clip is removed
 only once its cut copy has been read back with the same cuts. Every run must
 have judged the same GDS, by the hash in its report.
 
+Beside the table, OUT_draw.tsv shows how the draw falls: the windows sorted
+by the routed signal wires in them (the end points of the DEF's routed
+segments, counted in the window of each end point), in 13 groups of equal
+size, with each group's share of runs that judged a window, and the runs
+that a window of that share needs, on average, to come up once.
+
 The table lists, for each run, its seed, its verdict, the windows that it
 judged (column and row, from the die's lower left) and its markers outside
 the rules that stock blocks break. The script exits 1 when a run failed, a
@@ -48,6 +54,53 @@ def die_of(layout):
             if found:
                 return [int(v) / dbu for v in found.groups()]
     raise SystemExit(f"{layout}: no DIEAREA")
+
+
+def wire_points(layout, grid):
+    """(column, row) -> end points of routed signal segments in the DEF."""
+    x0, y0, width, height, columns, rows = grid
+    points, nets, dbu = {}, False, None
+    point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+    with open(layout) as stream:
+        for line in stream:
+            text = line.strip()
+            if dbu is None:
+                units = re.match(r"UNITS DISTANCE MICRONS (\d+)", text)
+                if units:
+                    dbu = float(units.group(1))
+                continue
+            if text.startswith("NETS "):
+                nets = True
+                continue
+            if text.startswith("END NETS"):
+                break
+            if not nets or not ("ROUTED" in text or text.startswith("NEW")):
+                continue
+            x = y = None
+            for found_x, found_y in point.findall(text):
+                x = x if found_x == "*" else int(found_x)
+                y = y if found_y == "*" else int(found_y)
+            if x is None or y is None:
+                continue
+            column = min(columns - 1, max(0, math.floor((x / dbu - x0) / width)))
+            row = min(rows - 1, max(0, math.floor((y / dbu - y0) / height)))
+            points[(column, row)] = points.get((column, row), 0) + 1
+    return points
+
+
+def draw_summary(path, counts, points, runs, windows):
+    ordered = sorted(windows, key=lambda window: (points.get(window, 0), window))
+    groups = 13
+    size = math.ceil(len(ordered) / groups)
+    rows = ["wire end points\twindows\tshare of runs judging a window\truns to come up once\tnever judged"]
+    for start in range(0, len(ordered), size):
+        group = ordered[start:start + size]
+        share = sum(counts.get(window, 0) for window in group) / (len(group) * runs)
+        rows.append(f"{points.get(group[0], 0)} to {points.get(group[-1], 0)}\t{len(group)}\t{share:.3f}\t"
+                    + (f"{1 / share:.0f}" if share else "-") + f"\t{sum(1 for window in group if not counts.get(window))}")
+    with open(path, "w") as out:
+        out.write(f"# {runs} runs, {len(windows)} windows\n" + "\n".join(rows) + "\n")
+    return rows
 
 
 def place_clip(path, grid):
@@ -178,6 +231,15 @@ def main():
         lines.append("\t".join([run.name, check.get("status", ""), str(len(placed)), str(len(new)), str(len(judged)),
                                 ",".join(failed) or "none", " ".join(f"{c}:{r}" for c, r in sorted(placed))]))
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - judged)
+    counts = {}
+    for line in lines:
+        for item in line.split("\t")[6].split():
+            column, row = (int(value) for value in item.split(":"))
+            counts[(column, row)] = counts.get((column, row), 0) + 1
+    if lines:
+        draw = draw_summary(re.sub(r"(\.tsv)?$", "_draw.tsv", sys.argv[2], count=1), counts,
+                            wire_points(sys.argv[1], grid), len(lines),
+                            [(c, r) for c in range(columns) for r in range(rows)])
     with open(sys.argv[2], "w") as out:
         out.write("run\tdrc\twindows\tnew\tunion\tfailed items\twindows judged (column:row)\n")
         out.write("\n".join(lines) + "\n")
@@ -186,6 +248,8 @@ def main():
         print("\t".join(line.split("\t")[:6]))
     print(f"windows judged: {len(judged)} of {columns * rows} ({columns} x {rows} of "
           f"{grid[2]:.3f} x {grid[3]:.3f} um); not judged: {len(missing)}; GDS sha256 {judged_gds}")
+    if lines:
+        print("\n".join(draw))
     for problem in problems:
         print(f"FAIL {problem}")
     if problems or missing:
