@@ -70,7 +70,8 @@ def parse_args(argv):
         index += 1
     if len(rest) < 4:
         raise SystemExit(__doc__)
-    return rest[0], rest[1], pathlib.Path(rest[2]), parallel, control, rest[3:]
+    # the deck finds a relative report path from the clip's folder
+    return rest[0], rest[1], pathlib.Path(rest[2]).resolve(), parallel, control, rest[3:]
 
 
 def window_of(item, where):
