@@ -12,8 +12,8 @@ this script reads must have passed, with no other marker).
 
 For each listed window, the GDS is clipped to the window grown by 1 um on
 every side (KLayout's clip, flattened, the nets' names taken off the shapes;
-31 um on the layers of the deck's latch-up rule, whose reach is 30 um), and
-the flow's KLayout deck
+31 um on the layers of the deck's latch-up rule, whose reach is 30 um, and
+3 um on M8, V8 and M9), and the flow's KLayout deck
 (platforms/asap7/drc/asap7.lydrc under $FLOW_HOME) runs on the clip, in a
 process of its own. A marker counts when its box touches the window; those
 in the margin alone come from the clip's cut edges and are left out. The
@@ -51,6 +51,11 @@ MARGIN_UM = 1.0
 # device, on the well, gate, active and select layers: those are clipped wider.
 WELL_LAYERS = {(1, 0), (7, 0), (11, 0), (12, 0), (13, 0)}
 WELL_MARGIN_UM = 31.0
+# M8 and M9 have spacing rules up to 1 um whose class follows edge lengths up
+# to 1.8 um: a 1 um clip shortens an edge near the window into a class of its
+# own (four false M8.S.7 markers in a control window). They are clipped at 3 um.
+TOP_LAYERS = {(80, 0), (85, 0), (90, 0)}
+TOP_MARGIN_UM = 3.0
 WINDOW_UM = 10.0
 
 
@@ -145,6 +150,19 @@ def clip_flat(layout, top, window, margin, keep):
     return clipped
 
 
+def rule_name(category):
+    """The rule of a deck category. A blank name gives the first word of the
+    description (the deck names M1.S.2 so); a name that holds its description
+    is cut at ' : ', and a rule written twice is taken once (the deck joins
+    the two strings of LIG.LISD.S.7 into one)."""
+    name = category.name().strip() or category.description.split(":")[0].strip()
+    name = name.split(" : ")[0].strip()
+    half = len(name) // 2
+    if len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
+    return name
+
+
 def digest(path):
     found = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -201,10 +219,12 @@ def main():
         window = db.DBox(die.left + column * width, die.bottom + row * height,
                          die.left + (column + 1) * width, die.bottom + (row + 1) * height)
         boxes[(column, row)] = window
-        clipped = clip_flat(layout, top, window, MARGIN_UM, lambda info: (info.layer, info.datatype) not in WELL_LAYERS)
-        wide = clip_flat(layout, top, window, WELL_MARGIN_UM, lambda info: (info.layer, info.datatype) in WELL_LAYERS)
-        layout.cell(clipped).copy_shapes(layout.cell(wide))
-        layout.delete_cell(wide)
+        clipped = clip_flat(layout, top, window, MARGIN_UM,
+                            lambda info: (info.layer, info.datatype) not in WELL_LAYERS | TOP_LAYERS)
+        for layers, margin in ((WELL_LAYERS, WELL_MARGIN_UM), (TOP_LAYERS, TOP_MARGIN_UM)):
+            wide = clip_flat(layout, top, window, margin, lambda info: (info.layer, info.datatype) in layers)
+            layout.cell(clipped).copy_shapes(layout.cell(wide))
+            layout.delete_cell(wide)
         clip_path = out / f"window_{column}_{row}.gds"
         layout.cell(clipped).name = f"clip_{column}_{row}"
         options = db.SaveLayoutOptions()
@@ -228,8 +248,7 @@ def main():
         database.load(f"{stem}.lyrdb")
         # a rule is its category's name, or where that is blank, the first
         # word of its description (the deck names M1.S.2 so)
-        names = {category.rdb_id(): category.name().strip() or category.description.split(":")[0].strip()
-                 for category in database.each_category()}
+        names = {category.rdb_id(): rule_name(category) for category in database.each_category()}
         counts, judged = {}, {}
         for item in database.each_item():
             rule = names.get(item.category_id(), "?")
