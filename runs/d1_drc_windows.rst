@@ -5,131 +5,113 @@ The sign-off's ``drc`` check cuts the die into 494 windows of about 10 um
 (38 across, 13 up) and runs the kit's deck on 99 of them. It keeps one GDS
 clip for each window it judged, and ``scripts/drc_windows.py`` (``make
 drc-windows``) places each clip on the grid from the via cuts in it, checks
-that the count agrees with the check's note, and lists the union. D1 is a
-series of ``signoff run signoff/ackagg_grid.toml --only drc --seed N`` on the
-grid ECO's GDS (commit cd3fad0, the layout of ``make grid``), each run with
-its own ``--out`` under ``build/drc/seedN``, one or two at a time beside the
-release run, at about 12 to 16 minutes each with 4 cores, up to four at a time once
-R10 had ended.
+that the count agrees with the check's note and that every run judged the
+same GDS, and lists the union. D1 is a series of ``signoff run
+signoff/ackagg_grid.toml --only drc --seed N`` on the grid ECO's GDS (commit
+cd3fad0, the layout of ``make grid``, GDS sha256 8bbd12f3), each run with its
+own ``--out`` under ``build/drc/seedN``, at 2 or 4 cores each and up to four
+at a time, 11 to 21 minutes a run. ``drc_windows.py --prune`` then keeps only
+each clip's via cuts (1.5 GB to 50 MB a run), after reading them back.
 
 Windows judged
 --------------
 
+93 runs, seeds 1 to 34, 101 to 124, 201 to 221 and 301 to 314, judged 478 of
+the 494 windows. Every run passed: the deck found no marker outside the
+rules that stock blocks break too, which the check leaves out (49,285 to
+54,552 markers a run, on the cells, the via arrays of the supply grid and the
+M8 and M9 wire rules that the technology LEF does not give the router). Four
+runs of the first series (seeds 15, 106, 203 and 303) had been cut off when
+the disk filled; they were run again from the start.
+
+The new windows per run, in seed order, fell from 99, 75, 54 and 36 for the
+first four seeds to 0 to 2 a run after the twentieth. The table of every run
+with the windows it judged is ``runs/d1_drc_windows.tsv``, a copy of
+``build/drc/windows.tsv`` as ``make drc-windows`` wrote it. Its last line
+lists the 16 windows that no run judged:
+
+.. code-block:: text
+
+   10:11 13:11 13:12 14:1 16:11 18:3 19:3 25:11 27:0 27:1 29:0 29:1 30:0 30:2 31:0 31:1
+
+Thirteen of them are in the sparsest group of windows below, along the south
+edge in the middle of the die and in the macro band's channels.
+
+How the draw falls
+------------------
+
+The draw favours windows with more signal wires. ``make drc-windows`` also
+writes ``build/drc/windows_draw.tsv`` (copy: ``runs/d1_drc_draw.tsv``): the
+494 windows sorted by the end points of routed signal segments in them, in
+13 groups of 38, with the share of runs that judged a window of the group.
+
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - Verdict
-     - New windows
-     - Union
-   * - 1
-     - pass
-     - 99
-     - 99
-   * - 2
-     - pass
+   * - Wire end points
+     - Share of runs judging a window
+     - Runs for one draw, on average
+     - Never judged
+   * - 112 to 641
+     - 0.013
      - 75
-     - 174
-   * - 3
-     - pass
-     - 54
-     - 228
-   * - 4
-     - pass
-     - 36
-     - 264
-   * - 5
-     - pass
-     - 32
-     - 296
-   * - 6
-     - pass
-     - 25
-     - 321
-   * - 7
-     - pass
-     - 23
-     - 344
-   * - 8
-     - pass
-     - 11
-     - 355
-   * - 9
-     - pass
-     - 10
-     - 365
-   * - 10
-     - pass
-     - 7
-     - 372
-   * - 11
-     - pass
-     - 6
-     - 378
-   * - 12
-     - pass
      - 13
-     - 391
-   * - 13
-     - pass
-     - 5
-     - 396
-   * - 14
-     - pass
-     - 5
-     - 401
-   * - 101
-     - pass
-     - 6
-     - 407
-   * - 102
-     - pass
-     - 11
-     - 418
-   * - 103
-     - pass
-     - 4
-     - 422
-   * - 104
-     - pass
-     - 2
-     - 424
-   * - 105
-     - pass
+   * - 646 to 1028
+     - 0.033
+     - 31
      - 3
-     - 427
-   * - 201
-     - pass
+   * - 1033 to 2613
+     - 0.069
+     - 14
      - 0
-     - 427
-   * - 202
-     - pass
-     - 4
-     - 431
-   * - 301
-     - pass
-     - 6
-     - 437
-   * - 302
-     - pass
-     - 1
-     - 438
+   * - 2624 to 3459
+     - 0.114
+     - 9
+     - 0
+   * - 14418 to 19460 (densest)
+     - 0.422
+     - 2
+     - 0
 
-Every run passed: the deck found no marker outside the rules that stock
-blocks break too, which the check leaves out (about 51,000 to 53,000 markers a
-run, on the cells, the via arrays of the supply grid and the M8 and M9 wire
-rules that the technology LEF does not give the router). ``build/drc/windows.tsv``
-lists the windows of each run.
+A window of the sparsest group comes up in about one run in 75, and the
+sparsest of them less often than that, so drawing every window this way
+would take several hundred more runs (at about 4 minutes of the whole
+machine each). The series stopped at 93 runs for the end of the working
+session.
 
-The check's draw favours windows that hold more signal wires, so each new
-run finds fewer windows that no run judged before: 99, 75, 54 and 36 new
-windows for the first four seeds, and mostly under ten a run after the ninth.
-After 23 runs 438 windows had been judged and 56 had not, when the series was
-stopped for the end of the working session. Those 56 lie along the south
-edge (rows 0 to 5, 38 windows) and the north edge (rows 11 and 12, 18
-windows, in the macro band), between columns 8 and 31, where the die holds
-the fewest signal wires. They stay open. Four more runs (seeds 15, 106, 203
-and 303) were cut off when the disk filled and are not counted.
+The 16 windows no run judged
+----------------------------
+
+For those windows the sign-off's check could not be brought to judge them in
+the time at hand, so a stand-in of the project's own runs the kit's deck on
+them: ``scripts/drc_rest.py`` (``make drc-rest``). It clips the ECO's GDS to
+each window grown by 1 um (31 um on the well, gate, active and select layers,
+whose latch-up rule reaches 30 um, and 3 um on M8, V8 and M9, whose spacing
+classes follow edges up to 1.8 um long), flat and without the nets' names,
+runs the flow's KLayout deck on the clip, and counts the markers that touch
+the window. A marker in a rule that none of the 93 runs met among its stock
+rules fails it. Four control windows that runs did judge go through the same
+steps, and their markers, rule by rule, must equal those of a run's
+``violations.txt`` there. ``make drc-rest-bad`` puts a 10 nm M3 sliver in
+window 27:1 and fails by M3.W.1, as it must. This is not the sign-off's
+check, and is listed as a stand-in in the pending list, the README and the
+integration notes.
+
+Result (``runs/d1_drc_rest.tsv``, a copy of ``build/drc/rest/rest.tsv``):
+all 16 windows pass, with 151 to 373 markers each, every one in a rule that
+the runs counted as stock. Three control windows (0:0 and 1:0 against seed
+1, 24:1 against seed 15) give the runs' markers rule by rule. The fourth,
+11:11 in the macro band, differs by one marker of M8.S.8, a stock rule: the
+stand-in finds 15 and seed 9's run 16. The cause was not found before the
+end of the session, so ``make drc-rest`` still fails on that control window,
+and that stays listed as a miss of the stand-in. Earlier forms of the
+stand-in were wrong in ways the controls showed: a clip with hierarchy and
+the nets' names gave false area and spacing markers, a 1 um clip on every
+layer gave two false ACTIVE.LUP.1 markers in window 1:0, and a 1 um clip on
+M8 gave four false M8.S.7 markers in window 11:11. At 14 deck runs side by
+side four were ended by the kernel for memory (up to 7.4 GB each in the
+latch-up rule) and were run again four at a time; dense windows take 10 to
+14 minutes each.
 
 The changed layers over the whole die
 -------------------------------------

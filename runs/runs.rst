@@ -146,6 +146,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations, deck clean in 99 windows; drop 2.89% and 2.93% at the worst bump phase
      - 18,959 um2 of cells, 52.6% utilization
+   * - D1, record D1
+     - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
+     - 93 seeded runs of the sign-off's ``drc`` check alone, then the kit's deck on the 16 windows none drew
+     - as R10
+     - 0
+     - as R10
+     - 0
+     - 478 of 494 windows judged by the sign-off, all clean; the 16 others pass the kit's deck outside the sign-off, one control window off by one stock marker (own stand-in)
+     - as R10
 
 The base configuration, ``signoff/ackagg.toml``, last ran whole as R9; R10
 ran the grid ECO's configuration, ``signoff/ackagg_grid.toml``.

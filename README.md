@@ -19,8 +19,9 @@ under 3% at any phase of the chip's bump array. A clean clone built it with
 (`signoff/ackagg_grid.toml`) whole and ended in SIGNOFF PASS: 30 items
 passed, the timing audit, every corner and mode, the frozen layers, the drop
 at the worst bump phase, DRC and LVS included. Every own check passed on the
-same build, the bus plan's agreement check among them. The pending list is
-empty. The released design's own configuration (`signoff/ackagg.toml`) last
+same build, the bus plan's agreement check among them. R10 ran with an empty
+pending list; since then it holds one row of the project's own, the DRC
+windows that no seeded run drew (below), which no sign-off run has read yet. The released design's own configuration (`signoff/ackagg.toml`) last
 ran whole as R9, release 1.1 (commit 2a9f81e, `runs/r9_release.rst`), which
 passes the drop only with a bump row over the band. The sweep of record G10
 (`runs/g10_grid_eco.rst`) reads the drop at 16 phases of the array: R9's
@@ -33,9 +34,12 @@ findings of the design review (one offer per east buffer each cycle, and an
 overloaded egress link slowing the others), which are not part of this
 release. Every timing and power figure that touches the register file rests
 on its typical-only view and Liberty power and is an estimate. The
-sign-off's DRC deck judged 438 of the die's 494 windows of the ECO's GDS
-over 23 seeded runs, all clean, and 56 windows were never drawn
-(`runs/d1_drc_windows.rst`); the deck run outside the sign-off on the ECO's
+sign-off's DRC check judged 478 of the die's 494 windows of the ECO's GDS
+over 93 seeded runs, all clean. Its draw favours windows with more signal
+wires, and the 16 that no run drew stay open in the pending list with a
+reason that starts with 'tool:'; the kit's deck run on them outside the
+sign-off (`make drc-rest`) stands in, passing all 16 (one of its four control windows differs from the sign-off by one stock M8.S.8 marker, listed)
+(`runs/d1_drc_windows.rst`). The deck run outside the sign-off on the ECO's
 M8, V8 and M9 over the whole die found only rules that the sign-off leaves to
 stock blocks. The drop at the worst phase has 0.07 points of margin.
 
@@ -70,7 +74,7 @@ scan netlist fills 47.9% of it).
 | Static IR drop | at most 3% per rail | 2.89% (VDD) and 2.93% (VSS) at the worst of 16 bump phases; 2.00% and 2.20% at the best | R10, sign-off ir; G10, `make ir-sweep` | cd3fad0 |
 | Bus plan | agrees with the routed design | largest differences 0.000 um and 0.0000 ps | R10, `make bus-plan-check` | cd3fad0 |
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
-| Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in 438 of 494 windows over 23 seeded runs (56 never drawn) | R10; D1 | cd3fad0 |
+| Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in 478 of 494 windows over 93 seeded runs; the 16 never drawn: the kit's deck outside the sign-off finds no marker outside the stock rules (own stand-in, open) | R10; D1 | cd3fad0 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
 
 The bench figures are the sign-off command's (R10). Coverage is part of CI. The cell count is more than twice the estimate;
@@ -112,14 +116,15 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
 | `make grid` | the grid ECO of release 1.2 on the released routed database, into `build/ackagg/grid/` |
 | `make ir-sweep` | the sign-off's drop at 16 phases of the bump array, each run on its own; fails when a phase is over 3% |
-| `make drc-windows` | which of the die's 494 windows the sign-off's seeded DRC runs under `build/drc/seed*` judged |
+| `make drc-windows` | which of the die's 494 windows the sign-off's seeded DRC runs under `build/drc/seed*` judged, and how the draw falls |
+| `make drc-rest`, `make drc-rest-bad` | the kit's deck on the windows that no seeded run judged, with control windows; a stand-in for the sign-off's check there |
 | `make band-image` | a picture of M8 and M9 over the west end of the macro band |
 
 Each own check has a `-bad` twin that feeds it a bad input and passes only
 when the check fails (`check-targets-bad`, `scan-shift-bad`, `reset-x-bad`,
 `views-check-bad`, `bus-plan-bad`, `bus-plan-check-bad`, `hold-classes-bad`,
-`bench-seeds-bad`, `equivalence-bad`). `make signoff` runs
-them all. A stage runs again only when the content of one of its inputs
+`bench-seeds-bad`, `equivalence-bad`, `drc-rest-bad`). `make signoff` runs
+them all but `drc-rest-bad`, which needs the seeded DRC runs. A stage runs again only when the content of one of its inputs
 changes. `build/` may be a link to a folder elsewhere.
 
 The project needs these installed tools: the `signoff` sign-off command, the
