@@ -93,6 +93,30 @@ SWEEP_PARALLEL ?= 4
 ir-sweep: $(SWEEP_DEF)
 	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --parallel $(SWEEP_PARALLEL) --cores 3
 
+# The sign-off's seeded drc runs on the ECO's GDS, each with its own --out
+# (build/drc/seedN), a folder pruned to what drc-windows reads once its run
+# has ended; a seed with a report is not run again. DRC_SEEDS defaults to the
+# seeds of record D1.
+DRC_SEEDS ?= $(shell grep -v '^\#' runs/d1_drc_seeds.txt)
+DRC_CORES ?= 4
+drc-seeds:
+	@mkdir -p $(BUILD)/drc
+	@for seed in $(DRC_SEEDS); do \
+	    [ -f $(BUILD)/drc/seed$$seed/report.json ] && continue; \
+	    echo "drc seed $$seed"; \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_CORES) --out $(BUILD)/drc/seed$$seed \
+	        > $(BUILD)/drc/seed$$seed.log 2>&1; \
+	    python3 scripts/drc_windows.py --prune $(BUILD)/drc/seed$$seed || exit 1; \
+	done
+
+# Seeds from DRC_SCREEN_SEEDS whose runs hold a window that no run under
+# build/drc judged yet; runs that hold none are stopped once their clips are cut
+DRC_SCREEN_SEEDS ?= 400-3000
+DRC_SCREEN_BUDGET ?= 14
+drc-screen:
+	python3 scripts/drc_screen.py $(SIGNOFF_CONFIG) $(LAYOUT)/ackagg.def $(BUILD)/drc/windows.tsv $(BUILD)/drc \
+	    $(DRC_SCREEN_SEEDS) $(BUILD)/drc/screen.log --budget $(DRC_SCREEN_BUDGET) --cores $(DRC_CORES)
+
 # DRC windows that the runs under DRC_RUNS judged, on the ECO's GDS
 DRC_RUNS ?= $(shell ls -d $(BUILD)/drc/seed*/ 2>/dev/null | sort -V)
 drc-windows:
@@ -125,7 +149,7 @@ band-image: $(LAYOUT)/ackagg.def
 	BAND_DEF=$(LAYOUT)/ackagg.def BAND_IMAGE=$(LAYOUT)/band_grid.png BAND_AREA="$(BAND_AREA)" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_splash scripts/band_image.tcl > $(LAYOUT)/band_image.log 2>&1 || { tail -5 $(LAYOUT)/band_image.log; exit 1; }
 
-.PHONY: bump-sites bump-sites-check ir-sweep drc-windows drc-rest drc-rest-bad band-image
+.PHONY: bump-sites bump-sites-check ir-sweep drc-seeds drc-screen drc-windows drc-rest drc-rest-bad band-image
 
 include scripts/bus_plan.mk
 
