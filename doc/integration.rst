@@ -192,13 +192,9 @@ Open items
   link slowing the others.
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
-- The sign-off's DRC check judged 478 of the die's 494 windows of release
-  1.2's GDS over 93 seeded runs, with no judged marker. Its draw favours
-  windows with more signal wires, and 16 windows, along the south edge in
-  the middle of the die and in the macro band's channels, were never drawn.
-  The kit's deck run on those 16 outside the sign-off, as a stand-in,
-  passed all 16; one of its four control windows differs from the
-  sign-off by one stock M8.S.8 marker. The deck run on M8, V8 and M9 alone over the whole die found
+- The sign-off's DRC check judged all 494 windows of release 1.2's GDS over
+  108 seeded runs, with no judged marker; the register file, which has no
+  layout, is read as its LEF pins. The deck run on M8, V8 and M9 alone over the whole die found
   only rules that the sign-off leaves to stock blocks, among them M8.S.3
   (46 nm between short edges) where a bar piece stops 40 nm from a stack pad.
 - The drop at the worst bump phase is 2.93% on VSS, 0.07 points under the

@@ -11,24 +11,30 @@ signoff/ackagg_grid.toml --only drc --seed N`` on the grid ECO's GDS (commit
 cd3fad0, the layout of ``make grid``, GDS sha256 8bbd12f3), each run with its
 own ``--out`` under ``build/drc/seedN``, at 2 or 4 cores each and up to four
 at a time, 11 to 21 minutes a run. ``drc_windows.py --prune`` then keeps only
-each clip's via cuts (1.5 GB to 50 MB a run), after reading them back.
+each clip's via cuts (1.5 GB to 50 MB a run), after reading them back. The
+seeds are listed in ``runs/d1_drc_seeds.txt``; ``make drc-seeds`` runs each
+one that has no report yet.
 
 Windows judged
 --------------
 
-93 runs, seeds 1 to 34, 101 to 124, 201 to 221 and 301 to 314, judged 478 of
-the 494 windows. Every run passed: the deck found no marker outside the
+108 runs judged all 494 windows: 93 runs of seeds taken in order (1 to 34,
+101 to 124, 201 to 221 and 301 to 314) judged 478, and 15 runs of seeds
+chosen for the other 16 (below) judged those. Every run passed: the deck found no marker outside the
 rules that stock blocks break too, which the check leaves out (49,285 to
-54,552 markers a run, on the cells, the via arrays of the supply grid and the
+54,552 markers a run, 49,725 to 52,285 in the 15 chosen runs, on the cells, the via arrays of the supply grid and the
 M8 and M9 wire rules that the technology LEF does not give the router). Four
 runs of the first series (seeds 15, 106, 203 and 303) had been cut off when
-the disk filled; they were run again from the start.
+the disk filled; they were run again from the start. Each run notes that
+the register file macro (fakeregfile_128x64) has no layout and is read as
+its LEF pins, so the deck does not see inside it.
 
 The new windows per run, in seed order, fell from 99, 75, 54 and 36 for the
 first four seeds to 0 to 2 a run after the twentieth. The table of every run
 with the windows it judged is ``runs/d1_drc_windows.tsv``, a copy of
-``build/drc/windows.tsv`` as ``make drc-windows`` wrote it. Its last line
-lists the 16 windows that no run judged:
+``build/drc/windows.tsv`` as ``make drc-windows`` wrote it; its last line
+reads ``not judged by any run: none``. After the 93 seeds in order, 16
+windows were still not judged:
 
 .. code-block:: text
 
@@ -44,6 +50,11 @@ The draw favours windows with more signal wires. ``make drc-windows`` also
 writes ``build/drc/windows_draw.tsv`` (copy: ``runs/d1_drc_draw.tsv``): the
 494 windows sorted by the end points of routed signal segments in them, in
 13 groups of 38, with the share of runs that judged a window of the group.
+
+The figures here are those of the 93 runs of seeds in order; the table in
+``runs/d1_drc_draw.tsv`` counts all 108, and the 15 chosen runs raise the
+sparse groups' shares a little (0.013 to 0.017 for the sparsest), since they
+were chosen for windows there.
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +85,38 @@ writes ``build/drc/windows_draw.tsv`` (copy: ``runs/d1_drc_draw.tsv``): the
      - 0
 
 A window of the sparsest group comes up in about one run in 75, and the
-sparsest of them less often than that, so drawing every window this way
-would take several hundred more runs (at about 4 minutes of the whole
-machine each). The series stopped at 93 runs for the end of the working
-session.
+sparsest of them less often than that, so drawing every window by seeds in
+order would take several hundred more runs (at about 4 minutes of the whole
+machine each).
 
-The 16 windows no run judged
-----------------------------
+Seeds chosen for the last 16 windows
+------------------------------------
 
-For those windows the sign-off's check could not be brought to judge them in
-the time at hand, so a stand-in of the project's own runs the kit's deck on
-them: ``scripts/drc_rest.py`` (``make drc-rest``). It clips the ECO's GDS to
+A run cuts every clip that it will judge, 99 of them, in its first two to
+three minutes, before the deck starts on the first. ``scripts/drc_screen.py``
+(``make drc-screen``) starts the sign-off's run for one seed after another,
+seven at a time, each with its own ``--out``; once a run's clips are cut it
+places them on the grid as ``drc_windows.py`` does. A run whose clips hold a
+window still on the list goes on to its end and takes those windows off the
+list; a run whose clips hold none is stopped there, its folder removed, and
+counts for nothing. The draw depends on the seed alone: a run of seed 5
+started again cut clips on the same 99 windows as seed 5's run of the
+series.
+
+Seeds 400 to 556 were started (``runs/d1_drc_screen.log``, the script's log):
+142 were stopped at their clips, and 15 went on to their ends, each holding
+one or two of the 16 windows (seed 452 held 27:1 and 29:0). The last, window
+30:0, came up at seed 551. The 15 runs (seeds 403, 409, 411, 416, 418, 419,
+422, 426, 429, 432, 449, 452, 486, 501 and 551) all passed with no judged
+marker, so the sign-off's check has judged every window of the ECO's GDS.
+Stopping runs is only a way to choose seeds: every figure here comes from
+runs that ended, and ``make drc-seeds`` runs all 108 again from the list.
+
+The stand-in before the last runs
+---------------------------------
+
+Before the chosen seeds, the sign-off's check had not judged those 16
+windows, so a stand-in of the project's own ran the kit's deck on them: ``scripts/drc_rest.py`` (``make drc-rest``). It clips the ECO's GDS to
 each window grown by 1 um (31 um on the well, gate, active and select layers,
 whose latch-up rule reaches 30 um, and 3 um on M8, V8 and M9, whose spacing
 classes follow edges up to 1.8 um long), flat and without the nets' names,
@@ -94,17 +126,28 @@ rules fails it. Four control windows that runs did judge go through the same
 steps, and their markers, rule by rule, must equal those of a run's
 ``violations.txt`` there. ``make drc-rest-bad`` puts a 10 nm M3 sliver in
 window 27:1 and fails by M3.W.1, as it must. This is not the sign-off's
-check, and is listed as a stand-in in the pending list, the README and the
-integration notes.
+check; it was listed as a stand-in in the pending list, the README and the
+integration notes until the chosen seeds' runs judged those windows.
 
-Result (``runs/d1_drc_rest.tsv``, a copy of ``build/drc/rest/rest.tsv``):
+Result (``runs/d1_drc_rest.tsv``, a copy of ``build/drc/rest/rest.tsv``, on
+the table of the 93 runs):
 all 16 windows pass, with 151 to 373 markers each, every one in a rule that
 the runs counted as stock. Three control windows (0:0 and 1:0 against seed
 1, 24:1 against seed 15) give the runs' markers rule by rule. The fourth,
 11:11 in the macro band, differs by one marker of M8.S.8, a stock rule: the
-stand-in finds 15 and seed 9's run 16. The cause was not found before the
-end of the session, so ``make drc-rest`` still fails on that control window,
-and that stays listed as a miss of the stand-in. Earlier forms of the
+stand-in finds 15 and seed 9's run 16. The cause, found since: an M8.S.8
+marker is a polygon of the bar region that the rule marks, not an edge
+pair. The sign-off's clip holds every shape that touches the window whole,
+so its markers run along the full bars (67.99 to 326.83 um in x), and
+several strips merge into one polygon; the stand-in cuts M8 at 3 um round
+the window, so its markers stop there (104.15 to 119.90 um) and fall into a
+different number of polygons over the same metal. Counting polygons of that
+rule cannot match between two clips of different extent. The control stays
+as it was, so ``make drc-rest`` still fails on that window, and that stays
+listed as a miss of the stand-in. With every window judged by the sign-off,
+the stand-in no longer stands for the check anywhere; on the table of all
+108 runs, which lists no window unjudged, ``make drc-rest`` exits 1 as
+written (no window listed). Earlier forms of the
 stand-in were wrong in ways the controls showed: a clip with hierarchy and
 the nets' names gave false area and spacing markers, a 1 um clip on every
 layer gave two false ACTIVE.LUP.1 markers in window 1:0, and a 1 um clip on

@@ -148,12 +148,12 @@ typical-only view are estimates.
      - 18,959 um2 of cells, 52.6% utilization
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
-     - 93 seeded runs of the sign-off's ``drc`` check alone, then the kit's deck on the 16 windows none drew
+     - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)
      - as R10
      - 0
      - as R10
      - 0
-     - 478 of 494 windows judged by the sign-off, all clean; the 16 others pass the kit's deck outside the sign-off, one control window off by one stock marker (own stand-in)
+     - all 494 windows judged by the sign-off, all clean; the earlier stand-in passed the 16, one control window off by one stock marker
      - as R10
 
 The base configuration, ``signoff/ackagg.toml``, last ran whole as R9; R10

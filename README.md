@@ -20,8 +20,9 @@ under 3% at any phase of the chip's bump array. A clean clone built it with
 passed, the timing audit, every corner and mode, the frozen layers, the drop
 at the worst bump phase, DRC and LVS included. Every own check passed on the
 same build, the bus plan's agreement check among them. R10 ran with an empty
-pending list; since then it holds one row of the project's own, the DRC
-windows that no seeded run drew (below), which no sign-off run has read yet. The released design's own configuration (`signoff/ackagg.toml`) last
+pending list, and the list is empty again: for a while it held one row of
+the project's own, the DRC windows that no seeded run had drawn, until the
+runs of record D1 judged them all (below). The released design's own configuration (`signoff/ackagg.toml`) last
 ran whole as R9, release 1.1 (commit 2a9f81e, `runs/r9_release.rst`), which
 passes the drop only with a bump row over the band. The sweep of record G10
 (`runs/g10_grid_eco.rst`) reads the drop at 16 phases of the array: R9's
@@ -33,13 +34,18 @@ Still open, and listed under Open items in the integration notes: two
 findings of the design review (one offer per east buffer each cycle, and an
 overloaded egress link slowing the others), which are not part of this
 release. Every timing and power figure that touches the register file rests
-on its typical-only view and Liberty power and is an estimate. The
-sign-off's DRC check judged 478 of the die's 494 windows of the ECO's GDS
-over 93 seeded runs, all clean. Its draw favours windows with more signal
-wires, and the 16 that no run drew stay open in the pending list with a
-reason that starts with 'tool:'; the kit's deck run on them outside the
-sign-off (`make drc-rest`) stands in, passing all 16 (one of its four control windows differs from the sign-off by one stock M8.S.8 marker, listed)
-(`runs/d1_drc_windows.rst`). The deck run outside the sign-off on the ECO's
+on its typical-only view and Liberty power and is an estimate, and the
+register file has no layout, so DRC and LVS read it as its LEF pins. The
+sign-off's DRC check has judged every one of the die's 494 windows of the
+ECO's GDS, over 108 seeded runs with no judged marker (record D1,
+`runs/d1_drc_windows.rst`). Its draw favours windows with more signal wires,
+so 93 seeds in order reached 478 windows, and 15 seeds chosen by
+`make drc-screen` (which stops a run whose clips hold no window still
+unjudged) reached the last 16. The stand-in that ran the kit's deck on those
+16 before then (`make drc-rest`) is no longer needed; its miss stays listed:
+one of its four control windows differs from the sign-off by one stock
+M8.S.8 marker, since that rule's markers are polygons cut by the clip's
+edge. The deck run outside the sign-off on the ECO's
 M8, V8 and M9 over the whole die found only rules that the sign-off leaves to
 stock blocks. The drop at the worst phase has 0.07 points of margin.
 
@@ -74,7 +80,7 @@ scan netlist fills 47.9% of it).
 | Static IR drop | at most 3% per rail | 2.89% (VDD) and 2.93% (VSS) at the worst of 16 bump phases; 2.00% and 2.20% at the best | R10, sign-off ir; G10, `make ir-sweep` | cd3fad0 |
 | Bus plan | agrees with the routed design | largest differences 0.000 um and 0.0000 ps | R10, `make bus-plan-check` | cd3fad0 |
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
-| Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in 478 of 494 windows over 93 seeded runs; the 16 never drawn: the kit's deck outside the sign-off finds no marker outside the stock rules (own stand-in, open) | R10; D1 | cd3fad0 |
+| Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); scripts of record D1 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
 
 The bench figures are the sign-off command's (R10). Coverage is part of CI. The cell count is more than twice the estimate;
@@ -116,8 +122,10 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
 | `make grid` | the grid ECO of release 1.2 on the released routed database, into `build/ackagg/grid/` |
 | `make ir-sweep` | the sign-off's drop at 16 phases of the bump array, each run on its own; fails when a phase is over 3% |
+| `make drc-seeds` | the sign-off's DRC check alone on each seed of record D1 (`runs/d1_drc_seeds.txt`), each run with its own output folder |
+| `make drc-screen` | starts seeds in turn and keeps only the runs whose clips hold a window that no run has judged yet |
 | `make drc-windows` | which of the die's 494 windows the sign-off's seeded DRC runs under `build/drc/seed*` judged, and how the draw falls |
-| `make drc-rest`, `make drc-rest-bad` | the kit's deck on the windows that no seeded run judged, with control windows; a stand-in for the sign-off's check there |
+| `make drc-rest`, `make drc-rest-bad` | the kit's deck on the windows that no seeded run judged, with control windows; the stand-in used before every window was judged, which fails on a table with none left |
 | `make band-image` | a picture of M8 and M9 over the west end of the macro band |
 
 Each own check has a `-bad` twin that feeds it a bad input and passes only
