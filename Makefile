@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include eco/grid.mk
+include eco/hot_link.mk
 include scripts/hold.mk
 
 # two-state bench in Verilator, as sign-off builds it
