@@ -6,8 +6,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows 1 to 20 come from the first pass and rows 21 to 26 from a
 second pass over the revised plan. Rows 27 to 30 were found later, by the
 pipeline model and by probes of the east side and the bench, and row 31 by
-the sign-off's drop analysis of the routed layout. Each row names
-the testbench run (``test=...``) or flow run that covers the case.
+the sign-off's drop analysis of the routed layout. Rows 32 to 37 come from
+the review of the functional ECO for an overloaded link, of its plan and of
+its first designs. Each row names the testbench run (``test=...``) or flow run
+that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -265,18 +267,26 @@ the testbench run (``test=...``) or flow run that covers the case.
      - medium
      - Open. The workload spreads each bank's acknowledgments over two links
        of its own, which the east side carries at 8.0. Offering two entries a
-       buffer would raise the random case at the cost of a wider select.
-     - ``test=workload`` (spread case only)
+       buffer would raise the random case at the cost of a wider select, and
+       adds no credit. With the hot marks of row 29, links on which three
+       buffers meet are capped for a while, and the case falls from 6.29 to
+       6.03 acknowledgments a cycle.
+     - ``test=backpressure``, figure ``random_link_acks_per_cycle`` (6.285
+       on release 1.2's RTL, run H1; 6.026 with the fix)
    * - 29
      - A link asked for more than one acknowledgment a cycle holds up to six
        of each bank's eight credits, because its stop bit only rises when its
        skid fills. The other links then fall to about 0.08 acknowledgments a
-       cycle each until it drains.
-     - medium
-     - Open. A lower per-link cap or a stop bit that counts buffered entries
-       would bound it. A link that is fully held off is not affected, since
-       its stop bit stays set.
-     - ``test=backpressure`` (held link only)
+       cycle each until it drains. Run H1 measured other-link latencies up to
+       2,142 cycles and 62% of their acknowledgments deferred.
+     - high
+     - Fixed in the RTL of release 1.3, as a functional ECO. A link on which
+       three buffers meet, or whose skid is full, is hot for eight cycles
+       after the last lost offer. A hot link's stop bit caps each bank at two
+       entries and never its last credit, and each buffer sends its entries
+       for other links ahead of a hot link's. The specification, section
+       Overloaded link, derives the rates.
+     - ``test=backpressure``, hot-link phases
    * - 30
      - At 90% load with the age limit at 1,000 ticks, the expiry run found
        expired pairs up to 4,400 cycles late, about three sweep rounds, and
@@ -307,6 +317,61 @@ the testbench run (``test=...``) or flow run that covers the case.
        bumps at both of its ends or a second vertical supply layer over the
        macros.
      - run R3, sign-off ir
+
+   * - 32
+     - The plan asked the hot link for 0.95 acknowledgments a cycle. At eight
+       records a cycle no sweep runs, so a deferred hot pair goes out only at
+       its next hot record. With one hot entry per bank, a seven-cycle credit
+       loop and that wait, each bank sends about one every ten cycles, 0.8 a
+       cycle in all. A uniform LINK_CAP below 4 breaks the workload, where a
+       link already has three entries outstanding.
+     - high
+     - The hot link's target is the rate that the specification derives,
+       0.8 a cycle, with two entries a bank for a stopped link (STOP_CAP) and
+       LINK_CAP kept at 6 for free links.
+     - ``test=backpressure``, figures ``hot_link_*_hot_acks_per_cycle``
+   * - 33
+     - With links drawn at random, seven records of one bank in a row to one
+       of its links meet LINK_CAP and take 14 cycles about once in a thousand
+       link-cycles, on any fix that keeps the cap. A fixed rotation alone can
+       hide a fix that fails under random incast.
+     - high
+     - A fixed-order phase (each bank alternates its own two links, every
+       fourth record hot, banks staggered) carries the 13-cycle bound and no
+       deferral. A random-order phase bounds the deferred share at 2% and
+       reports the latency.
+     - ``test=backpressure``, fixed-order and random-order phases
+   * - 34
+     - A first design chose the offer among the entries of links that had
+       not lost, combinationally, and read contention from the link
+       arbiters' requests. Copied into release 1.2's routed database it put
+       about 280 ps of new logic on the east end's worst path (+21.9 ps), and
+       the ECO ended 251.8 ps short of the clock at SS.
+     - high
+     - The mask is a register of the hot marks, gated by a registered flag
+       that another link has an entry, so the offer path gains one gate per
+       space bit. Lost offers are registered at each buffer and feed the hot
+       marks.
+     - the ECO stage's report, record H2
+   * - 35
+     - With a link held off, each buffer parks two entries for it. When the
+       link is released they are the oldest entries and win two offers in a
+       row, and an entry for another link behind them is acknowledged after
+       14 cycles.
+     - medium
+     - A full skid makes the link hot as well, so it stays hot for eight
+       cycles after the release and its parked entries leave in the buffers'
+       idle cycles.
+     - ``test=backpressure``, hot-then-held phase
+   * - 36
+     - If a lost offer alone made a link hot, two banks that share a link at
+       full rate would cap each other at two entries, 0.57 acknowledgments a
+       cycle. ``test=hazard`` then found pairs pending for up to 1,213 cycles
+       against its bound of 1,200 on 10 of 20 seeds.
+     - medium
+     - A link becomes hot only when two buffers lose offers for it in one
+       cycle, or its skid is full, and then stays hot on every lost offer.
+     - ``test=hazard``, ``make hot-seeds``
 
 Mutants
 =======

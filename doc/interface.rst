@@ -757,23 +757,46 @@ Egress back-pressure and the per-link cap
      - Outcome
    * - ``out_ready`` low on link L
      - ``out_valid`` and ``out_ack`` of L hold. Link L keeps up to three
-       acknowledgments, each east buffer at most six for L, and the banks stop
-       emitting for L once L holds two. The other links keep running, and
-       ``in_ready`` is not affected.
-   * - acknowledgment due for a held link
+       acknowledgments. Once L holds two, its stop bit is set and L is hot,
+       and each bank keeps at most two entries for L (or the up to six it
+       had emitted before) and never spends its last credit on L. L stays
+       hot for eight cycles after it is released. The other links keep
+       running, and ``in_ready`` is not affected.
+   * - link L asked for more than one acknowledgment a cycle, ``out_ready``
+       high
+     - L carries one acknowledgment a cycle, at least 0.8 a cycle on average
+       at full load. L becomes hot in the cycle after three east buffers
+       offer it at once and stays hot for eight cycles after each later lost
+       offer for it. While L is hot its stop bit is set, with the same caps
+       as a held link, and each buffer sends its entries for other links
+       ahead of those for L. The other links keep the 13-cycle latency when
+       each bank sends at most six of any seven acknowledgments to them.
+   * - two banks sending one link more than it carries
+     - L does not become hot, and each bank keeps up to six entries for it,
+       as for a free link
+   * - acknowledgment due for a stopped link at its cap
      - kept as fwd_pending in the pair's state and sent at the pair's next
-       record, or at a sweep of its row, once the link has room again, with
-       the latest cum_seq
-   * - one bank sending only to one link
+       record, or at a sweep of its row, once the bank is under the cap for
+       the link, with the latest cum_seq
+   * - one bank sending only to one free link
      - at most six acknowledgments in any seven cycles, the rest kept as
        fwd_pending
    * - several buffers offering entries for one link in one cycle
-     - round-robin among the buffers, one a cycle
+     - round-robin among the buffers, one a cycle. Entries of one buffer
+       for one link leave in their order.
 
-When a held link resumes, every pair whose acknowledgment was held sends its
-latest cum_seq at its next record, or at the next sweep of its row once its
-bank has idle slots. An acknowledgment held back this way is replaced by a
-later one and never lost.
+When a stopped link resumes, every pair whose acknowledgment was held sends
+its latest cum_seq at its next record, or at the next sweep of its row once
+its bank has idle slots. An acknowledgment held back this way is replaced by
+a later one and never lost. At full load there are no sweeps, so a pair that
+receives no further record keeps its acknowledgment pending until the load
+drops or the pair's next record arrives.
+
+These outcomes are those of release 1.3, the functional ECO for an
+overloaded link. In release 1.2 a bank emitted nothing for a link whose stop
+bit was set, a stop bit meant only two or more entries held, and a buffer
+offered its oldest eligible entry every cycle, so an overloaded link with
+``out_ready`` high took up to six entries of every buffer.
 
 Two AXI requests on one register
 --------------------------------

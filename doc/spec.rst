@@ -114,9 +114,16 @@ The units are listed in the order of the data, from west to east.
    * - East buffers
      - ``NUM_BANKS``
      - eight entries each, credited back to their bank
+   * - Pass-over
+     - ``NUM_BANKS``
+     - masks the space of hot links at each east buffer while it holds an
+       entry for another link, and registers its lost offers
    * - Link arbiters
      - 16
      - round-robin over the east buffers that offer an entry for the link
+   * - Hot marks
+     - 16
+     - an eight-cycle counter per link, loaded by lost offers and a full skid
    * - Egress links
      - 16
      - output register, two-entry skid, space and stop bits
@@ -309,8 +316,9 @@ The op's acknowledgment is due when any of these holds:
 - the op is a record or a sweep and the pair is expired.
 
 A due acknowledgment is emitted when the bank holds a credit for its east
-buffer, its count of entries outstanding for the pair's link (port) is below
-LINK_CAP, and that link's stop bit is clear (section Flow control). The emitted
+buffer and its count of entries outstanding for the pair's link (port) is
+below LINK_CAP. While that link's stop bit is set, the count must be below
+STOP_CAP and the bank must hold two credits (section Flow control). The emitted
 word is {pair, cum_seq_new} on that link. Emitting sets last_fwd to cum_seq_new
 and clears fwd_pending. A due acknowledgment that is not emitted sets
 fwd_pending and leaves last_fwd as it was, and the pair is then due at every
@@ -536,19 +544,41 @@ Per-link cap
 ------------
 
 Besides its total, each bank counts its entries outstanding for each egress
-link (emitted, credit not yet back). It emits for link L only when its count
-for L is below LINK_CAP = 6. A link that is held off can therefore take at most
-six entries of each buffer, and each bank keeps two credits for its other
-links. Those two credits still give the other links two acknowledgments per
-seven-cycle loop from that bank while the held link is stuck. Without the cap,
-one held link fills every buffer and holds back the acknowledgments of all
-links.
+link (emitted, credit not yet back). It emits for link L only while its count
+for L is below LINK_CAP = 6, and while L's stop bit is set only while the count
+is below STOP_CAP = 2 and the bank holds at least two credits, so that a
+stopped link never takes a bank's last credit.
 
-The cap also limits one bank sending to one link to six acknowledgments in any
-seven cycles, because a full-rate stream needs seven entries in the loop. Two
-banks sending to one link already reach the link's own limit of one a cycle. A
-cap of 7 would leave a single credit for the other links, and 6 is the chosen
-balance.
+LINK_CAP limits one bank sending to one free-flowing link to six
+acknowledgments in any seven cycles, because a full-rate stream needs seven
+entries in the loop. Two banks sending to one link already reach the link's own
+limit of one a cycle. A cap of 7 would leave a single credit for the other
+links, and 6 is the chosen balance.
+
+STOP_CAP is what keeps the other links going when one link is slow or asked
+for too much. A bank then holds at most two entries for the stopped link and
+keeps six credits for the others, which serve six acknowledgments in every
+seven-cycle loop, or 0.86 a cycle from each bank. A uniform LINK_CAP below 4
+would not do, because the workload already keeps three entries outstanding
+for one link. With both caps at full load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Link state
+     - Entries of one bank for the link
+     - Credits left for the other links
+   * - free
+     - up to 6
+     - at least 2
+   * - stopped (held or hot)
+     - up to 2, never the last credit
+     - at least 6
+
+Entries that a bank emitted before the stop bit reached it stay where they are,
+so a link that becomes stopped may keep up to six entries of a bank until they
+leave. The cap then stops new emissions until the count has fallen below 2.
 
 Egress links and stop bits
 --------------------------
@@ -556,30 +586,114 @@ Egress links and stop bits
 Each egress link has an output register and a two-entry skid, three entries in
 all, so that ``out_ready`` with its 470 ps input delay only drives logic local
 to the link. The link registers a space bit (a push in the next cycle fits) for
-the link arbiters and a stop bit (two or more entries held) for the banks. The
-stop bits reach the banks through one register station. A bank does not emit
-for a link whose stop bit is set, so a slow link collects its acknowledgments
-as fwd_pending in the state words rather than as entries in the east buffers.
+the east buffers.
+
+A link becomes hot when two east buffers lose offers for it in the same cycle,
+so that three or more buffers offered it an entry, or when its skid holds two
+entries. It stays hot for eight cycles after the last such event and after
+every later lost offer for it. Two buffers that share a link never make it hot
+between them, because the link then carries what they offer. Each buffer
+registers its lost offer, and each link counts its hot cycles in a register,
+so ``out_ready`` reaches no new logic.
+
+The stop bit that the banks read for a link is set while two or more entries
+are held in its skid or while it is hot. The stop bits reach the banks through
+one register station. A bank therefore sees a stop bit from the skid two
+cycles after the skid filled, and one from lost offers three cycles after the
+loss.
+
+A stopped link collects most of its acknowledgments as fwd_pending in the
+state words rather than as entries in the east buffers. Because a cumulative
+acknowledgment covers every earlier one, a pair that is deferred loses
+nothing. Its acknowledgment goes out with the pair's next record or sweep that
+finds the link under STOP_CAP.
+
+For example, suppose every bank sends a quarter of its acknowledgments to link
+3 at full load, two a cycle for a link that carries one. In the first cycle in
+which three buffers offer link 3, two of them lose, link 3 becomes hot at the
+next edge but one, and three cycles after the losses every bank reads link 3
+as stopped. From then on each bank keeps at most
+two entries for link 3, and its other three quarters of acknowledgments go out
+with six credits. Link 3 keeps receiving offers, so the hot bit stays set.
 
 East buffers and link arbitration
 ---------------------------------
 
 Each east buffer offers one entry a cycle, its oldest entry whose link has
-space, so a link that has no space does not block the entries behind it for
-other links. Each link arbiter grants round-robin among the buffers that offer
-an entry for its link, and the granted entry leaves its buffer and enters the
-egress link at the same edge. Entries of one buffer for one link leave in their
-order, and every pair lives in one bank, so the acknowledgments of one pair
-reach their link in the order of emission.
+space, with one exception. While the buffer holds an entry that it can send to
+a link that is neither hot nor out of space, the space bits of the hot links
+are masked, so it offers such an entry and the hot links take only its other
+cycles. Each link arbiter grants round-robin among the buffers that offer an
+entry for its link, and the granted entry leaves its buffer and enters the
+egress link at the same edge.
 
-Two buffers whose offered entries name the same link cannot both be served in
-one cycle, and the loser offers the same entry again. With links drawn at
-random for every acknowledgment, the east side serves on average 16 × (1 −
-(15/16)^8) ≈ 6.5 of eight offers a cycle. Records are not slowed by this,
+The flag that such an entry exists is a register in each buffer, so the only
+logic that the mask adds to the offer path is the gate on each space bit. The
+flag is loaded at the edge that ends the cycle, from the entries that will be
+held after it, with the granted entry gone and the pushed one added. Whether
+the offer was granted is known only late in the cycle, from the link arbiters,
+so the flag is prepared both ways and the grant selects. The hot marks and
+space bits that it reads are those of the cycle before, so in a cycle in which
+they change the buffer may offer nothing or may offer a hot link's entry.
+
+Entries of one buffer for one link always leave in their order, because the
+buffer either masks all of a link's entries or offers the oldest of them.
+Every pair lives in one bank and keeps one link, so the acknowledgments of one
+pair reach their link in the order of emission.
+
+The rule keeps a contended link from blocking a buffer. With the released rule
+(the oldest eligible entry, offered again after a loss), up to eight buffers
+offered the same hot entry every cycle, seven lost, and their entries for
+other links waited behind it. With the mask a buffer sends its entries for
+other links first while a link is hot, and an entry for another link waits at
+most one cycle, in a cycle in which the hot mark has just changed.
+
+Two buffers whose offered entries name the same link still cannot both be
+served in one cycle. With links drawn at random for every acknowledgment, the
+east side served on average 16 × (1 − (15/16)^8) ≈ 6.5 of eight offers a cycle
+under the released rule. Under the new rules, links on which three buffers
+meet become hot and take at most two entries of each bank, which lowers the
+east side's rate in this case (section Overloaded link). Records are not slowed by this,
 because the banks never stall and acknowledgments that find no credit go out
 later as fwd_pending, carrying a later cum_seq. The workload of the
 verification plan therefore sends the eight acknowledgments of each cycle to
 eight different links.
+
+Overloaded link
+---------------
+
+The hot link's rate follows from the caps and the credit loop. A bank's entry
+for a stopped link returns its count seven cycles after its emission at the
+earliest (section Credits and the credit loop). At full load there are no
+sweeps, so a deferred pair of that link goes out only with the bank's next
+record for the link, which at a quarter share comes about four cycles later.
+With one entry in that loop each bank sends about one acknowledgment every ten
+to eleven cycles, and the eight banks about 0.8 a cycle. The second entry that
+STOP_CAP allows fills the link's remaining cycles, so the hot link carries at
+least 0.8 acknowledgments a cycle and up to its limit of one. The bench holds
+it to 0.8. Two banks alone on one link never make it hot, so such a link keeps
+LINK_CAP and carries up to one a cycle, where STOP_CAP would have held it to
+four entries in a seven-cycle loop, 0.57 a cycle.
+
+The other links keep their latency. A bank sends at most three of every four
+records to other links, at most six in any seven cycles in the fixed order,
+and its six credits cover that. The buffer sends their entries before any
+entry for the hot link, so they leave in their first cycle and are
+acknowledged within 12 cycles, and none is deferred. With each record's link
+drawn at random a bank can meet seven other-link records in seven cycles, and
+one to two in a hundred other-link acknowledgments are then deferred to the
+pair's next record.
+
+When the hot link is then held off (``out_ready`` low), its skid fills and it
+stays hot for as long. Each bank parks at most two entries for it, which are
+not eligible while the link has no space. When the link is released it stays
+hot for eight more cycles, so the parked entries leave in the buffers' idle
+cycles and not ahead of the other links' entries.
+
+With every acknowledgment's link drawn at random over all sixteen links, three
+buffers often meet on one link, which then becomes hot for a while. The east
+side then carries about 6.0 acknowledgments a cycle against 6.3 with the
+released rules, and the rest go out later as fwd_pending.
 
 Control, clocks and resets
 ==========================
