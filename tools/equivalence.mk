@@ -8,6 +8,9 @@ EQCHECK ?= eqcheck
 EQ_DIR := $(OUT)/eqcheck
 EQ_BUDGET ?= 300
 
+# files that set up the check, for stamps elsewhere
+EQ_SETUP := $(REPO_DIR)/tools/equivalence.mk $(REPO_DIR)/tools/eqcheck.yaml.in
+
 # libraries, as synthesis reads them
 eq_lib_dir = $(PLATFORM_DIR)/lib/NLDM
 eq_libs = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(eq_lib_dir)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
