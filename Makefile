@@ -51,6 +51,7 @@ docs:
 .PHONY: sim sim-all model docs
 
 include tools/equivalence.mk
+include eco/hot_eco.mk
 
 # continuous integration: sources, bench and mutants, the flow through global
 # placement, equivalence, early sign-off and the floorplan check

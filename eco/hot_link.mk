@@ -73,3 +73,12 @@ $(HOT)/synth/ackagg.v: $(HOT)/synth/stamp
 	RTL_DIR=$(HOT)/src/rtl $(call run_synth,$(HOT)/synth)
 
 .PHONY: hot-synth
+
+# Full implementation of the fixed RTL with the frozen flow and the grid ECO,
+# the fallback where the functional ECO cannot close timing at the east end
+HOT_FULL := $(HOT)/full
+
+hot-full: hot-src
+	$(MAKE) --no-print-directory grid BUILD=$(HOT_FULL) RTL_DIR=$(HOT)/src/rtl
+
+.PHONY: hot-full
