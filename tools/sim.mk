@@ -97,11 +97,11 @@ reset_x_rtl = $(MACRO_MODEL) $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RO
 
 reset-x-rtl:
 	@mkdir -p $(RESET_DIR)
-	$(poppy_run) $(sort $(wildcard $(ROOT)/rtl/*.v)) $(reset_x_rtl) > $(RESET_DIR)/rtl.log 2>&1; echo $$? > $(RESET_DIR)/rtl.log.status
+	$(poppy_run) $(sort $(wildcard $(RTL_DIR)/*.v)) $(reset_x_rtl) > $(RESET_DIR)/rtl.log 2>&1; echo $$? > $(RESET_DIR)/rtl.log.status
 	@$(call sim_check,$(RESET_DIR)/rtl.log,PASS reset x)
 
 # A copy of the RTL whose AXI bvalid has no reset must leave s_axi_bvalid unknown.
 reset-x-bad: $(ROOT)/tests/cases/reset_x_bad_rtl.py
-	python3 $(ROOT)/tests/cases/reset_x_bad_rtl.py $(ROOT)/rtl $(RESET_DIR)/bad_rtl
+	python3 $(ROOT)/tests/cases/reset_x_bad_rtl.py $(RTL_DIR) $(RESET_DIR)/bad_rtl
 	$(poppy_run) $(RESET_DIR)/bad_rtl/*.v $(reset_x_rtl) > $(RESET_DIR)/bad.log 2>&1; echo $$? > $(RESET_DIR)/bad.log.status
 	@$(call sim_refuse,$(RESET_DIR)/bad.log,s_axi_bvalid unknown,reset-x-bad)
