@@ -15,7 +15,24 @@ VIEW_SOURCE = $(LAYOUT)
 HOLD_DB = $(LAYOUT)/ackagg.odb
 BUS_PLAN_DEF = $(LAYOUT)/ackagg.def
 BUS_CHECK_DB = $(LAYOUT)/ackagg.odb
+
+# Release 1.3 is the fixed RTL for an overloaded link, implemented whole with
+# the same flow and grid ECO under build/hot/full (make hot-full). Its own
+# checks run in a make of their own whose build folder is that one, with the
+# patched sources. RELEASE=1.2 signs off release 1.2 as before.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
 SIGNOFF_CONFIG ?= signoff/ackagg_grid.toml
+release_layout = gds grid
+RELEASE_VARS =
+else
+SIGNOFF_CONFIG ?= signoff/ackagg_hot.toml
+release_layout = gds grid hot-full hot-bench
+RELEASE_VARS = BUILD=$(HOT)/full HOT=$(HOT) RTL_DIR=$(HOT)/src/rtl SIM_DIR=$(HOT)/src/sim SIM_SRC=$(HOT)/src \
+    SIM_FLAGS='$(HOT_BENCH_FLAGS)' BUS_PLAN_SIGNOFF=$(SIGNOFF_OUT) BUS_CHECK_SIGNOFF=$(SIGNOFF_OUT) \
+    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)
+endif
+SIGNOFF_OUT ?= $(ROOT)/build/signoff/ackagg
 
 include tools/tools.mk
 include tools/sim.mk
@@ -26,13 +43,16 @@ include scripts/hold.mk
 
 # two-state bench in Verilator, as sign-off builds it
 VERILATOR ?= verilator
-SIM_DIR := $(BUILD)/sim
+# SIM_SRC is the folder whose rtl/, tb/ and models/ the bench is built from.
+SIM_DIR ?= $(BUILD)/sim
+SIM_SRC ?= $(ROOT)
+SIM_FLAGS ?=
 include tb/seeds.mk
 
-$(SIM_DIR)/Vackagg_tb: $(shell sed 's|\$$FLOW_HOME|$(FLOW_HOME)|' tb/files.f) tb/files.f
+$(SIM_DIR)/Vackagg_tb: $(wildcard $(SIM_SRC)/rtl/*.v $(SIM_SRC)/tb/*.sv $(SIM_SRC)/models/*.v) $(SIM_SRC)/tb/files.f
 	mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ackagg_tb -j $(THREADS) \
-	    -Mdir $(SIM_DIR) -f tb/files.f -o Vackagg_tb > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
+	cd $(SIM_SRC) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ackagg_tb -j $(THREADS) \
+	    -Mdir $(SIM_DIR) -f tb/files.f -o Vackagg_tb $(SIM_FLAGS) > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
 sim: $(SIM_DIR)/Vackagg_tb
 	$(SIM_DIR)/Vackagg_tb +test=$(TEST) +period_ns=0.941
@@ -58,15 +78,20 @@ include eco/hot_eco.mk
 CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_DIR := $(BUILD)/ci
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-hot ci-flow
 
 ci-signoff:
 	signoff run signoff/ackagg.toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_DIR)/signoff
 
+# the ECO's configuration on the patched copy of the RTL and bench
+CI_HOT_ONLY ?= lock,design,bench,mutants
+ci-hot: hot-src
+	signoff run signoff/ackagg_hot.toml --only $(CI_HOT_ONLY) -j $(THREADS) --out $(CI_DIR)/hot
+
 ci-flow: place check-floorplan equivalence
 	signoff run signoff/ackagg.toml --early $(OUT)/place/ackagg.def -j $(THREADS) --out $(CI_DIR)/early
 
-.PHONY: ci ci-signoff ci-flow
+.PHONY: ci ci-signoff ci-hot ci-flow
 
 # pin order for the neighbours, generated from the final layout
 pin-order: $(VIEW_SOURCE)/ackagg.def
@@ -198,13 +223,13 @@ OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
     views-check views-check-bad hold-classes hold-classes-bad \
     bench-seeds bench-seeds-bad equivalence equivalence-bad
 TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
-run_check = if $(MAKE) --no-print-directory $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
+run_check = if $(MAKE) --no-print-directory $(RELEASE_VARS) $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
-signoff: gds grid
-	$(MAKE) --no-print-directory images views pin-order
+signoff: $(release_layout)
+	$(MAKE) --no-print-directory $(RELEASE_VARS) images views pin-order
 	@mkdir -p $(CHECKS_DIR)
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
 	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
 	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
 	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \

@@ -78,7 +78,103 @@ $(HOT)/synth/ackagg.v: $(HOT)/synth/stamp
 # the fallback where the functional ECO cannot close timing at the east end
 HOT_FULL := $(HOT)/full
 
-hot-full: hot-src
-	$(MAKE) --no-print-directory grid BUILD=$(HOT_FULL) RTL_DIR=$(HOT)/src/rtl
+# The floorplan's pins are moved to release 1.2's places once, before the
+# placement stage reads them; the stamp keeps the database that this gave.
+hot_full_make = $(MAKE) --no-print-directory BUILD=$(HOT_FULL) RTL_DIR=$(HOT)/src/rtl
+hot_full_floorplan := $(HOT_FULL)/ackagg/floorplan/ackagg.odb
+
+hot-full: hot-src $(OUT)/grid/ackagg.def
+	$(hot_full_make) floorplan
+	@if ! sha256sum -c --status $(HOT_FULL)/pins.stamp 2> /dev/null; then \
+	    PIN_FLOORPLAN=$(hot_full_floorplan) PIN_REFERENCE=$(OUT)/grid/ackagg.def \
+	        $(call run_layout,$(ROOT)/eco/hot_pins.tcl,$(HOT_FULL)/pins.log); \
+	    grep '^hot pins:' $(HOT_FULL)/pins.log; \
+	    sha256sum $(hot_full_floorplan) > $(HOT_FULL)/pins.stamp; \
+	fi
+	$(hot_full_make) grid
 
 .PHONY: hot-full
+
+# ---------------------------------------------------------------------------
+# Mutants of the fix, one patch each in eco/mutants/ on top of the fixed
+# sources. Every mutant gets its own copy and bench, and must fail one of
+# HOT_MUTANT_RUNS. The unmutated copy runs first and must pass all of them.
+HOT_MUTANTS := $(HOT)/mutants
+HOT_MUTANT_RUNS ?= backpressure.1 hazard.1 hazard.2 hazard.3 hazard.4
+HOT_MUTANT_TIMEOUT ?= 300
+hot_mutant_names = $(sort $(basename $(notdir $(wildcard $(ROOT)/eco/mutants/*.patch))))
+
+# Copy, patch and bench of $$name in $$dir, with $$patch empty for the
+# unmutated copy. The copy is kept while the fixed sources and the patch are
+# unchanged, and the stamp is written only once the bench has built.
+define hot_mutant_build
+{ cat $(HOT)/src/stamp; [ -z "$$patch" ] || sha256sum $$patch; echo "$(HOT_BENCH_FLAGS)"; } > $$dir.stamp; \
+if [ -x $$dir/sim/Vackagg_tb ] && cmp -s $$dir.stamp $$dir/stamp; then \
+    rm $$dir.stamp; \
+else \
+    rm -rf $$dir; mkdir -p $$dir; \
+    cp -r $(HOT)/src/rtl $(HOT)/src/tb $(HOT)/src/models $$dir/; \
+    if [ -n "$$patch" ] && ! patch -p1 -F0 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+        cat $$dir/patch.log; echo "$$name: the mutant does not apply"; false; \
+    elif ! ( cd $$dir && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ackagg_tb -j $(THREADS) \
+            -Mdir $$dir/sim -f tb/files.f -o Vackagg_tb $(HOT_BENCH_FLAGS) > $$dir/build.log 2>&1 ); then \
+        tail -20 $$dir/build.log; echo "$$name: bench build failed, see $$dir/build.log"; false; \
+    else \
+        mv $$dir.stamp $$dir/stamp; \
+    fi; \
+fi
+endef
+
+# One run, with the copy as $0 and TEST.SEED as $1 of the shell that xargs
+# starts. It passes as a seed run does, and prints its verdict and the first
+# failure.
+define hot_mutant_run
+log=$$0/$$1.log; \
+timeout $(HOT_MUTANT_TIMEOUT) $$0/sim/Vackagg_tb +test=$${1%.*} +seed=$${1#*.} +period_ns=0.941 > $$log 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+    echo "PASS $$1"; \
+else \
+    echo "FAIL $$1 $$(grep -m1 "BENCH FAIL\|%Error" $$log || echo "exit status $$status, no PASS line")"; \
+fi
+endef
+
+# runs of one copy, failures first
+define hot_mutant_runs
+for run in $(HOT_MUTANT_RUNS); do echo $$dir $$run; done \
+    | xargs -P $(THREADS) -n 2 sh -c '$(hot_mutant_run)' | sort > $$dir/runs.txt
+endef
+
+hot-mutants: hot-src
+	@test -n "$(hot_mutant_names)" || { echo "FAIL hot-mutants: no mutant in eco/mutants"; exit 1; }
+	@mkdir -p $(HOT_MUTANTS); \
+	name=unmutated; dir=$(HOT_MUTANTS)/$$name; patch=; \
+	$(hot_mutant_build) || { echo "FAIL hot-mutants: the unmutated bench does not build"; exit 1; }; \
+	$(hot_mutant_runs); \
+	cat $$dir/runs.txt; \
+	if grep -q "^FAIL" $$dir/runs.txt; then echo "FAIL hot-mutants: the unmutated copy fails, see $$dir"; exit 1; fi; \
+	rm -f $(HOT_MUTANTS)/summary.txt; \
+	for name in $(hot_mutant_names); do \
+	    dir=$(HOT_MUTANTS)/$$name; patch=$(ROOT)/eco/mutants/$$name.patch; \
+	    if ! { $(hot_mutant_build); }; then \
+	        printf "%-9s %-24s %s\n" BROKEN $$name "the mutant does not apply or its bench does not build" >> $(HOT_MUTANTS)/summary.txt; \
+	        continue; \
+	    fi; \
+	    $(hot_mutant_runs); \
+	    sed "s/^/$$name: /" $$dir/runs.txt; \
+	    failed=$$(grep "^FAIL" $$dir/runs.txt | cut -d' ' -f2 | tr '\n' ' '); \
+	    if [ -n "$$failed" ]; then \
+	        printf "%-9s %-24s failed %s\n" CAUGHT $$name "$$failed" >> $(HOT_MUTANTS)/summary.txt; \
+	    else \
+	        printf "%-9s %-24s passed %s\n" SURVIVED $$name "$(HOT_MUTANT_RUNS)" >> $(HOT_MUTANTS)/summary.txt; \
+	    fi; \
+	done; \
+	echo; cat $(HOT_MUTANTS)/summary.txt; \
+	caught=$$(grep -c "^CAUGHT" $(HOT_MUTANTS)/summary.txt); \
+	survived=$$(grep -c "^SURVIVED" $(HOT_MUTANTS)/summary.txt); \
+	broken=$$(grep -c "^BROKEN" $(HOT_MUTANTS)/summary.txt); \
+	echo "$(words $(hot_mutant_names)) mutants: $$caught caught, $$survived survived, $$broken not built"; \
+	[ $$caught -eq $(words $(hot_mutant_names)) ] || { echo "FAIL hot-mutants"; exit 1; }; \
+	echo "PASS hot-mutants"
+
+.PHONY: hot-mutants
