@@ -184,12 +184,42 @@ heights on the east edge. Clocks, resets, AXI and scan pins are on the south
 edge. The bus plan, ``doc/bus_plan.rst``, gives the stations and repeaters of
 the long buses with their slack.
 
+Overloaded egress link
+======================
+
+Release 1.3 changes how the block behaves when one upstream port is asked for
+more acknowledgments than its egress link carries, the incast case of a
+switch. The upstream logic sees the following at the ports.
+
+- The overloaded link carries one acknowledgment a cycle while ``out_ready``
+  is high, and at least 0.8 a cycle on average at full load.
+- Every other link keeps the 13-cycle latency from record to acknowledgment
+  as long as each bank's share of acknowledgments for it stays within six in
+  any seven cycles, which the workload's spread always does. With the
+  records' links drawn at random, up to 2% of the other links'
+  acknowledgments are deferred to the pair's next record.
+- Acknowledgments for the overloaded link that find its cap wait in the pair's
+  state and leave later with a newer cum_seq. Upstream sees fewer and later
+  acknowledgments on that link, never a lost one. At full load no sweep runs,
+  so a pair that gets no further record waits until the load drops.
+- A link held off with ``out_ready`` low behaves as before for the other
+  links. When it is released it stays in the overloaded state for eight more
+  cycles, and its parked acknowledgments leave in the east buffers' idle
+  cycles.
+- Two banks that share one link at full rate are not treated as an overload.
+
+The rules and their derivation are in the specification, section Flow
+control, and the outcomes per case in the interface, section Egress
+back-pressure and the per-link cap. Release 1.2's RTL lets an overloaded link
+starve the other links, so a chip that can meet incast needs release 1.3.
+
 Open items
 ==========
 
-- Two findings of the design review stay open and are not part of this
-  release: one offer per east buffer each cycle, and an overloaded egress
-  link slowing the others.
+- One finding of the design review stays open: each east buffer offers one
+  entry a cycle, so with every acknowledgment's link drawn at random over all
+  sixteen links the east side carries about 6.0 acknowledgments a cycle (6.3
+  in release 1.2), and the rest go out later as fwd_pending.
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over

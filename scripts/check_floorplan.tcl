@@ -376,8 +376,8 @@ proc reached {net} {
             set pin [[$term getMTerm] getName]
             if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
                 lappend found [list cell $inst $buffers $inverters]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                set next [expr {[string match INV* $master] ? [list $buffers [expr {$inverters + 1}]] : [list [expr {$buffers + 1}] $inverters]}]
+            } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $master]} {
+                set next [expr {[regexp {^(INV|CKINVDC)} $master] ? [list $buffers [expr {$inverters + 1}]] : [list [expr {$buffers + 1}] $inverters]}]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] {*}$next] }
                 }

@@ -68,7 +68,8 @@ def kind(master):
         return "latch"
     if re.match(r"(BUF|HB\d)", master):
         return "buffer"
-    if master.startswith("INV"):
+    # Repair also takes the clock inverters (CKINVDC) as plain inverters.
+    if master.startswith(("INV", "CKINVDC")):
         return "inverter"
     return "other"
 
