@@ -6,9 +6,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows 1 to 20 come from the first pass and rows 21 to 26 from a
 second pass over the revised plan. Rows 27 to 30 were found later, by the
 pipeline model and by probes of the east side and the bench, and row 31 by
-the sign-off's drop analysis of the routed layout. Rows 32 to 37 come from
-the review of the functional ECO for an overloaded link, of its plan and of
-its first designs. Each row names the testbench run (``test=...``) or flow run
+the sign-off's drop analysis of the routed layout. Rows 32 to 44 come from
+the review of the fix for an overloaded link, of its plan, its first designs
+and the design of release 1.3. Each row names the testbench run (``test=...``) or flow run
 that covers the case.
 
 .. list-table::
@@ -281,10 +281,10 @@ that covers the case.
        2,142 cycles and 62% of their acknowledgments deferred.
      - high
      - Fixed in the RTL of release 1.3, as a functional ECO. A link on which
-       three buffers meet, or whose skid is full, is hot for eight cycles
-       after the last lost offer. A hot link's stop bit caps each bank at two
-       entries and never its last credit, and each buffer sends its entries
-       for other links ahead of a hot link's. The specification, section
+       three buffers meet, or whose skid is full, is hot for seven cycles
+       after the last lost offer. A hot link takes one entry of each bank,
+       two for a deferred pair, and never the last credit, and each buffer
+       sends its entries for other links ahead of a hot link's. The specification, section
        Overloaded link, derives the rates.
      - ``test=backpressure``, hot-link phases
    * - 30
@@ -359,7 +359,7 @@ that covers the case.
        row, and an entry for another link behind them is acknowledged after
        14 cycles.
      - medium
-     - A full skid makes the link hot as well, so it stays hot for eight
+     - A full skid makes the link hot as well, so it stays hot for seven
        cycles after the release and its parked entries leave in the buffers'
        idle cycles.
      - ``test=backpressure``, hot-then-held phase
@@ -372,6 +372,84 @@ that covers the case.
      - A link becomes hot only when two buffers lose offers for it in one
        cycle, or its skid is full, and then stays hot on every lost offer.
      - ``test=hazard``, ``make hot-seeds``
+   * - 37
+     - Each link arbiter moved its pointer to the buffers below the winner, so
+       it always granted the lowest-numbered buffer that offered, not
+       round-robin as the specification states. With every bank offering the
+       hot link, banks 4 to 7 got no hot acknowledgment in 2,000 cycles, and
+       their hot records waited the whole run. Release 1.2 has the same
+       arbiter.
+     - high
+     - Fixed in release 1.3: the pointer moves to the buffer after the
+       winner. Every bank then gets 250 hot acknowledgments in the same run.
+     - ``test=backpressure``, hot-link phases, figure
+       ``hot_link_fixed_hot_latency_max``
+   * - 38
+     - With two or more hot pairs per bank whose records alternate, the
+       second entry of a hot link always went to the other pair's fresh
+       record, so half of the hot pairs were never acknowledged while the
+       load lasted, though their records kept coming.
+     - high
+     - A hot link takes a fresh acknowledgment only with no entry
+       outstanding, and a second one only for a pair already deferred, so the
+       pairs take turns. The worst hot latency was then 28 cycles with two
+       pairs a bank and 80 with eight.
+     - ``test=backpressure``, hot-link phases (two hot pairs a bank),
+       figure ``hot_link_fixed_hot_latency_max``
+   * - 39
+     - When every bank's hot records fall in the same cycles and each bank's
+       other records go to a link of its own, every buffer holds an entry for
+       another link in three cycles of four. The hot link is offered only in
+       the fourth and carries 0.25 acknowledgments a cycle, against the 0.8
+       of the staggered case, with hot records waiting for thousands of
+       cycles. The other links keep their latency.
+     - high
+     - Open. One offer per buffer and cycle is the limit (row 28). Letting a
+       buffer offer a hot entry once in three cycles would cost its other
+       entries one cycle each, which the 13-cycle bound does not leave.
+     - a run of the bench with the banks' phases aligned (outside the
+       twelve runs), 0.250 a cycle
+   * - 40
+     - With one stop bit for held and hot links, each bank parked up to two
+       entries for every held link down to its last credit. With three or
+       four links held off under the workload, 20% and 25% of the other
+       links' acknowledgments were deferred and some waited over 1,000
+       cycles, against 1.9% and 2.5% in release 1.2.
+     - high
+     - The stop station carries the stop bits and the hot marks apart (32
+       bits). A held link takes no new entries, as in release 1.2, and a hot
+       link takes the hot caps. With four links held, 0.34% were deferred and
+       the longest wait was 46 cycles.
+     - ``test=backpressure``, held-links phase
+   * - 41
+     - A deferred acknowledgment has no bound at full load, since no sweep
+       runs and the pair may get no further record. A brief collision that
+       capped a link could so keep one pair's acknowledgment for thousands
+       of cycles.
+     - medium
+     - A link becomes hot only when three buffers meet on it, and the
+       specification states that at full load a deferred pair without further
+       records waits until the load drops, as a held link's pairs did in
+       release 1.2.
+     - specification, section Egress links and stop bits
+   * - 42
+     - The east end had 21.9 ps of setup slack in release 1.2, and the fix
+       adds the mask gate on each space bit and new loads on the offers.
+     - medium
+     - The fixed RTL is implemented whole, so placement and repair size the
+       east end again, and the sign-off times it.
+     - sign-off ``slack`` of release 1.3
+   * - 43
+     - With every acknowledgment's link drawn at random, the share deferred
+       rose from 21.3% to about 26%.
+     - low
+     - Stays, as part of row 28's figure.
+     - ``test=backpressure``, figures ``random_link_*``
+   * - 44
+     - The hot mark lasted seven cycles, where the text said eight.
+     - low
+     - The specification and the interface now say seven.
+     - specification, section Egress links and stop bits
 
 Mutants
 =======

@@ -203,7 +203,7 @@ switch. The upstream logic sees the following at the ports.
   acknowledgments on that link, never a lost one. At full load no sweep runs,
   so a pair that gets no further record waits until the load drops.
 - A link held off with ``out_ready`` low behaves as before for the other
-  links. When it is released it stays in the overloaded state for eight more
+  links. When it is released it stays in the overloaded state for seven more
   cycles, and its parked acknowledgments leave in the east buffers' idle
   cycles.
 - Two banks that share one link at full rate are not treated as an overload.

@@ -757,24 +757,25 @@ Egress back-pressure and the per-link cap
      - Outcome
    * - ``out_ready`` low on link L
      - ``out_valid`` and ``out_ack`` of L hold. Link L keeps up to three
-       acknowledgments. Once L holds two, its stop bit is set and L is hot,
-       and each bank keeps at most two entries for L (or the up to six it
-       had emitted before) and never spends its last credit on L. L stays
-       hot for eight cycles after it is released. The other links keep
-       running, and ``in_ready`` is not affected.
+       acknowledgments, each east buffer at most six for L, and the banks
+       stop emitting for L once L holds two. L is also hot from then until
+       seven cycles after it is released, so the buffers send their entries
+       for other links first. The other links keep running, and
+       ``in_ready`` is not affected.
    * - link L asked for more than one acknowledgment a cycle, ``out_ready``
        high
      - L carries one acknowledgment a cycle, at least 0.8 a cycle on average
        at full load. L becomes hot in the cycle after three east buffers
-       offer it at once and stays hot for eight cycles after each later lost
-       offer for it. While L is hot its stop bit is set, with the same caps
-       as a held link, and each buffer sends its entries for other links
+       offer it at once and stays hot for seven cycles after each later lost
+       offer for it. While L is hot each bank keeps one entry for L, two
+       when the second is for a pair already deferred, and never spends its
+       last credit on L, and each buffer sends its entries for other links
        ahead of those for L. The other links keep the 13-cycle latency when
        each bank sends at most six of any seven acknowledgments to them.
    * - two banks sending one link more than it carries
      - L does not become hot, and each bank keeps up to six entries for it,
        as for a free link
-   * - acknowledgment due for a stopped link at its cap
+   * - acknowledgment due for a held link, or for a hot link at its cap
      - kept as fwd_pending in the pair's state and sent at the pair's next
        record, or at a sweep of its row, once the bank is under the cap for
        the link, with the latest cum_seq
@@ -782,8 +783,9 @@ Egress back-pressure and the per-link cap
      - at most six acknowledgments in any seven cycles, the rest kept as
        fwd_pending
    * - several buffers offering entries for one link in one cycle
-     - round-robin among the buffers, one a cycle. Entries of one buffer
-       for one link leave in their order.
+     - round-robin among the buffers, one a cycle, from the buffer after
+       the last one granted. Entries of one buffer for one link leave in
+       their order.
 
 When a stopped link resumes, every pair whose acknowledgment was held sends
 its latest cum_seq at its next record, or at the next sweep of its row once
@@ -793,10 +795,10 @@ receives no further record keeps its acknowledgment pending until the load
 drops or the pair's next record arrives.
 
 These outcomes are those of release 1.3, the functional ECO for an
-overloaded link. In release 1.2 a bank emitted nothing for a link whose stop
-bit was set, a stop bit meant only two or more entries held, and a buffer
-offered its oldest eligible entry every cycle, so an overloaded link with
-``out_ready`` high took up to six entries of every buffer.
+overloaded link. In release 1.2 a buffer offered its oldest eligible entry
+every cycle and the link arbiters granted the lowest-numbered buffer that
+offered, so an overloaded link with ``out_ready`` high took up to six entries
+of every buffer and served the low banks first.
 
 Two AXI requests on one register
 --------------------------------

@@ -317,8 +317,10 @@ The op's acknowledgment is due when any of these holds:
 
 A due acknowledgment is emitted when the bank holds a credit for its east
 buffer and its count of entries outstanding for the pair's link (port) is
-below LINK_CAP. While that link's stop bit is set, the count must be below
-STOP_CAP and the bank must hold two credits (section Flow control). The emitted
+below LINK_CAP. Nothing is emitted for a link whose stop bit is set. While the
+link is hot, the count must be zero, or below STOP_CAP for a pair whose
+fwd_pending is set, and the bank must hold two credits (section Flow
+control). The emitted
 word is {pair, cum_seq_new} on that link. Emitting sets last_fwd to cum_seq_new
 and clears fwd_pending. A due acknowledgment that is not emitted sets
 fwd_pending and leaves last_fwd as it was, and the pair is then due at every
@@ -545,9 +547,11 @@ Per-link cap
 
 Besides its total, each bank counts its entries outstanding for each egress
 link (emitted, credit not yet back). It emits for link L only while its count
-for L is below LINK_CAP = 6, and while L's stop bit is set only while the count
-is below STOP_CAP = 2 and the bank holds at least two credits, so that a
-stopped link never takes a bank's last credit.
+for L is below LINK_CAP = 6 and L's stop bit is clear. While L is hot (section
+Egress links and stop bits), a bank emits a new acknowledgment for L only with
+no entry outstanding for it, and the acknowledgment of a pair whose
+fwd_pending is set while fewer than STOP_CAP = 2 are outstanding. A hot link
+never takes the bank's last credit.
 
 LINK_CAP limits one bank sending to one free-flowing link to six
 acknowledgments in any seven cycles, because a full-rate stream needs seven
@@ -555,12 +559,15 @@ entries in the loop. Two banks sending to one link already reach the link's own
 limit of one a cycle. A cap of 7 would leave a single credit for the other
 links, and 6 is the chosen balance.
 
-STOP_CAP is what keeps the other links going when one link is slow or asked
-for too much. A bank then holds at most two entries for the stopped link and
-keeps six credits for the others, which serve six acknowledgments in every
-seven-cycle loop, or 0.86 a cycle from each bank. A uniform LINK_CAP below 4
-would not do, because the workload already keeps three entries outstanding
-for one link. With both caps at full load:
+The hot link's caps keep the other links going when one link is asked for too
+much. A bank then holds at most two entries for the hot link and keeps six
+credits for the others, which serve six acknowledgments in every seven-cycle
+loop, or 0.86 a cycle from each bank. The second entry goes to a pair that
+was already deferred, so the pairs of a hot link take turns. Without that
+rule, two pairs of one bank whose records alternate would always find the
+second entry taken by the other pair's record, and one of them would never be
+acknowledged while the load lasts. A uniform LINK_CAP below 4 would not do,
+because the workload already keeps three entries outstanding for one link.
 
 .. list-table::
    :header-rows: 1
@@ -572,13 +579,16 @@ for one link. With both caps at full load:
    * - free
      - up to 6
      - at least 2
-   * - stopped (held or hot)
-     - up to 2, never the last credit
+   * - hot
+     - 1, or 2 for a deferred pair, never the last credit
      - at least 6
+   * - held (stop bit set)
+     - none added
+     - all that are not yet in the link's entries
 
-Entries that a bank emitted before the stop bit reached it stay where they are,
-so a link that becomes stopped may keep up to six entries of a bank until they
-leave. The cap then stops new emissions until the count has fallen below 2.
+Entries that a bank emitted before the stop bit or the hot mark reached it
+stay where they are, so a held link may keep up to six entries of a bank until
+they leave.
 
 Egress links and stop bits
 --------------------------
@@ -590,31 +600,31 @@ the east buffers.
 
 A link becomes hot when two east buffers lose offers for it in the same cycle,
 so that three or more buffers offered it an entry, or when its skid holds two
-entries. It stays hot for eight cycles after the last such event and after
+entries. It stays hot for seven cycles after the last such event and after
 every later lost offer for it. Two buffers that share a link never make it hot
 between them, because the link then carries what they offer. Each buffer
 registers its lost offer, and each link counts its hot cycles in a register,
 so ``out_ready`` reaches no new logic.
 
-The stop bit that the banks read for a link is set while two or more entries
-are held in its skid or while it is hot. The stop bits reach the banks through
-one register station. A bank therefore sees a stop bit from the skid two
-cycles after the skid filled, and one from lost offers three cycles after the
-loss.
+The banks read two bits of each link, its stop bit (two or more entries held
+in its skid) and its hot mark. Both reach the banks through one register
+station, 32 bits wide. A bank therefore sees a stop bit two cycles after the
+skid filled, and a hot mark from lost offers three cycles after the loss.
 
-A stopped link collects most of its acknowledgments as fwd_pending in the
+A held or hot link collects most of its acknowledgments as fwd_pending in the
 state words rather than as entries in the east buffers. Because a cumulative
 acknowledgment covers every earlier one, a pair that is deferred loses
 nothing. Its acknowledgment goes out with the pair's next record or sweep that
-finds the link under STOP_CAP.
+finds the link under its cap. At full load no sweep runs, so a deferred pair
+that gets no further record waits until the load drops.
 
 For example, suppose every bank sends a quarter of its acknowledgments to link
 3 at full load, two a cycle for a link that carries one. In the first cycle in
 which three buffers offer link 3, two of them lose, link 3 becomes hot at the
-next edge but one, and three cycles after the losses every bank reads link 3
-as stopped. From then on each bank keeps at most
-two entries for link 3, and its other three quarters of acknowledgments go out
-with six credits. Link 3 keeps receiving offers, so the hot bit stays set.
+next edge but one, and three cycles after the losses every bank reads it as
+hot. From then on each bank keeps at most two entries for link 3, and its
+other three quarters of acknowledgments go out with six credits. Link 3 keeps
+receiving offers, so it stays hot.
 
 East buffers and link arbitration
 ---------------------------------
@@ -624,8 +634,11 @@ space, with one exception. While the buffer holds an entry that it can send to
 a link that is neither hot nor out of space, the space bits of the hot links
 are masked, so it offers such an entry and the hot links take only its other
 cycles. Each link arbiter grants round-robin among the buffers that offer an
-entry for its link, and the granted entry leaves its buffer and enters the
-egress link at the same edge.
+entry for its link, starting from the buffer after the last one granted, and
+the granted entry leaves its buffer and enters the egress link at the same
+edge. (Release 1.2's arbiter moved its pointer below the winner, so it granted
+the lowest-numbered buffer that offered. With several buffers offering one link
+every cycle, the buffers of banks 4 to 7 were then never served.)
 
 The flag that such an entry exists is a register in each buffer, so the only
 logic that the mask adds to the offer path is the gate on each space bit. The
@@ -663,17 +676,17 @@ Overloaded link
 ---------------
 
 The hot link's rate follows from the caps and the credit loop. A bank's entry
-for a stopped link returns its count seven cycles after its emission at the
+for a hot link returns its count seven cycles after its emission at the
 earliest (section Credits and the credit loop). At full load there are no
 sweeps, so a deferred pair of that link goes out only with the bank's next
-record for the link, which at a quarter share comes about four cycles later.
-With one entry in that loop each bank sends about one acknowledgment every ten
-to eleven cycles, and the eight banks about 0.8 a cycle. The second entry that
-STOP_CAP allows fills the link's remaining cycles, so the hot link carries at
+record for it, which at a quarter share comes about four cycles later. With
+one entry in that loop each bank sends about one acknowledgment every ten to
+eleven cycles, and the eight banks about 0.8 a cycle. The second entry, for a
+deferred pair, fills the link's remaining cycles, so the hot link carries at
 least 0.8 acknowledgments a cycle and up to its limit of one. The bench holds
 it to 0.8. Two banks alone on one link never make it hot, so such a link keeps
-LINK_CAP and carries up to one a cycle, where STOP_CAP would have held it to
-four entries in a seven-cycle loop, 0.57 a cycle.
+LINK_CAP and carries up to one a cycle, where the hot caps would have held it
+to four entries in a seven-cycle loop, 0.57 a cycle.
 
 The other links keep their latency. A bank sends at most three of every four
 records to other links, at most six in any seven cycles in the fixed order,
@@ -681,19 +694,27 @@ and its six credits cover that. The buffer sends their entries before any
 entry for the hot link, so they leave in their first cycle and are
 acknowledged within 12 cycles, and none is deferred. With each record's link
 drawn at random a bank can meet seven other-link records in seven cycles, and
-one to two in a hundred other-link acknowledgments are then deferred to the
+up to two in a hundred other-link acknowledgments are then deferred to the
 pair's next record.
 
-When the hot link is then held off (``out_ready`` low), its skid fills and it
-stays hot for as long. Each bank parks at most two entries for it, which are
-not eligible while the link has no space. When the link is released it stays
-hot for eight more cycles, so the parked entries leave in the buffers' idle
-cycles and not ahead of the other links' entries.
+When the hot link is then held off (``out_ready`` low), its skid fills, the
+banks stop emitting for it, and it stays hot for as long. The entries already
+in the buffers are not eligible while the link has no space. When the link is
+released it stays hot for seven more cycles, so those entries leave in the
+buffers' idle cycles and not ahead of the other links' entries. Several links
+held at once take no new entries either, so they do not use up the banks'
+credits.
 
-With every acknowledgment's link drawn at random over all sixteen links, three
-buffers often meet on one link, which then becomes hot for a while. The east
-side then carries about 6.0 acknowledgments a cycle against 6.3 with the
-released rules, and the rest go out later as fwd_pending.
+Two cases stay weaker than the targets above. When every bank's hot records
+fall in the same cycles and each bank's other records go to a link of its own,
+each buffer holds an entry for another link in three cycles of four, so the
+hot link is offered only in the fourth and carries 0.25 acknowledgments a
+cycle, while the other links keep their latency. One offer per buffer and cycle
+is the limit there (design review, row 28). With every acknowledgment's link
+drawn at random over all sixteen links, three buffers often meet on one link,
+which then becomes hot for a while. The east side then carries about 5.9
+acknowledgments a cycle against 6.3 with the released rules, and the rest go
+out later as fwd_pending.
 
 Control, clocks and resets
 ==========================

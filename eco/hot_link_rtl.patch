@@ -11,17 +11,26 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
      wire [LINKS-1:0] push_valid;
      wire [LINKS*ACK_W-1:0] push_ack;
  
-@@ -283,6 +286,9 @@
+@@ -283,6 +286,10 @@
              wire [3:0] credit_link;
              wire stop_valid;
              wire [LINKS-1:0] stop;
++            wire [LINKS-1:0] hot;
 +            wire [7:0] entry_valid;
 +            wire [31:0] entry_link;
 +            wire [LINKS-1:0] space_offered;
  
              ackagg_bank_arbiter #(
                  .NUM_BANKS(NUM_BANKS),
-@@ -378,13 +384,32 @@
+@@ -346,6 +353,7 @@
+                 .credit_valid(credit_valid),
+                 .credit_link(credit_link),
+                 .stop(stop),
++                .hot(hot),
+                 .init_done(bank_init_done[bank]),
+                 .ev_record(ev_record[bank]),
+                 .ev_duplicate(ev_duplicate[bank]),
+@@ -378,13 +386,32 @@
                  .push_valid(ret_valid),
                  .push_link(ret_data[4+ACK_W-1 -: 4]),
                  .push_ack(ret_data[ACK_W-1:0]),
@@ -56,16 +65,26 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              );
  
              // credits and stop bits travel back beside the return bus
-@@ -407,7 +432,7 @@
+@@ -401,15 +428,15 @@
+             );
+ 
+             ackagg_station #(
+-                .W(LINKS)
++                .W(2 * LINKS)
+             ) u_stop_station (
+                 .clk(clk),
                  .rst(rst_bank[bank]),
                  .scan_en(scan_en),
                  .in_valid(1'b1),
 -                .in_data(link_stop),
-+                .in_data(link_stop | link_hot),
++                .in_data({link_hot, link_stop}),
                  .out_valid(stop_valid),
-                 .out_data(stop)
+-                .out_data(stop)
++                .out_data({hot, stop})
              );
-@@ -443,6 +468,18 @@
+         end
+     endgenerate
+@@ -443,6 +470,18 @@
                  .push_ack(push_ack[ACK_W*link +: ACK_W])
              );
  
@@ -87,7 +106,15 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 --- a/rtl/ackagg_bank.v
 +++ b/rtl/ackagg_bank.v
-@@ -40,6 +40,7 @@
+@@ -28,6 +28,7 @@
+     input                   credit_valid,
+     input  [3:0]            credit_link,
+     input  [15:0]           stop,
++    input  [15:0]           hot,
+     output reg              init_done,
+     output reg              ev_record,
+     output reg              ev_duplicate,
+@@ -40,6 +41,7 @@
  
      localparam EAST_DEPTH = 8;
      localparam LINK_CAP = 6;
@@ -95,23 +122,56 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
  
      localparam KIND_RECORD = 2'd0;
      localparam KIND_OPEN = 2'd1;
-@@ -376,6 +377,7 @@
+@@ -376,14 +378,21 @@
      // The counters take an emit one cycle late, from the write-back register,
      // to keep them off the M2 path. The check here counts that emit in.
      wire        credit_open = (credits > {3'd0, result_ack});
 +    wire        credit_spare = (credits > {3'd0, result_ack} + 4'd1);
      wire [15:0] link_open;
++    wire [15:0] link_open_pending;
  
      genvar link;
-@@ -383,7 +385,8 @@
+     generate
          for (link = 0; link < 16; link = link + 1) begin : g_link_open
              wire pending = result_ack && result_link == link;
              wire [3:0] outstanding = {1'b0, link_count[link]} + {3'd0, pending};
 -            assign link_open[link] = ~stop[link] & (outstanding < LINK_CAP);
-+            // A stopped link gets at most two entries, and never the last credit.
-+            assign link_open[link] = stop[link] ? (outstanding < STOP_CAP) & credit_spare : (outstanding < LINK_CAP);
++
++            // A held link gets nothing more. A hot link gets one entry, and a
++            // second one for a pair that is already pending, so that every
++            // pair of the link takes its turn; it never gets the last credit.
++            assign link_open[link] = ~stop[link] & (hot[link] ? (outstanding == 4'd0) & credit_spare : (outstanding < LINK_CAP));
++            assign link_open_pending[link] = ~stop[link] & (hot[link] ? (outstanding < STOP_CAP) & credit_spare : (outstanding < LINK_CAP));
          end
      endgenerate
+ 
+@@ -410,6 +419,7 @@
+         .threshold_range (m1_threshold_range),
+         .last_range      (m1_last_range),
+         .link_open       (link_open),
++        .link_open_pending (link_open_pending),
+         .credit_open     (credit_open),
+         .cum_next        (advance_cum_seq),
+         .pending_next    (advance_pending),
+diff -ruN a/rtl/ackagg_bank_advance.v b/rtl/ackagg_bank_advance.v
+--- a/rtl/ackagg_bank_advance.v
++++ b/rtl/ackagg_bank_advance.v
+@@ -22,6 +22,7 @@
+     input  [63:0] threshold_range,
+     input  [63:0] last_range,
+     input  [15:0] link_open,
++    input  [15:0] link_open_pending,
+     input         credit_open,
+     output [23:0] cum_next,
+     output        pending_next,
+@@ -91,7 +92,7 @@
+     wire due_count = due_now | (due_below & ~reach_last) | (due_run & reach_threshold);
+     wire due = may_emit & (due_early | due_count);
+ 
+-    assign emit = due & credit_open & link_open[port];
++    assign emit = due & credit_open & (fwd_pending ? link_open_pending[port] : link_open[port]);
+     assign pending_next = (fwd_pending & ~may_emit) | (due & ~emit);
+     assign restamp = lag_zero & moved;
  
 diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 --- a/rtl/ackagg_east_buffer.v
@@ -195,6 +255,18 @@ diff -ruN a/rtl/ackagg_hot_link.v b/rtl/ackagg_hot_link.v
 +    assign hot = (count != 3'd0);
 +
 +endmodule
+diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
+--- a/rtl/ackagg_link_arbiter.v
++++ b/rtl/ackagg_link_arbiter.v
+@@ -69,7 +69,7 @@
+         if (rst)
+             upper <= {NUM_BANKS{1'b1}};
+         else if (push_valid)
+-            upper <= ~grant_seen[NUM_BANKS:1];
++            upper <= grant_seen[NUM_BANKS-1:0];
+     end
+ 
+ endmodule
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v

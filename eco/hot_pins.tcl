@@ -29,19 +29,27 @@ while {[gets $file line] >= 0} {
     }
     if {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
         if {$orient ne "N"} { error "hot pins: $name is placed $orient, only N is handled" }
-        lappend pins [list $name {*}$shape $x $y]
+        lappend pins [list $name {*}$shape $x $y $status]
         set name ""
     }
 }
 close $file
 
+# Each pin is drawn again as the reference's box, since the pin placer can
+# only centre a pin on the grid and the reference has boxes of odd width.
 set moved 0
 foreach entry $pins {
-    lassign $entry pin layer x1 y1 x2 y2 x y
-    if {[$block findBTerm $pin] eq "NULL"} { error "hot pins: $pin is not a port of the fixed netlist" }
-    set center [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]]
-    set size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
-    place_pin -pin_name $pin -layer $layer -location $center -pin_size $size
+    lassign $entry pin layer_name x1 y1 x2 y2 x y status
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} { error "hot pins: $pin is not a port of the fixed netlist" }
+    set layer [[$block getTech] findLayer $layer_name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # odb calls the DEF status FIXED by the name LOCKED
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "LOCKED" : $status}]
     incr moved
 }
 set ports 0
