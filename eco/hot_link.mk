@@ -99,7 +99,10 @@ hot-full: hot-src $(OUT)/grid/ackagg.def
 # Mutants of the fix, one patch each in eco/mutants/ on top of the fixed
 # sources. Every mutant gets its own copy and bench, and must fail one of
 # HOT_MUTANT_RUNS. The unmutated copy runs first and must pass all of them.
+# The fixed sources are patched once into HOT_MUTANTS/fixed, as hot-src does
+# for HOT/src, because other targets rewrite HOT/src while a run goes on.
 HOT_MUTANTS := $(HOT)/mutants
+HOT_MUTANT_SRC := $(HOT_MUTANTS)/fixed
 HOT_MUTANT_RUNS ?= backpressure.1 hazard.1 hazard.2 hazard.3 hazard.4
 HOT_MUTANT_TIMEOUT ?= 300
 hot_mutant_names = $(sort $(basename $(notdir $(wildcard $(ROOT)/eco/mutants/*.patch))))
@@ -108,12 +111,12 @@ hot_mutant_names = $(sort $(basename $(notdir $(wildcard $(ROOT)/eco/mutants/*.p
 # unmutated copy. The copy is kept while the fixed sources and the patch are
 # unchanged, and the stamp is written only once the bench has built.
 define hot_mutant_build
-{ cat $(HOT)/src/stamp; [ -z "$$patch" ] || sha256sum $$patch; echo "$(HOT_BENCH_FLAGS)"; } > $$dir.stamp; \
+{ cat $(HOT_MUTANT_SRC)/stamp; [ -z "$$patch" ] || sha256sum $$patch; echo "$(HOT_BENCH_FLAGS)"; } > $$dir.stamp; \
 if [ -x $$dir/sim/Vackagg_tb ] && cmp -s $$dir.stamp $$dir/stamp; then \
     rm $$dir.stamp; \
 else \
     rm -rf $$dir; mkdir -p $$dir; \
-    cp -r $(HOT)/src/rtl $(HOT)/src/tb $(HOT)/src/models $$dir/; \
+    cp -r $(HOT_MUTANT_SRC)/rtl $(HOT_MUTANT_SRC)/tb $(HOT_MUTANT_SRC)/models $$dir/; \
     if [ -n "$$patch" ] && ! patch -p1 -F0 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
         cat $$dir/patch.log; echo "$$name: the mutant does not apply"; false; \
     elif ! ( cd $$dir && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ackagg_tb -j $(THREADS) \
@@ -145,8 +148,9 @@ for run in $(HOT_MUTANT_RUNS); do echo $$dir $$run; done \
     | xargs -P $(THREADS) -n 2 sh -c '$(hot_mutant_run)' | sort > $$dir/runs.txt
 endef
 
-hot-mutants: hot-src
+hot-mutants:
 	@test -n "$(hot_mutant_names)" || { echo "FAIL hot-mutants: no mutant in eco/mutants"; exit 1; }
+	$(call hot_copy,$(HOT_MUTANT_SRC),$(HOT_RTL_PATCH) $(HOT_TB_PATCH))
 	@mkdir -p $(HOT_MUTANTS); \
 	name=unmutated; dir=$(HOT_MUTANTS)/$$name; patch=; \
 	$(hot_mutant_build) || { echo "FAIL hot-mutants: the unmutated bench does not build"; exit 1; }; \
@@ -162,7 +166,7 @@ hot-mutants: hot-src
 	    fi; \
 	    $(hot_mutant_runs); \
 	    sed "s/^/$$name: /" $$dir/runs.txt; \
-	    failed=$$(grep "^FAIL" $$dir/runs.txt | cut -d' ' -f2 | tr '\n' ' '); \
+	    failed=$$(grep "^FAIL" $$dir/runs.txt | cut -d' ' -f2 | paste -sd' '); \
 	    if [ -n "$$failed" ]; then \
 	        printf "%-9s %-24s failed %s\n" CAUGHT $$name "$$failed" >> $(HOT_MUTANTS)/summary.txt; \
 	    else \
