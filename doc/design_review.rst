@@ -371,7 +371,9 @@ that covers the case.
      - medium
      - A link becomes hot only when two buffers lose offers for it in one
        cycle, or its skid is full, and then stays hot on every lost offer.
-     - ``test=hazard``, ``make hot-seeds``
+     - ``test=hazard``, ``make hot-seeds``, and the phase of
+       ``test=backpressure`` in which two banks share one link (at least
+       0.95 a cycle)
    * - 37
      - Each link arbiter moved its pointer to the buffers below the winner, so
        it always granted the lowest-numbered buffer that offered, not
@@ -382,8 +384,8 @@ that covers the case.
      - high
      - Fixed in release 1.3: the pointer moves to the buffer after the
        winner. Every bank then gets 250 hot acknowledgments in the same run.
-     - ``test=backpressure``, hot-link phases, figure
-       ``hot_link_fixed_hot_latency_max``
+     - ``test=backpressure``, the phase in which all eight banks send to
+       one link (each bank at least half its share)
    * - 38
      - With two or more hot pairs per bank whose records alternate, the
        second entry of a hot link always went to the other pair's fresh
@@ -394,8 +396,8 @@ that covers the case.
        outstanding, and a second one only for a pair already deferred, so the
        pairs take turns. The worst hot latency was then 28 cycles with two
        pairs a bank and 80 with eight.
-     - ``test=backpressure``, hot-link phases (two hot pairs a bank),
-       figure ``hot_link_fixed_hot_latency_max``
+     - ``test=backpressure``, the hot-pairs phase (every hot pair
+       acknowledged within 400 cycles)
    * - 39
      - When every bank's hot records fall in the same cycles and each bank's
        other records go to a link of its own, every buffer holds an entry for
@@ -420,7 +422,8 @@ that covers the case.
        bits). A held link takes no new entries, as in release 1.2, and a hot
        link takes the hot caps. With four links held, 0.34% were deferred and
        the longest wait was 46 cycles.
-     - ``test=backpressure``, held-links phase
+     - ``test=backpressure``, the phases with four links held and with four
+       hot links (no free-link acknowledgment deferred)
    * - 41
      - A deferred acknowledgment has no bound at full load, since no sweep
        runs and the pair may get no further record. A brief collision that
@@ -458,6 +461,13 @@ The sign-off's mutant check of run R3 left four mutants alive. The two in the
 M2 prefix AND are now caught, and no input reaches the other two. With the
 changes of run E1 the check catches 29 of 30 and 19 of 20 in control logic,
 and only those two survive.
+
+The fix for an overloaded link has mutants of its own in ``eco/mutants/``,
+thirteen patches of its changed logic, from STOP_CAP raised to 6 to the
+arbiter's released pointer. ``make hot-mutants`` runs each in a copy, and all
+thirteen fail ``test=backpressure``. Before the directed phases for a shared
+link, one link fed by every bank, held links and a hot link's last credit,
+the arbiter's pointer and the dropped credit reserve survived.
 
 .. list-table::
    :header-rows: 1
