@@ -146,6 +146,33 @@ typical-only view are estimates.
      - 0
      - 0 router violations, deck clean in 99 windows; drop 2.89% and 2.93% at the worst bump phase
      - 18,959 um2 of cells, 52.6% utilization
+   * - H1, record H1
+     - 255e760
+     - release 1.2's RTL with the hot-link phases of the bench: fails as meant, other links' acknowledgments up to 2,142 cycles late, 62% deferred
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - release 1.2's
+   * - H2, record H2
+     - 1649bca
+     - functional ECO of the fix on release 1.2's grid database, two designs: routed, 0 router violations
+     - -251.8, then -311.5 (flow's timing)
+     - -861,930 (second design)
+     - +3.9 fast (flow's timing)
+     - 933 tracks over, all with free tracks
+     - not run
+     - 3,859 cells added, 615 removed
+   * - H3, record H3
+     - 27d1239 (RTL), 1dcac91 (bench)
+     - release 1.3, the fixed RTL through the whole flow and the grid ECO with release 1.2's pins; sign-off of ``signoff/ackagg_hot.toml``
+     - +31.3 (sign-off)
+     - 0
+     - +25.7 slow, +9.3 fast (sign-off)
+     - 0
+     - 0 router violations, deck clean in one draw; drop 2.97%; SIGNOFF FAIL on the record alone, then recorded
+     - 54% utilization, 119,544 cells from synthesis
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

@@ -30,15 +30,55 @@ layout reaches 3.40% (VDD) and 3.82% (VSS), the ECO's at most 2.90% and
 2.93%. A whole `make signoff` took 2 h 18 min and 21.4 GB of memory, so only one runs
 at a time on a 47 GB machine.
 
-Still open, and listed under Open items in the integration notes: two
-findings of the design review (one offer per east buffer each cycle, and an
-overloaded egress link slowing the others), which are not part of this
-release. Every timing and power figure that touches the register file rests
-on its typical-only view and Liberty power and is an estimate, and the
-register file has no layout, so DRC and LVS read it as its LEF pins. The
-sign-off's DRC check has judged every one of the die's 494 windows of the
-ECO's GDS, over 108 seeded runs with no judged marker (record D1,
-`runs/d1_drc_windows.rst`). Its draw favours windows with more signal wires,
+**Release 1.3** is in progress: the fix for an overloaded egress link
+(design review, row 29), where one upstream port asked for more
+acknowledgments than its link carries left the other links' acknowledgments
+deferred for thousands of cycles. The fix and its bench phases are patches
+(`eco/hot_link_rtl.patch`, `eco/hot_link_tb.patch`) that make applies to
+copies of `rtl/` and `tb/`, so release 1.2's sources and databases stay as
+they are (final DEF sha256 3481b558, grid DEF 0bc272bd, both rebuilt
+unchanged in this work). A link on which three east buffers meet, or whose
+skid is full, is hot for seven cycles; a bank keeps one entry for a hot link
+(two for a pair already deferred) and never its last credit, a held link
+takes no new entries, each east buffer sends its entries for other links
+ahead of a hot link's, and the link arbiters are round-robin as specified
+(release 1.2's granted the lowest buffer). The specification's section
+Overloaded link derives the rates. The hot-link phases fail on release 1.2's
+RTL (run H1) and pass on the fix on every seed.
+
+The fix was first built as a functional ECO on release 1.2's routed
+database (`make hot-diff hot-eco`, record H2): the patch is found by
+simulation and proved equivalent to the fixed synthesis, and placed, routed
+and repaired with every other cell locked. Both designs of the fix missed the
+clock at the east end by far (-251.8 and -311.5 ps), because the new logic
+sits on the east end's worst path and the frozen cells around it cannot be
+resized. Release 1.3 is therefore the fallback: the fixed RTL implemented
+whole with the frozen flow and the grid ECO (`make hot-full`), with release
+1.2's pins, outline and M8 to M9 kept, which `signoff/ackagg_hot.toml`
+checks under `[frozen]`. Its sign-off (run H3, `runs/h3_release13_full.rst`,
+not a release run) passed every check of the design and layout, 29 in all,
+timing audit and drop included: +31.3 ps setup at SS, +9.3 ps hold at FF,
+2.97% drop at the worst bump phase. It failed only `record`, because the fix
+moves the cell count by 4.1% and adds the hot-link figures; those are now
+recorded in `runs/signoff.csv`. Release 1.3 is **not signed off** yet: its
+clean-clone `make signoff` with the release bars has not run, and it is not
+tagged.
+
+Still open, and listed under Open items in the integration notes: one
+finding of the design review (one offer per east buffer each cycle, row 28,
+now 5.9 acknowledgments a cycle with random links against 6.3), and the case
+of review row 39, where every bank's hot records fall in the same cycles and
+the hot link carries 0.25 a cycle. The sign-off's mutant draw on release
+1.3's RTL leaves one survivor in the fix's logic (the push term of bank 7's
+pass-over flag inverted), which still needs a better test, and the drop at
+the worst bump phase has 0.03 points of margin on release 1.3's layout.
+Every timing and power figure that touches
+the register file rests on its typical-only view and Liberty power and is an
+estimate, and the register file has no layout, so DRC and LVS read it as its
+LEF pins. The sign-off's DRC check has judged every one of the die's 494
+windows of release 1.2's GDS, over 108 seeded runs with no judged marker
+(record D1, `runs/d1_drc_windows.rst`); release 1.3's GDS has had one seeded
+run so far. Its draw favours windows with more signal wires,
 so 93 seeds in order reached 478 windows, and 15 seeds chosen by
 `make drc-screen` (which stops a run whose clips hold no window still
 unjudged) reached the last 16. The stand-in that ran the kit's deck on those
@@ -47,7 +87,8 @@ one of its four control windows differs from the sign-off by one stock
 M8.S.8 marker, since that rule's markers are polygons cut by the clip's
 edge. The deck run outside the sign-off on the ECO's
 M8, V8 and M9 over the whole die found only rules that the sign-off leaves to
-stock blocks. The drop at the worst phase has 0.07 points of margin.
+stock blocks. The drop at the worst phase has 0.07 points of margin in
+release 1.2.
 
 **RTL freeze** was declared at commit d8a2c3c. The RTL then stayed unchanged
 from commit e43733c until the expiry fix of record E1 (`runs/e1_expiry.rst`):
@@ -55,7 +96,8 @@ a sweep cancelled by a record for its row now moves the pointer past the row,
 and records test expiry as sweeps do, because `test=expiry` failed on seeds 6
 and 29 and a row busy every third slot stopped every sweep of its bank. Any
 further RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`.
+recorded in `runs/`. Release 1.3's change, for review row 29, is a patch in
+`eco/` with its failing run H1, and `rtl/` stays release 1.2's.
 
 **Outline**, fixed at freeze from the frozen scan netlist at 48% and 3:1:
 die 370.17 x 123.39 um, 45,675 um2 (core 368.01 x 121.23 um, 44,614 um2; the
@@ -82,8 +124,13 @@ scan netlist fills 47.9% of it).
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
 | Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); 03adc23 (record D1) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
+| Release 1.3: other links under an overloaded link, fixed order and held | within 13 cycles, none deferred | 12 cycles, 0% and 0% | H3, sign-off bench | 1dcac91 |
+| Release 1.3: other links, random order | at most 2% deferred | 0.478% | H3, sign-off bench | 1dcac91 |
+| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.999 (held), 0.894 (random) | H3, sign-off bench | 1dcac91 |
+| Release 1.3: timing, drop, DRC | as above | +31.3 ps setup (SS), +9.3 ps hold (FF), 2.97% drop, deck clean in one draw | H3 | 27d1239 |
+| Release 1.3: sign-off | SIGNOFF PASS | FAIL on `record` alone (29 passed), figures then recorded; no release run yet | H3 | 27d1239 |
 
-The bench figures are the sign-off command's (R10). Coverage is part of CI. The cell count is more than twice the estimate;
+The first rows are release 1.2's, the last five release 1.3's. The bench figures are the sign-off command's (R10, H3). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
@@ -92,7 +139,8 @@ with its extracted parasitics, and no separate flat-timing script is needed.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's source, bench and mutant checks, synthesis and the layout flow
+command's source, bench and mutant checks, for release 1.2's configuration
+and for release 1.3's on the patched copy, synthesis and the layout flow
 through detailed placement, the floorplan and scan check, the equivalence of
 the placed netlist with the RTL, and the early sign-off on the placed DEF.
 
@@ -108,7 +156,7 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make equivalence` | the placed netlist against the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make docs` | the documents parse without warnings |
-| `make signoff` | everything below from a clean checkout, the grid ECO included, then the whole sign-off of the ECO's configuration with the own checks beside it |
+| `make signoff` | everything below from a clean checkout, release 1.2 and release 1.3, then the whole sign-off of release 1.3's configuration with the own checks on its layout beside it; `RELEASE=1.2` signs off release 1.2 as before |
 | `make images` | pictures of the routed layout and the congestion map |
 | `make views`, `make views-check` | hand-off views (LEF, timing models, netlist, SPEF, SDC) and their check |
 | `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed layout and the sign-off's timing of it (after a sign-off run) |
@@ -127,6 +175,13 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make drc-windows` | which of the die's 494 windows the sign-off's seeded DRC runs under `build/drc/seed*` judged, and how the draw falls |
 | `make drc-rest`, `make drc-rest-bad` | the kit's deck on the windows that no seeded run judged, with control windows; the stand-in used before every window was judged, which fails on a table with none left |
 | `make band-image` | a picture of M8 and M9 over the west end of the macro band |
+| `make hot-src`, `make hot-base-src` | copies of `rtl/`, `tb/` and `models/` under `build/hot/` with the fix and its bench phases, or with the bench phases alone |
+| `make hot-sim TEST=name`, `make hot-base-sim TEST=name` | one run of the bench on the fixed RTL, or on release 1.2's RTL with the new phases (built in about a minute, unoptimised) |
+| `make hot-seeds` | the seed runs of `make bench-seeds` on the fixed RTL |
+| `make hot-mutants` | each mutant of `eco/mutants/` in its own copy, which must fail a run |
+| `make hot-synth`, `make hot-diff`, `make hot-diff-bad` | the fixed RTL through synthesis, and the ECO's logic patch against release 1.2's routed netlist with its checks |
+| `make hot-eco`, `make hot-gds` | the functional ECO on release 1.2's grid database (record H2) |
+| `make hot-full` | release 1.3: the fixed RTL through the whole flow and the grid ECO, with release 1.2's pins |
 
 Each own check has a `-bad` twin that feeds it a bad input and passes only
 when the check fails (`check-targets-bad`, `scan-shift-bad`, `reset-x-bad`,
@@ -151,10 +206,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `model/` | Murphi models of the pair protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement and report scripts |
-| `eco/` | the grid ECO of release 1.2, on the released routed database |
+| `eco/` | the grid ECO of release 1.2, and release 1.3's fix, bench phases, mutants and ECO stages |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of the released design and of the grid ECO, locked limits and pending items |
+| `signoff/` | sign-off configurations of release 1.1, of the grid ECO (release 1.2) and of release 1.3, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review, generated pin order and bus plan |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
