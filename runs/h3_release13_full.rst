@@ -39,7 +39,11 @@ The flow
      - 2,534 and 2,535
      - 2,546 and 2,547
 
-The ECO stage of the flow found nothing to repair. The pins, the outline and
+.. image:: routed_h3.png
+   :alt: Release 1.3's routed layout
+
+The picture is ``make images`` of H3's layout (``flow/image.tcl``), scaled to
+1,000 pixels wide. The ECO stage of the flow found nothing to repair. The pins, the outline and
 M8, V8 and M9 are those of release 1.2, which the sign-off's ``frozen`` check
 confirms. A first try placed the pins with the pin placer's single-pin
 command, which centres a pin on the grid, and drew 546 M6 pins 70 nm wide
