@@ -220,6 +220,14 @@ Open items
   entry a cycle, so with every acknowledgment's link drawn at random over all
   sixteen links the east side carries about 6.0 acknowledgments a cycle (6.3
   in release 1.2), and the rest go out later as fwd_pending.
+- Release 1.3 has passed every check of its sign-off on a working build,
+  but not yet a release run, so it is not signed off. Its drop at the worst
+  bump phase is 2.97%, 0.03 points under the limit. Its views, pin order and
+  bus plan come from its own layout with ``make views pin-order`` under
+  release 1.3's settings (the pins equal release 1.2's); the bus plan has not
+  been regenerated from it yet.
+- When every bank's acknowledgments for an overloaded link fall in the same
+  cycles, that link carries only 0.25 a cycle (design review, row 39).
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over
