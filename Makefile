@@ -24,13 +24,17 @@ RELEASE ?= 1.3
 ifeq ($(RELEASE),1.2)
 SIGNOFF_CONFIG ?= signoff/ackagg_grid.toml
 release_layout = gds grid
+RELEASE_OUT = $(OUT)
 RELEASE_VARS =
+RELEASE_CHECKS =
 else
 SIGNOFF_CONFIG ?= signoff/ackagg_hot.toml
 release_layout = gds grid hot-full hot-bench
+RELEASE_OUT = $(HOT)/full/ackagg
 RELEASE_VARS = BUILD=$(HOT)/full HOT=$(HOT) RTL_DIR=$(HOT)/src/rtl SIM_DIR=$(HOT)/src/sim SIM_SRC=$(HOT)/src \
     SIM_FLAGS='$(HOT_BENCH_FLAGS)' BUS_PLAN_SIGNOFF=$(SIGNOFF_OUT) BUS_CHECK_SIGNOFF=$(SIGNOFF_OUT) \
-    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)
+    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) HOT_PIN_SOURCE=$(OUT)/grid/ackagg.def
+RELEASE_CHECKS = hot-pins-check
 endif
 SIGNOFF_OUT ?= $(ROOT)/build/signoff/ackagg
 
@@ -73,25 +77,23 @@ docs:
 include tools/equivalence.mk
 include eco/hot_eco.mk
 
-# continuous integration: sources, bench and mutants, the flow through global
-# placement, equivalence, early sign-off and the floorplan check
+# continuous integration on release 1.3's RTL, the patched copy: sources,
+# bench, coverage and mutants, then the flow through placement with release
+# 1.2's pins, the floorplan and scan check, equivalence and the early sign-off
+CI_CONFIG := signoff/ackagg_hot.toml
 CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_DIR := $(BUILD)/ci
 
-ci: ci-signoff ci-hot ci-flow
+ci: ci-signoff ci-flow
 
-ci-signoff:
-	signoff run signoff/ackagg.toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_DIR)/signoff
+ci-signoff: hot-src
+	signoff run $(CI_CONFIG) --only $(CI_ONLY) -j $(THREADS) --out $(CI_DIR)/signoff
 
-# the ECO's configuration on the patched copy of the RTL and bench
-CI_HOT_ONLY ?= lock,design,bench,mutants
-ci-hot: hot-src
-	signoff run signoff/ackagg_hot.toml --only $(CI_HOT_ONLY) -j $(THREADS) --out $(CI_DIR)/hot
+ci-flow: hot-place
+	$(hot_full_make) check-floorplan equivalence
+	signoff run $(CI_CONFIG) --early $(HOT_FULL)/ackagg/place/ackagg.def -j $(THREADS) --out $(CI_DIR)/early
 
-ci-flow: place check-floorplan equivalence
-	signoff run signoff/ackagg.toml --early $(OUT)/place/ackagg.def -j $(THREADS) --out $(CI_DIR)/early
-
-.PHONY: ci ci-signoff ci-hot ci-flow
+.PHONY: ci ci-signoff ci-flow
 
 # pin order for the neighbours, generated from the final layout
 pin-order: $(VIEW_SOURCE)/ackagg.def
@@ -99,26 +101,31 @@ pin-order: $(VIEW_SOURCE)/ackagg.def
 
 .PHONY: pin-order
 
-# feed points of the supply nets at the assumed bump sites, from the layout's
-# M9 straps; bump-sites-check holds the committed copy to the layout. The
-# ECO's configuration takes the array at the worst phase that the sweep found
-# on the ECO's layout.
-GRID_WORST_SHIFT ?= 25,25
-bump-sites: $(LAYOUT)/ackagg.def
-	python3 scripts/bump_sites.py $(LAYOUT)/ackagg.def signoff/ackagg_grid.bumps.toml --shift $(GRID_WORST_SHIFT)
-
-bump-sites-check: $(LAYOUT)/ackagg.def
-	mkdir -p $(BUILD)/checks
-	python3 scripts/bump_sites.py $(LAYOUT)/ackagg.def $(BUILD)/checks/ackagg_grid.bumps.toml --shift $(GRID_WORST_SHIFT)
-	cmp $(BUILD)/checks/ackagg_grid.bumps.toml signoff/ackagg_grid.bumps.toml
-
-# static drop at 16 phases of the bump array, each a run of the sign-off's ir
-# check; fails when any phase is over the limit
-SWEEP_DEF ?= $(LAYOUT)/ackagg.def
-SWEEP_DIR ?= $(BUILD)/sweep/grid
+# static drop at 16 phases of the bump array on the release's layout, each a
+# run of the sign-off's ir check with the release's configuration; fails when
+# any phase is over the limit
+SWEEP_DEF ?= $(RELEASE_OUT)/grid/ackagg.def
+SWEEP_DIR ?= $(RELEASE_OUT)/sweep
 SWEEP_PARALLEL ?= 4
 ir-sweep: $(SWEEP_DEF)
-	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --parallel $(SWEEP_PARALLEL) --cores 3
+	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --config $(SIGNOFF_CONFIG) --parallel $(SWEEP_PARALLEL) --cores 3
+
+# feed points of the supply nets at the assumed bump sites, from the layout's
+# M9 straps, with the array at the worst phase of the layout's own sweep;
+# bump-sites-check holds the committed copy to both
+BUMPS = $(basename $(SIGNOFF_CONFIG)).bumps.toml
+bump-sites: $(SWEEP_DEF)
+	python3 scripts/bump_sites.py $(SWEEP_DEF) $(BUMPS) --sweep $(SWEEP_DIR)
+
+bump-sites-check: $(SWEEP_DEF)
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/bump_sites.py $(SWEEP_DEF) $(BUILD)/checks/$(notdir $(BUMPS)) --sweep $(SWEEP_DIR)
+	@if cmp -s $(BUILD)/checks/$(notdir $(BUMPS)) $(BUMPS); then \
+	    echo "PASS bump-sites-check: $(BUMPS) holds the layout's feed points at the sweep's worst phase"; \
+	else \
+	    echo "FAIL bump-sites-check: $(BUMPS) differs from the layout's feed points at the sweep's worst phase"; \
+	    awk 'FNR == 2 { print FILENAME ": " $$0 }' $(BUMPS) $(BUILD)/checks/$(notdir $(BUMPS)); exit 1; \
+	fi
 
 # The sign-off's seeded drc runs on the ECO's GDS, each with its own --out
 # (build/drc/seedN), a folder pruned to what drc-windows reads once its run
@@ -213,16 +220,19 @@ check-targets-bad: $(TARGET_DEF)
 # run of the ECO's configuration then starts,
 # and the project's own checks run beside it. The bus plan and its checks time
 # the routed design as the sign-off does, from its database and parasitics, so
-# they start once the sign-off has judged slack. Every check runs even when an
-# earlier one fails; the summary lists each, and the target fails if any did.
+# they start once the sign-off has judged slack. The drop sweep takes about
+# 6 GB a phase, so it starts only once the sign-off has ended, and the bump
+# check then reads its worst phase. Every check runs even when an earlier one
+# fails; the summary lists each, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CHECKS_DIR := $(BUILD)/checks
-OWN_CHECKS := check-floorplan check-targets check-targets-bad bump-sites-check \
+OWN_CHECKS := check-floorplan check-targets check-targets-bad $(RELEASE_CHECKS) \
     scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-bad \
     views-check views-check-bad hold-classes hold-classes-bad \
     bench-seeds bench-seeds-bad equivalence equivalence-bad
 TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
+SWEEP_CHECKS := ir-sweep bump-sites-check
 run_check = if $(MAKE) --no-print-directory $(RELEASE_VARS) $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
@@ -234,6 +244,8 @@ signoff: $(release_layout)
 	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
 	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \
 	wait $$run || status=1; \
+	for check in $(SWEEP_CHECKS); do $(call run_check,$$check); done; \
+	grep -h '^worst ' $(CHECKS_DIR)/ir-sweep.log; \
 	cat $(CHECKS_DIR)/signoff.log; \
 	exit $$status
 

@@ -1,21 +1,7 @@
 name,figure,value
 ackagg,bench_ack_latency_max_cycles,12
-ackagg,bench_hot_link_fixed_hot_acks_per_cycle,1
-ackagg,bench_hot_link_fixed_other_deferred_pct,0
-ackagg,bench_hot_link_fixed_other_latency_max,12
-ackagg,bench_hot_link_fixed_records_per_cycle,8
-ackagg,bench_hot_link_held_hot_acks_per_cycle,0.999
-ackagg,bench_hot_link_held_other_deferred_pct,0
-ackagg,bench_hot_link_held_other_latency_max,12
-ackagg,bench_hot_link_held_records_per_cycle,8
-ackagg,bench_hot_link_random_hot_acks_per_cycle,0.894
-ackagg,bench_hot_link_random_other_deferred_pct,0.478
-ackagg,bench_hot_link_random_other_latency_max,25
-ackagg,bench_hot_link_random_records_per_cycle,8
 ackagg,bench_passthrough_max_cycles,2
 ackagg,bench_passthrough_min_cycles,2
-ackagg,bench_random_link_acks_per_cycle,5.927
-ackagg,bench_random_link_deferred_pct,25.6
 ackagg,bench_records_per_cycle,8
 ackagg,cell_area_um2,18958.6
 ackagg,core_area_um2,44613.9
@@ -26,6 +12,52 @@ ackagg,hold_slack_ns,0.009156
 ackagg,period_ns,0.941
 ackagg,power_mw,145.645
 ackagg,setup_slack_ns,0.021482
-ackagg,synth_cells,119528
+ackagg,synth_cells,114804
 ackagg,timed_endpoints,86548
 ackagg,wire_length_um,1.42796e+06
+ackagg_grid,bench_ack_latency_max_cycles,12
+ackagg_grid,bench_passthrough_max_cycles,2
+ackagg_grid,bench_passthrough_min_cycles,2
+ackagg_grid,bench_records_per_cycle,8
+ackagg_grid,cell_area_um2,18958.6
+ackagg_grid,core_area_um2,44613.9
+ackagg_grid,die_area_um2,45675.3
+ackagg_grid,excepted_endpoints,0
+ackagg_grid,exceptions,2
+ackagg_grid,hold_slack_ns,0.009156
+ackagg_grid,period_ns,0.941
+ackagg_grid,power_mw,145.645
+ackagg_grid,setup_slack_ns,0.021482
+ackagg_grid,synth_cells,114804
+ackagg_grid,timed_endpoints,86548
+ackagg_grid,wire_length_um,1.42796e+06
+ackagg_hot,bench_ack_latency_max_cycles,12
+ackagg_hot,bench_hot_link_fixed_hot_acks_per_cycle,1
+ackagg_hot,bench_hot_link_fixed_other_deferred_pct,0
+ackagg_hot,bench_hot_link_fixed_other_latency_max,12
+ackagg_hot,bench_hot_link_fixed_records_per_cycle,8
+ackagg_hot,bench_hot_link_held_hot_acks_per_cycle,0.999
+ackagg_hot,bench_hot_link_held_other_deferred_pct,0
+ackagg_hot,bench_hot_link_held_other_latency_max,12
+ackagg_hot,bench_hot_link_held_records_per_cycle,8
+ackagg_hot,bench_hot_link_random_hot_acks_per_cycle,0.894
+ackagg_hot,bench_hot_link_random_other_deferred_pct,0.478
+ackagg_hot,bench_hot_link_random_other_latency_max,25
+ackagg_hot,bench_hot_link_random_records_per_cycle,8
+ackagg_hot,bench_passthrough_max_cycles,2
+ackagg_hot,bench_passthrough_min_cycles,2
+ackagg_hot,bench_random_link_acks_per_cycle,5.927
+ackagg_hot,bench_random_link_deferred_pct,25.6
+ackagg_hot,bench_records_per_cycle,8
+ackagg_hot,cell_area_um2,18958.6
+ackagg_hot,core_area_um2,44613.9
+ackagg_hot,die_area_um2,45675.3
+ackagg_hot,excepted_endpoints,0
+ackagg_hot,exceptions,2
+ackagg_hot,hold_slack_ns,0.009156
+ackagg_hot,period_ns,0.941
+ackagg_hot,power_mw,145.645
+ackagg_hot,setup_slack_ns,0.021482
+ackagg_hot,synth_cells,119528
+ackagg_hot,timed_endpoints,86548
+ackagg_hot,wire_length_um,1.42796e+06

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Feed points of the supply nets at the assumed bump sites, for static IR drop.
 
-usage: bump_sites.py LAYOUT.def OUT.toml [--shift DX,DY]
+usage: bump_sites.py LAYOUT.def OUT.toml [--shift DX,DY | --sweep SWEEP_DIR]
 
 The chip's bump plan is not known yet, so the specification (section Layers
 and power) assumes bumps on a 50 um pitch per net, VDD and VSS taking turns
@@ -14,8 +14,13 @@ strap. A pad that overhangs the die feeds the part of the strap under it. The
 wide straps over the macro band are fed only where they lie wholly under a
 pad.
 --shift moves the whole array, to show how much the drop depends on it.
+--sweep takes the shift of the worst phase that scripts/ir_sweep.py found on
+this very layout (SWEEP_DIR/worst.json), and refuses a sweep of another one.
 """
 
+import hashlib
+import json
+import pathlib
 import re
 import sys
 
@@ -93,11 +98,26 @@ def sites(die, shift_x=0.0, shift_y=0.0):
         row_y += PITCH
 
 
+def sweep_shift(layout, folder):
+    worst = pathlib.Path(folder) / "worst.json"
+    if not worst.is_file():
+        raise SystemExit(f"{worst}: no whole sweep of the layout there (scripts/ir_sweep.py)")
+    found = json.loads(worst.read_text())
+    with open(layout, "rb") as data:
+        digest = hashlib.sha256(data.read()).hexdigest()
+    if found["sha256"] != digest:
+        raise SystemExit(f"{worst}: the sweep ran on another layout ({found['layout']}) than {layout}")
+    return tuple(float(v) for v in found["shift"])
+
+
 def main():
     args = sys.argv[1:]
     shift = (0.0, 0.0)
     if len(args) == 4 and args[2] == "--shift":
         shift = tuple(float(v) for v in args[3].split(","))
+        args = args[:2]
+    elif len(args) == 4 and args[2] == "--sweep":
+        shift = sweep_shift(args[0], args[3])
         args = args[:2]
     if len(args) != 2:
         raise SystemExit(__doc__)

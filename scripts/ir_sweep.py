@@ -10,10 +10,16 @@ sign-off's ir check runs alone on the layout in a folder of its own. The
 table gives the drop on each rail with the instance and place of the worst
 point, and the script exits 1 when a phase is over the limit of the locked
 limits file, or when a phase did not give both figures.
+
+Each phase keeps the checksum of the layout it ran on, and a phase of another
+layout counts as one without figures. Once all 16 phases have figures,
+worst.json names the worst phase, the one whose higher rail is highest (the
+first such in the table's order), for scripts/bump_sites.py --sweep.
 """
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import pathlib
 import re
@@ -42,9 +48,18 @@ def configuration(config, bumps, layout):
     return text
 
 
-def run_phase(layout, out, config, dx, dy, cores):
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def run_phase(layout, digest, out, config, dx, dy, cores):
     folder = out / phase_name(dx, dy)
     folder.mkdir(parents=True, exist_ok=True)
+    (folder / "layout.sha256").write_text(digest + "\n")
     bumps = folder / "bumps.toml"
     sites = subprocess.run([sys.executable, str(ROOT / "scripts/bump_sites.py"), str(layout), str(bumps),
                             "--shift", f"{dx},{dy}"], capture_output=True, text=True)
@@ -59,9 +74,12 @@ def run_phase(layout, out, config, dx, dy, cores):
     return None
 
 
-def read_phase(out, dx, dy):
+def read_phase(out, digest, dx, dy):
     """{net: (percent, text)} from the phase's report, or a reason why there is none."""
     folder = out / phase_name(dx, dy)
+    stamp = folder / "layout.sha256"
+    if not stamp.is_file() or stamp.read_text().strip() != digest:
+        return "not run on this layout"
     report = folder / "signoff" / "report.json"
     if not report.is_file():
         return f"no report ({folder / 'signoff.log'})"
@@ -109,12 +127,16 @@ def main():
     if args.phases:
         phases = [tuple(float(v) for v in pair.split(",")) for pair in args.phases.split(";")]
 
+    if not layout.is_file():
+        raise SystemExit(f"{layout}: no such layout")
+    digest = checksum(layout)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "worst.json").unlink(missing_ok=True)
+
     failed_setup = {}
     if not args.table_only:
-        if not layout.is_file():
-            raise SystemExit(f"{layout}: no such layout")
         with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
-            runs = {pool.submit(run_phase, layout, out, args.config.resolve(), dx, dy, args.cores): (dx, dy)
+            runs = {pool.submit(run_phase, layout, digest, out, args.config.resolve(), dx, dy, args.cores): (dx, dy)
                     for dx, dy in phases}
             for run in concurrent.futures.as_completed(runs):
                 if reason := run.result():
@@ -123,8 +145,9 @@ def main():
 
     rows, bad = [], []
     worst = {net: (0.0, None) for net in NETS}
+    worst_phase = (0.0, None, None)
     for dx, dy in phases:
-        result = failed_setup.get((dx, dy)) or read_phase(out, dx, dy)
+        result = failed_setup.get((dx, dy)) or read_phase(out, digest, dx, dy)
         if isinstance(result, str):
             bad.append(f"{phase_name(dx, dy)}: {result}")
             rows.append((dx, dy, None, None))
@@ -135,6 +158,8 @@ def main():
                 bad.append(f"{phase_name(dx, dy)}: {net} {result[net][0]:.2f}% over {limit:g}%")
             if result[net][0] > worst[net][0]:
                 worst[net] = (result[net][0], (dx, dy))
+            if result[net][0] > worst_phase[0]:
+                worst_phase = (result[net][0], net, (dx, dy))
 
     lines = ["Shift x (um)\tShift y (um)\tVDD (%)\tVDD worst point\tVSS (%)\tVSS worst point"]
     for dx, dy, vdd, vss in rows:
@@ -159,6 +184,15 @@ def main():
     for net in NETS:
         if worst[net][1] is not None:
             print(f"worst {net}: {worst[net][0]:.2f}% at shift {worst[net][1][0]:g}, {worst[net][1][1]:g} um")
+
+    # The worst phase stands only for a whole sweep of this layout.
+    complete = not args.phases and all(vdd is not None for _, _, vdd, _ in rows)
+    if complete and worst_phase[1] is not None:
+        drop, net, shift = worst_phase
+        (out / "worst.json").write_text(json.dumps(
+            {"layout": str(layout), "sha256": digest, "shift": list(shift), "net": net, "drop_pct": drop},
+            indent=1) + "\n")
+        print(f"worst phase: shift {shift[0]:g}, {shift[1]:g} um, {net} {drop:.2f}%")
     if bad:
         for line in bad:
             print(f"FAIL {line}")

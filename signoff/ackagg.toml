@@ -83,4 +83,4 @@ reason = "every AXI4-Lite access ends with OKAY, as the interface specification 
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot*", "s_axi_arprot*", "s_axi_wstrb[3]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "accesses are whole words and protection is ignored, and no writable field lies in byte 3"
+reason = "address bits [1:0] and the protection bits are ignored, and no writable field lies in byte 3"

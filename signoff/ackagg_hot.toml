@@ -1,13 +1,12 @@
 # Sarawak-ACKAGG sign-off of release 1.3, the fix for an overloaded link
 # The fix and its bench phases are patches on copies of the RTL and bench
-# (eco/hot_link_rtl.patch, eco/hot_link_tb.patch). The functional ECO on
-# release 1.2's routed database missed the clock at the east end, so the
-# fixed RTL is implemented whole with the frozen flow and the grid ECO. The
-# settings and feed points are release 1.2's, and its database is the start
-# of the [frozen] table.
-include = ["signoff/ackagg.limits.toml", "signoff/ackagg_grid.bumps.toml"]
-# The ECO's runs are held to the same run record as the released design's.
-name = "ackagg"
+# (eco/hot_link_rtl.patch, eco/hot_link_tb.patch). The fixed RTL is
+# implemented whole with the frozen flow and the grid ECO. The settings are
+# release 1.2's, and its database is the start of the [frozen] table. The
+# feed points lie under the bump array at the worst phase of this layout's
+# own sweep.
+include = ["signoff/ackagg.limits.toml", "signoff/ackagg_hot.bumps.toml"]
+# No name is set, so the run record and the pending rows go by the file's name.
 design = "eco/hot_link.json"
 
 # The timing audit searches from every input twice, about 3 s an input at this
@@ -148,4 +147,4 @@ reason = "every AXI4-Lite access ends with OKAY, as the interface specification 
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot*", "s_axi_arprot*", "s_axi_wstrb[3]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "accesses are whole words and protection is ignored, and no writable field lies in byte 3"
+reason = "address bits [1:0] and the protection bits are ignored, and no writable field lies in byte 3"
