@@ -8,8 +8,10 @@ second pass over the revised plan. Rows 27 to 30 were found later, by the
 pipeline model and by probes of the east side and the bench, and row 31 by
 the sign-off's drop analysis of the routed layout. Rows 32 to 44 come from
 the review of the fix for an overloaded link, of its plan, its first designs
-and the design of release 1.3. Each row names the testbench run (``test=...``) or flow run
-that covers the case.
+and the design of release 1.3. Rows 45 to 52 come from simulation at the ports
+of release 1.3 and from the review of its east side with two offers a cycle.
+Each row names the testbench run (``test=...``) or flow run that covers the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +267,14 @@ that covers the case.
        8. The acknowledgments that wait become fwd_pending and are sent later,
        so no record is slowed and nothing is lost.
      - medium
-     - Open. The workload spreads each bank's acknowledgments over two links
-       of its own, which the east side carries at 8.0. Offering two entries a
-       buffer would raise the random case at the cost of a wider select, and
-       adds no credit. With the hot marks of row 29, links on which three
-       buffers meet are capped for a while, and the case falls from 6.29 to
-       6.03 acknowledgments a cycle.
+     - Each east buffer now offers two entries a cycle, for two different
+       links (row 45). The workload spreads each bank's acknowledgments over
+       two links of its own, which the east side carries at 8.0, and the
+       random case's figure is in the specification, section Overloaded
+       link.
      - ``test=backpressure``, figure ``random_link_acks_per_cycle`` (6.285
-       on release 1.2's RTL, run H1; 6.026 with the fix)
+       on release 1.2's RTL, run H1; 5.927 with one offer, run H3; 7.42 with
+       two, run H4)
    * - 29
      - A link asked for more than one acknowledgment a cycle holds up to six
        of each bank's eight credits, because its stop bit only rises when its
@@ -312,11 +314,11 @@ that covers the case.
        drops about 59 mV, three times the 3% limit. Wider straps over the
        macros gain at most a factor of two, since both nets share M9 there.
      - high
-     - Open. The M8 strips over the rails brought most of the logic to about
-       2% and the bank rows under the macros to 4 to 6%. The macro band needs
-       bumps at both of its ends or a second vertical supply layer over the
-       macros.
-     - run R3, sign-off ir
+     - The M8 strips over the rails brought most of the logic to about 2% and
+       the bank rows under the macros to 4 to 6%. Release 1.2's grid ECO
+       changed M8, V8 and M9 of the supply nets, and the drop at the worst
+       bump phase is within the limit.
+     - run R3, sign-off ir; run G10 and the drop sweep of each release
 
    * - 32
      - The plan asked the hot link for 0.95 acknowledgments a cycle. At eight
@@ -406,11 +408,11 @@ that covers the case.
        of the staggered case, with hot records waiting for thousands of
        cycles. The other links keep their latency.
      - high
-     - Open. One offer per buffer and cycle is the limit (row 28). Letting a
-       buffer offer a hot entry once in three cycles would cost its other
-       entries one cycle each, which the 13-cycle bound does not leave.
-     - a run of the bench with the banks' phases aligned (outside the
-       twelve runs), 0.250 a cycle
+     - With two offers a cycle (row 45) a buffer offers its hot entry beside
+       its other entry, and the hot link carries 1.0 a cycle.
+     - ``test=backpressure``, aligned phase, figure
+       ``aligned_hot_acks_per_cycle`` (0.250 with one offer, 1.000 with
+       two)
    * - 40
      - With one stop bit for held and hot links, each bank parked up to two
        entries for every held link down to its last credit. With three or
@@ -453,6 +455,99 @@ that covers the case.
      - low
      - The specification and the interface now say seven.
      - specification, section Egress links and stop bits
+   * - 45
+     - With acknowledgments on link (b + c) mod 16 from bank b in cycle c and
+       link 5 held for four cycles, a buffer that lost one offer stayed one
+       entry behind for as long as its bank emitted every cycle, since it
+       received as many entries as it sent. The backlog passed from buffer to
+       buffer, and after the hold 22% of the acknowledgments took 14 cycles
+       and 2.8% were deferred, in every window to the end of the load.
+     - high
+     - Each buffer offers two entries a cycle, the oldest whose link has
+       space and the oldest after it for another link. A buffer can send two
+       while its bank pushes one, so a backlog drains once the links are
+       free.
+     - ``test=backpressure``, staggered hold and staggered hot link phases
+   * - 46
+     - With one pair of a hot link deferred after the other, both alternating
+       every eight cycles, the freed entry came back every 32 cycles and
+       always found the same pair's record first, so the other pair was never
+       acknowledged while the load lasted.
+     - high
+     - With two offers the hot link carries 1.0 a cycle in this case, and the
+       two pairs share it evenly at seven, eight and twelve banks. A turn rule
+       for the second entry (one pair holds the turn until it is served) was
+       tried. It made the pairs alternate in every case tried, but with it the
+       held turns phase saw up to four acknowledgments after the releases
+       take 14 cycles on two seeds of five, each behind another bank's late
+       acknowledgment on the same link, and it was not taken in. The lock
+       needs a freed entry whose period is a multiple of the pairs'
+       alternation, which the hot link's rate of 1.0 no longer gives here.
+     - ``test=backpressure``, aligned phase, figures
+       ``aligned_hot_pair_share_min_pct`` and ``aligned_hot_pair_wait_max``
+   * - 47
+     - The AXI ready and valid outputs were gated by the leaf of the
+       two-register reset tree, so they fell one edge after the first edge
+       that sampled ``axi_rst_n`` low, and were never low during a reset of
+       the minimum length.
+     - medium
+     - The slave registers the pin once more and gates the outputs with that
+       register too, so they fall at the first edge.
+     - ``test=reset_axi``, reset with a response waiting
+   * - 48
+     - With one to four links held in turn while the others carry traffic on
+       distinct links, the entries that the banks emitted before the stop bit
+       reached them keep their credits for the whole hold. With three or four
+       links held, a bank has too few credits left for the free links.
+     - medium
+     - Listed. Up to 10% of the free links' acknowledgments are deferred
+       during such holds (specification, section Overloaded link), and every
+       acknowledgment is back at 12 cycles within 20 cycles of the last
+       release. Twelve credits a bank would remove the deferrals at the cost
+       of about 1,200 flip-flops in a frozen outline.
+     - ``test=backpressure``, held turns phase, figures
+       ``held_turns_hold*``
+   * - 49
+     - A pass-over flag that counted ready entries, not links, stayed set for
+       a buffer that always held two entries for one busy link that was not
+       hot. Its second offer then found no other link, and a hot link's entry
+       waited in that buffer without end.
+     - high
+     - The mask is set only while the buffer holds entries for two or more
+       links that are neither hot nor out of space, counted without the
+       links of granted offers.
+     - review with a cycle model of the east side; a mutant that counts
+       entries (``eco/mutants/``)
+   * - 50
+     - A hot mark that ends while the banks still send to the link lets the
+       banks emit up to ``LINK_CAP`` entries for it before it turns hot
+       again. With the banks' hot records unevenly staggered, or at seven
+       banks, a bank can then run out of credits and defer an acknowledgment
+       for another link.
+     - medium
+     - Listed, not changed. Holding the mark while the link is still granted
+       would lower the random order's hot-link rate. The testbench's
+       staggered phases at seven, eight and twelve banks defer none.
+     - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=7`` and ``12``
+       (outside the twelve runs)
+   * - 51
+     - The east end's one-cycle path grew with the second offer (space bits,
+       two offers, link arbiters, grants, the buffers' state), and the
+       block's area with it, in an outline frozen at release 1.2's.
+     - medium
+     - The hot marks and the pass-over mask are registers of their own, the
+       entries never move, and a slot's register is written only by a push,
+       so the path ends at data inputs. The full implementation is the
+       measure.
+     - run H4
+   * - 52
+     - At twelve banks the first record of one pair on link 5, 27 cycles
+       into the staggered load, is acknowledged after 16 cycles, on every
+       seed and with either east side.
+     - low
+     - Open, not traced.
+     - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=12`` (outside
+       the twelve runs)
 
 Mutants
 =======

@@ -195,9 +195,10 @@ switch. The upstream logic sees the following at the ports.
   is high, and at least 0.8 a cycle on average at full load.
 - Every other link keeps the 13-cycle latency from record to acknowledgment
   as long as each bank's share of acknowledgments for it stays within six in
-  any seven cycles, which the workload's spread always does. With the
-  records' links drawn at random, up to 2% of the other links'
-  acknowledgments are deferred to the pair's next record.
+  any seven cycles, which the workload's spread always does. When each
+  record goes to the overloaded link with chance 1/4 and otherwise to one of
+  two links kept for its bank, up to 2% of the other links' acknowledgments are
+  deferred to the pair's next record.
 - Acknowledgments for the overloaded link that find its cap wait in the pair's
   state and leave later with a newer cum_seq. Upstream sees fewer and later
   acknowledgments on that link, never a lost one. At full load no sweep runs,
@@ -216,18 +217,18 @@ starve the other links, so a chip that can meet incast needs release 1.3.
 Open items
 ==========
 
-- One finding of the design review stays open: each east buffer offers one
-  entry a cycle, so with every acknowledgment's link drawn at random over all
-  sixteen links the east side carries about 6.0 acknowledgments a cycle (6.3
-  in release 1.2), and the rest go out later as fwd_pending.
-- Release 1.3 has passed every check of its sign-off on a working build,
-  but not yet a release run, so it is not signed off. Its drop at the worst
-  bump phase is 2.97%, 0.03 points under the limit. Its views, pin order and
-  bus plan come from its own layout with ``make views pin-order`` under
-  release 1.3's settings (the pins equal release 1.2's); the bus plan has not
-  been regenerated from it yet.
-- When every bank's acknowledgments for an overloaded link fall in the same
-  cycles, that link carries only 0.25 a cycle (design review, row 39).
+- With every acknowledgment's link drawn at random over all sixteen links,
+  two east buffers often offer one link in a cycle, so the east side carries
+  fewer than eight acknowledgments a cycle, and the rest go out later as
+  fwd_pending. The specification gives the figure in section Overloaded
+  link.
+- With three or four links held at once for hundreds of cycles, up to 10% of
+  the free links' acknowledgments are deferred during the holds, because the
+  entries emitted before the stop bit keep their banks' credits
+  (specification, section Overloaded link).
+- Release 1.3 has not yet passed a release run, so it is not signed off. Its
+  views, pin order and bus plan come from its own layout with ``make views
+  pin-order`` under release 1.3's settings (the pins equal release 1.2's).
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over

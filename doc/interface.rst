@@ -163,7 +163,7 @@ port registers, in the functional mode.
      - 4
      - ``axi_clk``
      - south
-     - 940 ps input delay, ignored
+     - 940 ps input delay
    * - ``s_axi_bvalid``
      - out
      - 1
@@ -322,9 +322,10 @@ on ``out_ready`` in the same cycle.
 Pass-through
 ------------
 
-The pass-through has no handshake and no reset. ``pt_out_valid`` and
-``pt_out_flit`` in cycle t + 2 equal ``pt_in_valid`` and ``pt_in_flit`` in
-cycle t, whatever either reset does. While ``pt_out_valid`` is low,
+The pass-through has no handshake and no reset. ``pt_out_valid`` in cycle
+t + 2 equals ``pt_in_valid`` in cycle t, and ``pt_out_flit`` equals
+``pt_in_flit`` of cycle t when that valid was set, whatever either reset does.
+While ``pt_out_valid`` is low,
 ``pt_out_flit`` holds the last flit that had its valid bit set and carries no
 meaning. ``pt_out_valid`` is known from the third cycle after the clock starts,
 when ``pt_in_valid`` has been known for two cycles.
@@ -332,17 +333,22 @@ when ``pt_in_valid`` has been known for two cycles.
 AXI4-Lite slave
 ---------------
 
-The slave handles one write and one read at a time. It may take the write
-address and the write data at different edges, and the write takes effect at
-the later of the two. After it has taken a write address it takes no other
-until the write response has been taken, and the same holds for write data.
-``s_axi_arready`` stays low while read data waits to be taken. A read returns
-the register as it is at the edge at which its address is taken. Every response
-is OKAY (``s_axi_bresp`` and ``s_axi_rresp`` are 0), for mapped and unmapped
-addresses alike. The slave decodes address bits [11:2] and ignores bits [1:0],
-the strobes and the protection bits, so every write writes the whole word.
-Unmapped reads return 0, unmapped writes change nothing, and reserved bits read
-0.
+The slave may take the write address and the write data at different edges.
+While a write response waits, it takes one more write address and write data.
+A write takes effect at the later of the edges at which its address and its
+data are taken, or at the edge at which the earlier write's response is taken
+if that comes later. Each write has its own response, and the responses come
+in the order in which the writes were taken.
+
+The slave handles one read at a time, and ``s_axi_arready`` stays low while
+read data waits to be taken. A read returns the register as it is at the edge
+at which its address is taken. Every response is OKAY (``s_axi_bresp`` and
+``s_axi_rresp`` are 0), for mapped and unmapped addresses alike.
+
+The slave decodes address bits [11:2] and ignores bits [1:0] and the
+protection bits. A write changes only the bytes whose strobe is set, so a
+write to CTRL or CMD with strobe 0 clear changes nothing. Unmapped reads
+return 0, unmapped writes change nothing, and reserved bits read 0.
 
 Behaviour at the ports
 ======================
@@ -356,7 +362,17 @@ sections Pair rules and Flow control.
 
 With no contention and ``out_ready`` high, the acknowledgment that a record
 releases is taken 12 cycles after the record, and the requirement's limit is
-13. For one pair, acknowledgments leave in the order in which the bank emitted
+13. Contention is any of the following:
+
+- two ops for one bank in one cycle, that is two records that do not merge,
+  or a record and a pair command,
+- a record for the pair that its bank granted in the cycle before (section
+  Same row at each pipeline distance),
+- two acknowledgments for one egress link in one cycle,
+- a seventh acknowledgment of one bank for one link within seven cycles
+  (section Egress back-pressure and the per-link cap).
+
+For one pair, acknowledgments leave in the order in which the bank emitted
 them, and between two OPEN commands their sequences never decrease (mod 2^24).
 The same cumulative sequence can be sent twice, for example when a record with
 a bit beyond the window meets a pair whose cum_seq has not moved.
@@ -367,7 +383,11 @@ Register map
 
 Registers are 32 bits wide at 12-bit byte addresses. The settings and the
 command registers are cleared by ``axi_rst_n`` only. The counters are cleared
-by ``rst_n`` only, count up by one per event and wrap at 2^32.
+by ``rst_n`` only, count up by one per event and wrap at 2^32. A counter shows
+an event within eight ``clk`` cycles of the edge that takes the record, or of
+the op's M2 edge for the counters of the banks (CNT_DUPLICATES, CNT_BEYOND and
+CNT_ACKS). A command that CNT_DROPPED counts shows within eight ``clk`` cycles
+of the edge at which its CMD write takes effect.
 
 .. list-table::
    :header-rows: 1
@@ -633,15 +653,16 @@ READ on the pair is in the specification, section Pair commands.
        CMD_ABORTED = 0, and a READ fills the RESULT registers
    * - core not ready (``rst_n`` or init walk)
      - completes at once, CMD_BUSY stays 0, CMD_ABORTED = 1, RESULT unchanged
+   * - core ready, pair beyond capacity
+     - completes as aborted once the core has taken it, within the bound
+       below (CMD_ABORTED = 1), RESULT unchanged, CNT_DROPPED counts it
    * - CMD_BUSY already 1
      - ignored, nothing changes
-   * - pair beyond capacity
-     - completes as aborted (CMD_ABORTED = 1), CNT_DROPPED counts it
    * - ``rst_n`` while the command runs
      - the command ends as aborted and RESULT is unchanged
    * - ``axi_rst_n`` while the command runs
      - the AXI side is reset, CMD_BUSY reads 1 until the core has finished
-       the command, and the result is dropped
+       the command, CMD_ABORTED stays 0, and the result is dropped
 
 While the core stays ready, CMD_BUSY falls no later than 24 ``axi_clk`` cycles
 after the CMD write takes effect, because the command slot is one of the 17
@@ -823,6 +844,10 @@ Two AXI requests on one register
      - returns the new enable from the fourth ``axi_clk`` cycle after the write
        at the latest, and may return the old one before
 
+A STATUS read follows the same rule after a CMD write that starts a command,
+so CMD_BUSY reads 1 for a read whose address is taken after the edge at which
+the CMD write takes effect, until the command completes.
+
 Resets
 ======
 
@@ -854,8 +879,9 @@ a transfer.
      - The AXI slave, the settings, the command operands, RESULT and
        CMD_ABORTED return to their reset values, and the core goes on with the
        reset settings (threshold 1, age limit 64, AGE_SHIFT 0) from up to four
-       ``clk`` cycles later. Every AXI ready and valid output is low while
-       ``axi_rst_n`` is low. The core keeps its enable, its counters and its
+       ``clk`` cycles later. Every AXI ready and valid output is low from the
+       first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until it
+       is released. The core keeps its enable, its counters and its
        traffic. A command already in the core completes and its result is
        dropped.
    * - both together
@@ -865,7 +891,8 @@ a transfer.
 STATUS.READY rises no later than 140 ``clk`` cycles after the first cycle after
 ``rst_n``. Once the core is ready, ``in_ready`` of a link with room rises no
 later than eight ``clk`` cycles after the edge at which a CTRL.ENABLE write of 1
-takes effect.
+takes effect, and falls no later than eight ``clk`` cycles after the edge at
+which a write of 0 takes effect.
 
 Each reset must be held for at least its minimum length. ``rst_n`` must be low
 for at least 16 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk``
@@ -893,8 +920,8 @@ First cycle after each reset
      - low
      - as before the reset, acknowledgments keep flowing
    * - ``pt_out_valid``, ``pt_out_flit``
-     - ``pt_in_*`` of two cycles earlier
-     - ``pt_in_*`` of two cycles earlier
+     - as in section Pass-through
+     - as in section Pass-through
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - as before the reset, the slave keeps answering
      - may be low for up to two ``axi_clk`` cycles, then a request is taken

@@ -113,14 +113,16 @@ The units are listed in the order of the data, from west to east.
        credits of each bank
    * - East buffers
      - ``NUM_BANKS``
-     - eight entries each, credited back to their bank
+     - eight slots each in arrival order, two offers a cycle, credited back
+       to their bank
    * - Pass-over
      - ``NUM_BANKS``
-     - masks the space of hot links at each east buffer while it holds an
-       entry for another link, and registers its lost offers
+     - masks the space of hot links at each east buffer while it holds
+       entries for two other links, and registers its lost offers
    * - Link arbiters
      - 16
-     - round-robin over the east buffers that offer an entry for the link
+     - round-robin over the east buffers that offer an entry for the link,
+       with either of their two offers
    * - Hot marks
      - 16
      - an eight-cycle counter per link, loaded by lost offers and a full skid
@@ -347,7 +349,9 @@ not. The stamp and the test both take age_now as M1 sees it, and the counter
 advances by exactly age_limit in any age_limit × tick cycles, so the phase of
 the tick does not matter. An op finds the pair expired if it enters the bank
 at least age_limit × tick cycles after the op that made the pair pending, and
-never earlier than (age_limit − 1) × tick + 1 cycles after it.
+never earlier than (age_limit − 1) × tick + 1 cycles after it. A change of
+AGE_SHIFT ends the tick in progress early or late, so ages may be off by one
+tick across it.
 
 A pair that still receives records is found by its first record after that.
 A pair that receives none is found by a sweep, and the bound then comes from
@@ -540,7 +544,9 @@ link. The loop is timed from the edge at which M2 registers an emission.
      - earliest emission that can spend the credit again
 
 A credit serves one emission every seven cycles at best, so seven credits keep
-a bank at one acknowledgment a cycle and the eighth is the margin.
+a bank at one acknowledgment a cycle and the eighth is the margin. The buffer
+returns up to two credits a cycle, one for each granted offer, and the bank
+adds both at D + 6.
 
 Per-link cap
 ------------
@@ -563,10 +569,15 @@ The hot link's caps keep the other links going when one link is asked for too
 much. A bank then holds at most two entries for the hot link and keeps six
 credits for the others, which serve six acknowledgments in every seven-cycle
 loop, or 0.86 a cycle from each bank. The second entry goes to a pair that
-was already deferred, so the pairs of a hot link take turns. Without that
-rule, two pairs of one bank whose records alternate would always find the
-second entry taken by the other pair's record, and one of them would never be
-acknowledged while the load lasts. A uniform LINK_CAP below 4 would not do,
+was already deferred. Without that rule, two pairs of one bank whose records
+alternate would always find the second entry taken by the other pair's record,
+and one of them would never be acknowledged while the load lasts. Among
+deferred pairs the entry goes to the first record that finds it free. When the
+entry comes back at a period that is a multiple of the pairs' alternation, the
+same pair can find it first every time. With one offer a buffer a hot link in
+the aligned case came back every 32 cycles and starved one pair of each bank.
+With two offers that link carries 1.0 a cycle and the pairs share it evenly
+(design review, row 46), but the rule itself gives no turns. A uniform LINK_CAP below 4 would not do,
 because the workload already keeps three entries outstanding for one link.
 
 .. list-table::
@@ -629,48 +640,60 @@ receiving offers, so it stays hot.
 East buffers and link arbitration
 ---------------------------------
 
-Each east buffer offers one entry a cycle, its oldest entry whose link has
-space, with one exception. While the buffer holds an entry that it can send to
-a link that is neither hot nor out of space, the space bits of the hot links
-are masked, so it offers such an entry and the hot links take only its other
-cycles. Each link arbiter grants round-robin among the buffers that offer an
-entry for its link, starting from the buffer after the last one granted, and
-the granted entry leaves its buffer and enters the egress link at the same
-edge. (Release 1.2's arbiter moved its pointer below the winner, so it granted
-the lowest-numbered buffer that offered. With several buffers offering one link
-every cycle, the buffers of banks 4 to 7 were then never served.)
+Each east buffer offers two entries a cycle. The first is its oldest entry
+whose link has space. The second is the oldest entry after it whose link has
+space and differs from the first one's. Each link arbiter grants
+round-robin among the buffers that offer an entry for its link, starting from
+the buffer after the last one granted, and every granted entry leaves its
+buffer and enters the egress link at the same edge. A buffer can thus send two
+entries in a cycle while its bank pushes at most one, so a buffer that fell
+behind catches up as soon as its links are free. With one offer a cycle a
+buffer that lost one arbitration stayed one entry behind for as long as its
+bank emitted every cycle, since it then received as many entries as it sent.
+Its late entries met the next bank's entries for the same links, and the
+backlog passed from buffer to buffer without ever draining.
 
-The flag that such an entry exists is a register in each buffer, so the only
-logic that the mask adds to the offer path is the gate on each space bit. The
-flag is loaded at the edge that ends the cycle, from the entries that will be
-held after it, with the granted entry gone and the pushed one added. Whether
-the offer was granted is known only late in the cycle, from the link arbiters,
-so the flag is prepared both ways and the grant selects. The hot marks and
-space bits that it reads are those of the cycle before, so in a cycle in which
-they change the buffer may offer nothing or may offer a hot link's entry.
+Hot links are passed over while the buffer has enough else to send. While the
+buffer holds entries for two or more links that are neither hot nor out of
+space, the space bits of the hot links are masked, so both offers go to such
+entries and the hot links take only the offers left over. Links are counted
+and not entries, because two entries for one link fill only one offer. With
+entries counted, a buffer that always held two entries for one busy but not
+hot link would keep a hot link's entry for good. The mask is a register in
+each buffer, loaded at the edge that ends the cycle from the next hot marks and
+from the links that will still hold an entry after it. The links of granted
+offers are left out of that count, even where the link keeps another entry,
+and the pushed entry's link is added. Which offers were granted is known only
+late in the cycle, from the link arbiters, so the count is prepared for each
+case and the grants select. The only logic that the mask adds to the offer
+path is then the gate on each space bit. The space bits that it reads are
+those of the cycle before, so in a cycle in which they change the buffer may
+offer a hot link's entry or one offer too few.
 
-Entries of one buffer for one link always leave in their order, because the
-buffer either masks all of a link's entries or offers the oldest of them.
-Every pair lives in one bank and keeps one link, so the acknowledgments of one
-pair reach their link in the order of emission.
+Entries of one buffer for one link always leave in their order, because an
+offer is always the oldest entry of its link that the buffer may send, and the
+two offers of a buffer name different links. Every pair lives in one bank and
+keeps one link, so the acknowledgments of one pair reach their link in the
+order of emission.
 
-The rule keeps a contended link from blocking a buffer. With the released rule
-(the oldest eligible entry, offered again after a loss), up to eight buffers
-offered the same hot entry every cycle, seven lost, and their entries for
-other links waited behind it. With the mask a buffer sends its entries for
-other links first while a link is hot, and an entry for another link waits at
-most one cycle, in a cycle in which the hot mark has just changed.
+Entries do not move. A push takes the lowest free slot, whose register is
+written only then, and an age matrix (28 bits, one for each pair of slots)
+keeps the order of arrival. A granted entry clears its slot's valid bit. The
+offers are found from the valid bits, the space bits and the age matrix, and
+the link compares between slots come from the stored words, so only the space
+bits are late. The longest path of the east end (space bits, offers, link
+arbiters, grants) ends at the valid bits, the mask and the egress registers,
+and never at a clock gate.
 
 Two buffers whose offered entries name the same link still cannot both be
-served in one cycle. With links drawn at random for every acknowledgment, the
-east side served on average 16 × (1 − (15/16)^8) ≈ 6.5 of eight offers a cycle
-under the released rule. Under the new rules, links on which three buffers
-meet become hot and take at most two entries of each bank, which lowers the
-east side's rate in this case (section Overloaded link). Records are not slowed by this,
-because the banks never stall and acknowledgments that find no credit go out
-later as fwd_pending, carrying a later cum_seq. The workload of the
-verification plan therefore sends the eight acknowledgments of each cycle to
-eight different links.
+served in one cycle. With links drawn at random for every acknowledgment, each
+link draws an entry from each bank with chance 1/16, links on which three
+buffers meet become hot and take at most two entries of each bank, and the
+east side's rate in this case is measured by the testbench (section
+Overloaded link). Records are not slowed by this, because the banks never
+stall and acknowledgments that find no credit go out later as fwd_pending,
+carrying a later cum_seq. The workload of the verification plan sends the
+eight acknowledgments of each cycle to eight different links.
 
 Overloaded link
 ---------------
@@ -688,33 +711,49 @@ it to 0.8. Two banks alone on one link never make it hot, so such a link keeps
 LINK_CAP and carries up to one a cycle, where the hot caps would have held it
 to four entries in a seven-cycle loop, 0.57 a cycle.
 
-The other links keep their latency. A bank sends at most three of every four
-records to other links, at most six in any seven cycles in the fixed order,
-and its six credits cover that. The buffer sends their entries before any
-entry for the hot link, so they leave in their first cycle and are
-acknowledged within 12 cycles, and none is deferred. With each record's link
-drawn at random a bank can meet seven other-link records in seven cycles, and
-up to two in a hundred other-link acknowledgments are then deferred to the
-pair's next record.
+The other links keep their latency. The figures are taken with each bank's
+other records on two links of its own. In the fixed order every fourth record
+of a bank goes to the hot link, with the banks staggered, and the others
+alternate between the bank's two links. A bank then sends at most six records
+in any seven cycles to other links, and its six credits cover that. The buffer
+sends their entries before any entry for the hot link, so they leave in their
+first cycle and are acknowledged within 12 cycles, and none is deferred. In
+the random order each record goes to the hot link with chance 1/4 and
+otherwise to one of its bank's two links. A bank can then meet seven
+other-link records in seven cycles, and up to two in a hundred other-link
+acknowledgments are deferred to the pair's next record.
 
 When the hot link is then held off (``out_ready`` low), its skid fills, the
 banks stop emitting for it, and it stays hot for as long. The entries already
 in the buffers are not eligible while the link has no space. When the link is
 released it stays hot for seven more cycles, so those entries leave in the
-buffers' idle cycles and not ahead of the other links' entries. Several links
-held at once take no new entries either, so they do not use up the banks'
-credits.
+buffers' spare offers and not ahead of the other links' entries. Held links
+take no new entries, but the entries that the banks emitted before the stop
+bit reached them keep their credits for as long as the hold lasts, about one
+entry of each bank for each held link. One or two links held at once leave
+the banks enough credits. With three or four held at once and the others
+loaded at six acknowledgments in seven cycles, up to 10% of the free links'
+acknowledgments were deferred during the holds, and a deferred one waited up
+to 640 cycles for its pair's next record (``test=backpressure``, figures
+``held_turns_hold3_*`` and ``held_turns_hold4_*``, seeds 1 to 5). Within 20
+cycles of the last release every acknowledgment is again taken 12 cycles after
+its record.
 
-Two cases stay weaker than the targets above. When every bank's hot records
-fall in the same cycles and each bank's other records go to a link of its own,
-each buffer holds an entry for another link in three cycles of four, so the
-hot link is offered only in the fourth and carries 0.25 acknowledgments a
-cycle, while the other links keep their latency. One offer per buffer and cycle
-is the limit there (design review, row 28). With every acknowledgment's link
-drawn at random over all sixteen links, three buffers often meet on one link,
-which then becomes hot for a while. The east side then carries about 5.9
-acknowledgments a cycle against 6.3 with the released rules, and the rest go
-out later as fwd_pending.
+These figures (0.8 a cycle on the hot link, the 13-cycle bound and at most 2%
+deferred on the other links) are derived for eight banks, and the testbench
+measures them at eight banks. At seven banks the first entries alone give
+only about 0.67 a cycle. The testbench's phases with rotating links also run
+at seven and twelve banks (``+define+ACKAGG_NUM_BANKS``), where the hot link
+carries 0.875 and 1.0 a cycle and the other links keep their latency.
+
+When every bank's hot records fall in the same cycles and each bank's other
+records go to a link of its own, every buffer offers its hot entry beside its
+other entry, and the hot link carries 1.0 acknowledgment a cycle. With every
+acknowledgment's link drawn at random over all sixteen links, three buffers
+often meet on one link, which then becomes hot for a while. The east side then
+carries 7.42 acknowledgments a cycle (``test=backpressure``, figure
+``random_link_acks_per_cycle``, run H4), and the rest go out later as
+fwd_pending.
 
 Control, clocks and resets
 ==========================
@@ -1082,7 +1121,7 @@ Routing across the block
 
 The worst vertical cut lies near the middle of the bank region. It is crossed
 by the pass-through (577), the ingress buses of four banks (4 × 42), the return
-buses of four banks (4 × 39), their credits (4 × 5), the stop bits (16), the
+buses of four banks (4 × 39), their credits (4 × 10), the stop bits (16), the
 settings (37), and the command results and events of four banks on their way to
 the control unit (4 × 134), about 1,510 nets. The cut offers M4 tracks on the
 69 µm below the macros (69 / 0.048 ≈ 1,440) and M6 tracks on the full height
@@ -1169,8 +1208,10 @@ figures below. Each figure is printed by one run only.
      - ``test=passthrough``: random valid pattern with gaps
      - both exactly 2
 
-The throughput figure is taken under the requirement's own condition. Bank load
-is then exactly 100%, so the run also asserts that no slot is lost. At that
+The throughput figure is taken under the requirement's own condition. The
+block takes ``NUM_BANKS`` records a cycle under the workload's condition, one
+for each bank, and the testbench measures it at eight banks. Bank load is then
+exactly 100%, so the run also asserts that no slot is lost. At that
 load a single lost slot (a command, a same-pair stall, records offered during
 the walk) would become a permanent backlog.
 

@@ -1,18 +1,43 @@
 diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 --- a/rtl/ackagg.v
 +++ b/rtl/ackagg.v
-@@ -154,6 +154,9 @@
-     reg [NUM_BANKS-1:0] prop_grant;
+@@ -147,13 +147,17 @@
+     wire [64*NUM_BANKS-1:0] cmd_window;
+ 
+     // east side
+-    wire [NUM_BANKS-1:0] prop_valid;
+-    wire [4*NUM_BANKS-1:0] prop_link;
+-    wire [ACK_W*NUM_BANKS-1:0] prop_ack;
+-    wire [NUM_BANKS*LINKS-1:0] link_grant;
+-    reg [NUM_BANKS-1:0] prop_grant;
++    wire [2*NUM_BANKS-1:0] prop_valid;
++    wire [8*NUM_BANKS-1:0] prop_link;
++    wire [2*ACK_W*NUM_BANKS-1:0] prop_ack;
++    wire [2*NUM_BANKS*LINKS-1:0] link_grant;
++    reg [2*NUM_BANKS-1:0] prop_grant;
      wire [LINKS-1:0] link_space;
      wire [LINKS-1:0] link_stop;
 +    wire [LINKS-1:0] link_hot;
-+    wire [NUM_BANKS-1:0] offer_lost;
-+    wire [4*NUM_BANKS-1:0] offer_lost_link;
++    wire [LINKS-1:0] link_hot_next;
++    wire [2*NUM_BANKS-1:0] offer_lost;
++    wire [8*NUM_BANKS-1:0] offer_lost_link;
      wire [LINKS-1:0] push_valid;
      wire [LINKS*ACK_W-1:0] push_ack;
  
-@@ -283,6 +286,10 @@
-             wire [3:0] credit_link;
+@@ -277,12 +281,18 @@
+             wire [23:0] ack_seq;
+             wire ret_valid;
+             wire [4+ACK_W-1:0] ret_data;
+-            wire east_credit_valid;
+-            wire [3:0] east_credit_link;
+-            wire credit_valid;
+-            wire [3:0] credit_link;
++            wire [1:0] east_credit_valid;
++            wire [7:0] east_credit_link;
++            wire credit_beat;
++            wire [9:0] credit_data;
++            wire [1:0] credit_valid;
++            wire [7:0] credit_link;
              wire stop_valid;
              wire [LINKS-1:0] stop;
 +            wire [LINKS-1:0] hot;
@@ -22,7 +47,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
  
              ackagg_bank_arbiter #(
                  .NUM_BANKS(NUM_BANKS),
-@@ -346,6 +353,7 @@
+@@ -346,6 +356,7 @@
                  .credit_valid(credit_valid),
                  .credit_link(credit_link),
                  .stop(stop),
@@ -30,16 +55,20 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
                  .init_done(bank_init_done[bank]),
                  .ev_record(ev_record[bank]),
                  .ev_duplicate(ev_duplicate[bank]),
-@@ -378,13 +386,32 @@
+@@ -378,50 +389,73 @@
                  .push_valid(ret_valid),
                  .push_link(ret_data[4+ACK_W-1 -: 4]),
                  .push_ack(ret_data[ACK_W-1:0]),
 -                .link_space(link_space),
+-                .prop_valid(prop_valid[bank]),
+-                .prop_link(prop_link[4*bank +: 4]),
+-                .prop_ack(prop_ack[ACK_W*bank +: ACK_W]),
+-                .prop_grant(prop_grant[bank]),
 +                .link_space(space_offered),
-                 .prop_valid(prop_valid[bank]),
-                 .prop_link(prop_link[4*bank +: 4]),
-                 .prop_ack(prop_ack[ACK_W*bank +: ACK_W]),
-                 .prop_grant(prop_grant[bank]),
++                .prop_valid(prop_valid[2*bank +: 2]),
++                .prop_link(prop_link[8*bank +: 8]),
++                .prop_ack(prop_ack[2*ACK_W*bank +: 2*ACK_W]),
++                .prop_grant(prop_grant[2*bank +: 2]),
                  .credit_valid(east_credit_valid),
 -                .credit_link(east_credit_link)
 +                .credit_link(east_credit_link),
@@ -52,22 +81,40 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +                .rst(rst_east),
 +                .push_valid(ret_valid),
 +                .push_link(ret_data[4+ACK_W-1 -: 4]),
-+                .prop_valid(prop_valid[bank]),
-+                .prop_link(prop_link[4*bank +: 4]),
-+                .prop_grant(prop_grant[bank]),
++                .prop_valid(prop_valid[2*bank +: 2]),
++                .prop_link(prop_link[8*bank +: 8]),
++                .prop_grant(prop_grant[2*bank +: 2]),
 +                .entry_valid(entry_valid),
 +                .entry_link(entry_link),
 +                .link_space(link_space),
 +                .busy(link_hot),
++                .busy_next(link_hot_next),
 +                .space_offered(space_offered),
-+                .lost(offer_lost[bank]),
-+                .lost_link(offer_lost_link[4*bank +: 4])
++                .lost(offer_lost[2*bank +: 2]),
++                .lost_link(offer_lost_link[8*bank +: 8])
              );
  
              // credits and stop bits travel back beside the return bus
-@@ -401,15 +428,15 @@
+             ackagg_station #(
+-                .W(4)
++                .W(10)
+             ) u_credit_station (
+                 .clk(clk),
+                 .rst(rst_bank[bank]),
+                 .scan_en(scan_en),
+-                .in_valid(east_credit_valid),
+-                .in_data(east_credit_link),
+-                .out_valid(credit_valid),
+-                .out_data(credit_link)
++                .in_valid(|east_credit_valid),
++                .in_data({east_credit_valid[1], east_credit_link[7:4], east_credit_valid[0], east_credit_link[3:0]}),
++                .out_valid(credit_beat),
++                .out_data(credit_data)
              );
  
++            assign credit_valid = {credit_data[9], credit_data[4]} & {2{credit_beat}};
++            assign credit_link = {credit_data[8:5], credit_data[3:0]};
++
              ackagg_station #(
 -                .W(LINKS)
 +                .W(2 * LINKS)
@@ -84,7 +131,30 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              );
          end
      endgenerate
-@@ -443,6 +470,18 @@
+ 
+-    // a buffer's proposal goes to one link only
+-    integer grant_bank;
++    // each offer of a buffer goes to one link only
++    integer grant_offer;
+     integer grant_link;
+     always @(*) begin
+-        prop_grant = {NUM_BANKS{1'b0}};
+-        for (grant_bank = 0; grant_bank < NUM_BANKS; grant_bank = grant_bank + 1) begin
++        prop_grant = {2*NUM_BANKS{1'b0}};
++        for (grant_offer = 0; grant_offer < 2 * NUM_BANKS; grant_offer = grant_offer + 1) begin
+             for (grant_link = 0; grant_link < LINKS; grant_link = grant_link + 1) begin
+-                prop_grant[grant_bank] = prop_grant[grant_bank] | link_grant[NUM_BANKS*grant_link + grant_bank];
++                prop_grant[grant_offer] = prop_grant[grant_offer] | link_grant[2*NUM_BANKS*grant_link + grant_offer];
+             end
+         end
+     end
+@@ -438,11 +472,24 @@
+                 .prop_valid(prop_valid),
+                 .prop_link(prop_link),
+                 .prop_ack(prop_ack),
+-                .grant(link_grant[NUM_BANKS*link +: NUM_BANKS]),
++                .grant(link_grant[2*NUM_BANKS*link +: 2*NUM_BANKS]),
+                 .push_valid(push_valid[link]),
                  .push_ack(push_ack[ACK_W*link +: ACK_W])
              );
  
@@ -97,18 +167,44 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +                .lost(offer_lost),
 +                .lost_link(offer_lost_link),
 +                .full(link_stop[link]),
-+                .hot(link_hot[link])
++                .hot(link_hot[link]),
++                .hot_next(link_hot_next[link])
 +            );
 +
              ackagg_egress_link #(
                  .NUM_BANKS(NUM_BANKS)
              ) u_egress (
+diff -ruN a/rtl/ackagg_axi_slave.v b/rtl/ackagg_axi_slave.v
+--- a/rtl/ackagg_axi_slave.v
++++ b/rtl/ackagg_axi_slave.v
+@@ -135,7 +135,15 @@
+     // channel outputs
+     // Handshakes are also qualified with the pin, so nothing is taken at an edge where
+     // axi_rst_n is already low but its registered copy has not reached the slave yet.
+-    assign bus_open = ~axi_rst_bus;
++    // The outputs are closed by a first register of the pin as well, so they fall at
++    // the first edge that samples axi_rst_n low, one edge ahead of the tree's leaf.
++    reg axi_pin;
++
++    always @(posedge axi_clk) begin
++        axi_pin <= ~axi_rst_n;
++    end
++
++    assign bus_open = ~axi_rst_bus & ~axi_pin;
+ 
+     assign s_axi_awready = ~aw_full & bus_open;
+     assign s_axi_wready = ~w_full & bus_open;
 diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 --- a/rtl/ackagg_bank.v
 +++ b/rtl/ackagg_bank.v
-@@ -28,6 +28,7 @@
-     input                   credit_valid,
-     input  [3:0]            credit_link,
+@@ -25,9 +25,10 @@
+     output reg [3:0]        ack_link,
+     output reg [PAIR_W-1:0] ack_pair,
+     output reg [23:0]       ack_seq,
+-    input                   credit_valid,
+-    input  [3:0]            credit_link,
++    input  [1:0]            credit_valid,
++    input  [7:0]            credit_link,
      input  [15:0]           stop,
 +    input  [15:0]           hot,
      output reg              init_done,
@@ -153,6 +249,32 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
          .credit_open     (credit_open),
          .cum_next        (advance_cum_seq),
          .pending_next    (advance_pending),
+@@ -453,7 +463,7 @@
+     end
+ 
+     // credits for the east buffer
+-    wire credit_load = rst | result_ack | credit_valid;
++    wire credit_load = rst | result_ack | (|credit_valid);
+     wire credit_clk;
+ 
+     ackagg_clock_gate u_credit_gate (
+@@ -467,14 +477,14 @@
+         if (rst) begin
+             credits <= EAST_DEPTH;
+         end else begin
+-            credits <= credits - {3'd0, result_ack} + {3'd0, credit_valid};
++            credits <= credits - {3'd0, result_ack} + {3'd0, credit_valid[0]} + {3'd0, credit_valid[1]};
+         end
+     end
+ 
+     generate
+         for (link = 0; link < 16; link = link + 1) begin : g_link_count
+             wire taken = result_ack && result_link == link;
+-            wire returned = credit_valid && credit_link == link;
++            wire returned = (credit_valid[0] && credit_link[3:0] == link) || (credit_valid[1] && credit_link[7:4] == link);
+ 
+             always @(posedge credit_clk) begin
+                 if (rst) begin
 diff -ruN a/rtl/ackagg_bank_advance.v b/rtl/ackagg_bank_advance.v
 --- a/rtl/ackagg_bank_advance.v
 +++ b/rtl/ackagg_bank_advance.v
@@ -176,38 +298,270 @@ diff -ruN a/rtl/ackagg_bank_advance.v b/rtl/ackagg_bank_advance.v
 diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 --- a/rtl/ackagg_east_buffer.v
 +++ b/rtl/ackagg_east_buffer.v
-@@ -22,7 +22,9 @@
-     output [ACK_W-1:0] prop_ack,
-     input              prop_grant,
-     output reg         credit_valid,
+@@ -1,28 +1,33 @@
+ // East buffer at the end of one return bus
+ //
+-// Eight entries of {link, ack} kept in arrival order, position 0 oldest.
+-// Every cycle we offer the oldest entry whose egress link has room, so a
+-// held link only parks its own entries while the others keep moving. When
+-// the link arbiter takes the offer the entry is removed, the younger ones
+-// close the gap, and the link goes back to the bank as a credit.
++// Eight slots of {link, ack}. A push takes the lowest free slot and an age
++// matrix keeps the order of arrival, so entries never move and a slot's
++// register is written only by the push. Every cycle we offer two entries: the
++// oldest one whose egress link has room, and the oldest one after it for
++// another link with room. The bank pushes at most one entry a cycle, so a
++// buffer that fell behind catches up as soon as its links are free. Each offer
++// is the oldest entry of its link, so a link's acknowledgments leave in order.
++// Each granted entry frees its slot and goes back to the bank as a credit.
+ module ackagg_east_buffer #(
+     parameter NUM_BANKS = 8,
+     parameter PAIR_W = (NUM_BANKS <= 8) ? 10 : $clog2(128 * NUM_BANKS),
+     parameter ACK_W = PAIR_W + 24
+ ) (
+-    input              clk,
+-    input              rst,
+-    input              scan_en,
+-    input              push_valid,
+-    input  [3:0]       push_link,
+-    input  [ACK_W-1:0] push_ack,
+-    input  [15:0]      link_space,
+-    output             prop_valid,
+-    output [3:0]       prop_link,
+-    output [ACK_W-1:0] prop_ack,
+-    input              prop_grant,
+-    output reg         credit_valid,
 -    output reg [3:0]   credit_link
-+    output reg [3:0]   credit_link,
-+    output [7:0]       entry_valid,
-+    output [31:0]      entry_link
++    input                clk,
++    input                rst,
++    input                scan_en,
++    input                push_valid,
++    input  [3:0]         push_link,
++    input  [ACK_W-1:0]   push_ack,
++    input  [15:0]        link_space,
++    output [1:0]         prop_valid,
++    output [7:0]         prop_link,
++    output [2*ACK_W-1:0] prop_ack,
++    input  [1:0]         prop_grant,
++    output reg [1:0]     credit_valid,
++    output reg [7:0]     credit_link,
++    output [7:0]         entry_valid,
++    output [31:0]        entry_link
  );
  
      localparam DEPTH = 8;
-@@ -57,6 +59,7 @@
+@@ -30,103 +35,148 @@
+ 
+     reg  [DEPTH-1:0]        valid;
+     wire [DEPTH*WORD_W-1:0] words;
+-    wire [DEPTH:0]          valid_ext;
++    wire [DEPTH*4-1:0]      links;
+     wire [DEPTH-1:0]        eligible;
+-    wire [DEPTH:0]          eligible_seen;
+-    wire [DEPTH-1:0]        select;
+-    wire [DEPTH-1:0]        shift;
+-    wire [DEPTH-1:0]        load_push;
+-    wire [DEPTH-1:0]        valid_next;
+-    wire [WORD_W-1:0]       push_word;
+-    wire [DEPTH*WORD_W-1:0] select_words;
+-
+-    assign valid_ext = {1'b0, valid};
+-    assign eligible_seen[0] = 1'b0;
+-    assign push_word = {push_link, push_ack};
++    wire [DEPTH-1:0]        free_seen;
++    wire [DEPTH-1:0]        push_slot;
++    wire [DEPTH-1:0]        first;
++    wire [DEPTH-1:0]        second;
++    wire [DEPTH-1:0]        mixed;
++    wire [DEPTH*DEPTH-1:0]  older;
++
++    // Age matrix: ahead[i][j], for i < j, is set while slot i is older than
++    // slot j. A push makes its slot younger than every other.
++    reg [DEPTH*DEPTH-1:0] ahead;
++
++    genvar i, j;
++    generate
++        for (i = 0; i < DEPTH; i = i + 1) begin : g_order
++            for (j = 0; j < DEPTH; j = j + 1) begin : g_other
++                if (j < i) begin : g_lower
++                    assign older[DEPTH*i + j] = ahead[DEPTH*j + i];
++                end else if (j > i) begin : g_upper
++                    assign older[DEPTH*i + j] = ~ahead[DEPTH*i + j];
++                end else begin : g_self
++                    assign older[DEPTH*i + j] = 1'b0;
++                end
++            end
++        end
++    endgenerate
++
++    // older[DEPTH*i + j] is set while slot j is older than slot i
++
++    // push into the lowest free slot
++    assign free_seen[0] = 1'b0;
++    generate
++        for (i = 0; i < DEPTH; i = i + 1) begin : g_free
++            if (i > 0) begin : g_next
++                assign free_seen[i] = free_seen[i-1] | ~valid[i-1];
++            end
++            assign push_slot[i] = ~valid[i] & ~free_seen[i];
++        end
++    endgenerate
+ 
+-    genvar i;
+     generate
+         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+             reg  [WORD_W-1:0] word;
+-            wire [3:0]        link;
+-            wire              last_valid;
+-            wire              first_free;
+-            wire              enable;
++            wire [DEPTH-1:0]  elders;
++            wire [DEPTH-1:0]  other_link;
++            wire              load;
+             wire              entry_clk;
+-            wire [WORD_W-1:0] word_next;
  
              assign words[i*WORD_W +: WORD_W] = word;
-             assign link = word[WORD_W-1 -: 4];
-+            assign entry_link[4*i +: 4] = link;
+-            assign link = word[WORD_W-1 -: 4];
++            assign links[4*i +: 4] = word[WORD_W-1 -: 4];
++            assign entry_link[4*i +: 4] = links[4*i +: 4];
++            assign elders = older[DEPTH*i +: DEPTH];
  
-             // offer
-             assign eligible[i] = valid[i] & link_space[link];
-@@ -115,6 +118,8 @@
-     assign prop_link = prop_word[WORD_W-1 -: 4];
-     assign prop_ack = prop_word[ACK_W-1:0];
+-            // offer
+-            assign eligible[i] = valid[i] & link_space[link];
+-            assign eligible_seen[i+1] = eligible_seen[i] | eligible[i];
+-            assign select[i] = eligible[i] & ~eligible_seen[i];
+-            assign select_words[i*WORD_W +: WORD_W] = {WORD_W{select[i]}} & word;
+-
+-            // The popped entry and every younger one move down by one.
+-            assign shift[i] = prop_grant & eligible_seen[i+1];
+-
+-            // A push goes behind the youngest entry that remains.
+-            assign last_valid = valid_ext[i] & ~valid_ext[i+1];
+-            if (i == 0) begin : g_head
+-                assign first_free = ~valid_ext[i];
+-            end else begin : g_body
+-                assign first_free = ~valid_ext[i] & valid_ext[i-1];
++            for (j = 0; j < DEPTH; j = j + 1) begin : g_compare
++                assign other_link[j] = (links[4*j +: 4] != links[4*i +: 4]);
+             end
+-            assign load_push[i] = push_valid & (prop_grant ? last_valid : first_free);
  
+-            assign valid_next[i] = load_push[i] | (shift[i] ? valid_ext[i+1] : valid_ext[i]);
++            // First offer: no older entry is eligible.
++            assign eligible[i] = valid[i] & link_space[links[4*i +: 4]];
++            assign first[i] = eligible[i] & ~|(eligible & elders);
++
++            // Second offer: older eligible entries exist, none has this
++            // entry's link, and they all share one link, which holds when
++            // none of them sees an older eligible entry of another link.
++            assign mixed[i] = eligible[i] & |(eligible & elders & other_link);
++            assign second[i] = eligible[i] & |(eligible & elders) & ~|(eligible & elders & ~other_link)
++                             & ~|(mixed & elders);
+ 
+-            // entry storage
+-            if (i == DEPTH - 1) begin : g_tail
+-                assign enable = load_push[i];
+-                assign word_next = push_word;
+-            end else begin : g_move
+-                assign enable = load_push[i] | (shift[i] & valid_ext[i+1]);
+-                assign word_next = load_push[i] ? push_word : words[(i+1)*WORD_W +: WORD_W];
+-            end
++            // storage, written only by a push
++            assign load = push_valid & push_slot[i];
+ 
+             ackagg_clock_gate u_entry_gate (
+                 .clk         (clk),
+-                .enable      (enable),
++                .enable      (load),
+                 .test_enable (scan_en),
+                 .gated_clk   (entry_clk)
+             );
+ 
+             always @(posedge entry_clk) begin
+-                word <= word_next;
++                word <= {push_link, push_ack};
+             end
+         end
+     endgenerate
+ 
+-    // oldest eligible entry
+-    reg [WORD_W-1:0] prop_word;
+-    integer k;
++    // the two offers
++    reg [WORD_W-1:0] first_word;
++    reg [WORD_W-1:0] second_word;
++    integer n;
+ 
+     always @* begin
+-        prop_word = {WORD_W{1'b0}};
+-        for (k = 0; k < DEPTH; k = k + 1) begin
+-            prop_word = prop_word | select_words[k*WORD_W +: WORD_W];
++        first_word = {WORD_W{1'b0}};
++        second_word = {WORD_W{1'b0}};
++        for (n = 0; n < DEPTH; n = n + 1) begin
++            first_word = first_word | ({WORD_W{first[n]}} & words[n*WORD_W +: WORD_W]);
++            second_word = second_word | ({WORD_W{second[n]}} & words[n*WORD_W +: WORD_W]);
+         end
+     end
+ 
+-    assign prop_valid = eligible_seen[DEPTH];
+-    assign prop_link = prop_word[WORD_W-1 -: 4];
+-    assign prop_ack = prop_word[ACK_W-1:0];
++    assign prop_valid = {|second, |eligible};
++    assign prop_link = {second_word[WORD_W-1 -: 4], first_word[WORD_W-1 -: 4]};
++    assign prop_ack = {second_word[ACK_W-1:0], first_word[ACK_W-1:0]};
++
 +    assign entry_valid = valid;
 +
-     // occupancy
++    // occupancy: granted slots free up, the push fills one
++    wire [DEPTH-1:0] leave = ({DEPTH{prop_grant[0]}} & first) | ({DEPTH{prop_grant[1]}} & second);
+ 
+-    // occupancy
      always @(posedge clk) begin
          if (rst)
+             valid <= {DEPTH{1'b0}};
+         else
+-            valid <= valid_next;
++            valid <= (valid & ~leave) | ({DEPTH{push_valid}} & push_slot);
++    end
++
++    // age order, updated with a push only
++    wire order_clk;
++    integer a;
++    integer b;
++
++    ackagg_clock_gate u_order_gate (
++        .clk         (clk),
++        .enable      (push_valid),
++        .test_enable (scan_en),
++        .gated_clk   (order_clk)
++    );
++
++    always @(posedge order_clk) begin
++        for (a = 0; a < DEPTH; a = a + 1) begin
++            for (b = a + 1; b < DEPTH; b = b + 1) begin
++                if (push_slot[b])
++                    ahead[DEPTH*a + b] <= 1'b1;
++                else if (push_slot[a])
++                    ahead[DEPTH*a + b] <= 1'b0;
++            end
++        end
+     end
+ 
+-    // credit back to the bank
++    // credits back to the bank
+     always @(posedge clk) begin
+         if (rst)
+-            credit_valid <= 1'b0;
++            credit_valid <= 2'b00;
+         else
+             credit_valid <= prop_grant;
+     end
 diff -ruN a/rtl/ackagg_hot_link.v b/rtl/ackagg_hot_link.v
 --- a/rtl/ackagg_hot_link.v
 +++ b/rtl/ackagg_hot_link.v
-@@ -0,0 +1,47 @@
+@@ -0,0 +1,61 @@
 +// Hot mark of one egress link
 +//
 +// A link becomes hot when two east buffers lose offers for it in one cycle,
@@ -222,24 +576,25 @@ diff -ruN a/rtl/ackagg_hot_link.v b/rtl/ackagg_hot_link.v
 +) (
 +    input                    clk,
 +    input                    rst,
-+    input  [NUM_BANKS-1:0]   lost,
-+    input  [4*NUM_BANKS-1:0] lost_link,
++    input  [2*NUM_BANKS-1:0] lost,
++    input  [8*NUM_BANKS-1:0] lost_link,
 +    input                    full,
-+    output                   hot
++    output                   hot,
++    output                   hot_next
 +);
 +
-+    wire [NUM_BANKS-1:0] lost_here;
++    wire [2*NUM_BANKS-1:0] lost_here;
 +
 +    genvar b;
 +    generate
-+        for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank
++        for (b = 0; b < 2 * NUM_BANKS; b = b + 1) begin : g_offer
 +            assign lost_here[b] = lost[b] & (lost_link[4*b +: 4] == LINK);
 +        end
 +    endgenerate
 +
 +    reg [2:0] count;
 +
-+    wire several_lost = |(lost_here & (lost_here - {{(NUM_BANKS-1){1'b0}}, 1'b1}));
++    wire several_lost = |(lost_here & (lost_here - {{(2*NUM_BANKS-1){1'b0}}, 1'b1}));
 +    wire start = several_lost | full;
 +    wire again = (|lost_here) & (count != 3'd0);
 +
@@ -252,13 +607,88 @@ diff -ruN a/rtl/ackagg_hot_link.v b/rtl/ackagg_hot_link.v
 +            count <= count - 3'd1;
 +    end
 +
-+    assign hot = (count != 3'd0);
++    // The mark is a register of its own, equal to a count above zero, since
++    // it gates the space bits at the start of the east buffers' offer path.
++    reg hot_mark;
++
++    assign hot_next = start | again | (count > 3'd1);
++
++    always @(posedge clk) begin
++        if (rst)
++            hot_mark <= 1'b0;
++        else
++            hot_mark <= hot_next;
++    end
++
++    assign hot = hot_mark;
 +
 +endmodule
 diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 --- a/rtl/ackagg_link_arbiter.v
 +++ b/rtl/ackagg_link_arbiter.v
-@@ -69,7 +69,7 @@
+@@ -1,4 +1,8 @@
+ // Round-robin arbiter of one egress link over the east buffers' offers
++//
++// Each buffer offers two entries a cycle, always for two different links, so
++// a buffer asks this link with one offer at most. The grant goes back on the
++// offer that asked.
+ module ackagg_link_arbiter #(
+     parameter NUM_BANKS = 8,
+     parameter LINK = 0,
+@@ -7,10 +11,10 @@
+ ) (
+     input                        clk,
+     input                        rst,
+-    input  [NUM_BANKS-1:0]       prop_valid,
+-    input  [4*NUM_BANKS-1:0]     prop_link,
+-    input  [ACK_W*NUM_BANKS-1:0] prop_ack,
+-    output [NUM_BANKS-1:0]       grant,
++    input  [2*NUM_BANKS-1:0]       prop_valid,
++    input  [8*NUM_BANKS-1:0]       prop_link,
++    input  [2*ACK_W*NUM_BANKS-1:0] prop_ack,
++    output [2*NUM_BANKS-1:0]       grant,
+     output                       push_valid,
+     output [ACK_W-1:0]           push_ack
+ );
+@@ -19,6 +23,9 @@
+     reg  [NUM_BANKS-1:0] upper;
+ 
+     wire [NUM_BANKS-1:0] request;
++    wire [NUM_BANKS-1:0] first_asks;
++    wire [NUM_BANKS-1:0] second_asks;
++    wire [NUM_BANKS-1:0] bank_grant;
+     wire [NUM_BANKS-1:0] upper_request;
+     wire [NUM_BANKS:0]   request_seen;
+     wire [NUM_BANKS:0]   upper_seen;
+@@ -35,7 +42,9 @@
+     generate
+         for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank
+             // offers for this link
+-            assign request[b] = prop_valid[b] & (prop_link[4*b +: 4] == LINK);
++            assign first_asks[b] = prop_valid[2*b] & (prop_link[8*b +: 4] == LINK);
++            assign second_asks[b] = prop_valid[2*b+1] & (prop_link[8*b+4 +: 4] == LINK);
++            assign request[b] = first_asks[b] | second_asks[b];
+             assign upper_request[b] = request[b] & upper[b];
+ 
+             // first request from the pointer on, else first overall
+@@ -43,10 +52,13 @@
+             assign upper_seen[b+1] = upper_seen[b] | upper_request[b];
+             assign first_request[b] = request[b] & ~request_seen[b];
+             assign first_upper[b] = upper_request[b] & ~upper_seen[b];
+-            assign grant[b] = upper_seen[NUM_BANKS] ? first_upper[b] : first_request[b];
+-            assign grant_seen[b+1] = grant_seen[b] | grant[b];
++            assign bank_grant[b] = upper_seen[NUM_BANKS] ? first_upper[b] : first_request[b];
++            assign grant_seen[b+1] = grant_seen[b] | bank_grant[b];
++            assign grant[2*b] = bank_grant[b] & first_asks[b];
++            assign grant[2*b+1] = bank_grant[b] & second_asks[b];
+ 
+-            assign granted_acks[ACK_W*b +: ACK_W] = {ACK_W{grant[b]}} & prop_ack[ACK_W*b +: ACK_W];
++            assign granted_acks[ACK_W*b +: ACK_W] = {ACK_W{grant[2*b]}} & prop_ack[2*ACK_W*b +: ACK_W]
++                                                 | {ACK_W{grant[2*b+1]}} & prop_ack[2*ACK_W*b+ACK_W +: ACK_W];
+         end
+     endgenerate
+ 
+@@ -69,7 +81,7 @@
          if (rst)
              upper <= {NUM_BANKS{1'b1}};
          else if (push_valid)
@@ -270,69 +700,83 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -0,0 +1,71 @@
+@@ -0,0 +1,85 @@
 +// Pass-over of busy links at one east buffer
 +//
 +// A link is busy while it is hot (offers for it lose, or its skid was full a
-+// few cycles ago). While the buffer holds an entry that it can send to a link
-+// that is not busy, we hide the space of the busy links from it, so it sends
-+// that entry first and the busy links take only its idle cycles. The flag
-+// that such an entry exists is a register, so the only logic on the buffer's
-+// offer path is the gate on each space bit. Whether this cycle's offer leaves
-+// is known only late, from the link arbiters, so the flag is prepared for
-+// both cases and the grant selects.
++// few cycles ago). While the buffer holds entries for two or more links that
++// are not busy, we hide the space of the busy links from it, so both of its
++// offers go to those links and the busy links take only the offers that are
++// left over. Counting links and not entries matters: two entries for one link
++// fill only one offer, and the other must stay free for the busy links. The
++// hidden links are a register, loaded from the next hot marks, so the only
++// logic on the buffer's offer path is the gate on each space bit.
 +module ackagg_pass_over (
 +    input             clk,
 +    input             rst,
 +    input             push_valid,
 +    input      [3:0]  push_link,
-+    input             prop_valid,
-+    input      [3:0]  prop_link,
-+    input             prop_grant,
++    input      [1:0]  prop_valid,
++    input      [7:0]  prop_link,
++    input      [1:0]  prop_grant,
 +    input      [7:0]  entry_valid,
 +    input      [31:0] entry_link,
 +    input      [15:0] link_space,
 +    input      [15:0] busy,
++    input      [15:0] busy_next,
 +    output     [15:0] space_offered,
-+    output reg        lost,
-+    output reg [3:0]  lost_link
++    output reg [1:0]  lost,
++    output reg [7:0]  lost_link
 +);
 +
-+    reg other;
++    reg [15:0] hidden;
++    reg        others;
 +
-+    // entries that a link which is not busy can take
-+    wire [7:0] ready;
++    // links that are not busy, have space and hold an entry
++    reg [15:0] ready_links;
++    integer i;
 +
-+    genvar i;
-+    generate
-+        for (i = 0; i < 8; i = i + 1) begin : g_entry
-+            wire [3:0] link = entry_link[4*i +: 4];
-+            assign ready[i] = entry_valid[i] & ~busy[link] & link_space[link];
++    always @* begin
++        ready_links = 16'h0000;
++        for (i = 0; i < 8; i = i + 1) begin
++            ready_links = ready_links | ({16{entry_valid[i]}} & (16'h0001 << entry_link[4*i +: 4]));
 +        end
-+    endgenerate
++        ready_links = ready_links & ~busy & link_space;
++    end
 +
-+    // The granted entry leaves, and it is one of the ready ones unless its
-+    // link is busy.
-+    wire several = |(ready & (ready - 8'd1));
-+    wire one = |ready;
-+    wire push_ready = push_valid & ~busy[push_link] & link_space[push_link];
-+    wire taken_ready = ~busy[prop_link];
++    // A granted offer may take the last entry of its link, so its link is
++    // not counted after this cycle. The push adds its link.
++    wire [15:0] push_ready = {16{push_valid}} & (16'h0001 << push_link) & ~busy & link_space;
++    wire [15:0] first_gone = 16'h0001 << prop_link[3:0];
++    wire [15:0] second_gone = 16'h0001 << prop_link[7:4];
++
++    wire [15:0] kept_none = ready_links | push_ready;
++    wire [15:0] kept_first = (ready_links & ~first_gone) | push_ready;
++    wire [15:0] kept_second = (ready_links & ~second_gone) | push_ready;
++    wire [15:0] kept_both = (ready_links & ~first_gone & ~second_gone) | push_ready;
++
++    always @* begin
++        case (prop_grant)
++            2'b00: others = |(kept_none & (kept_none - 16'h0001));
++            2'b01: others = |(kept_first & (kept_first - 16'h0001));
++            2'b10: others = |(kept_second & (kept_second - 16'h0001));
++            default: others = |(kept_both & (kept_both - 16'h0001));
++        endcase
++    end
 +
 +    always @(posedge clk) begin
 +        if (rst)
-+            other <= 1'b0;
-+        else if (prop_grant)
-+            other <= several | (one & ~taken_ready) | push_ready;
++            hidden <= 16'h0000;
 +        else
-+            other <= one | push_ready;
++            hidden <= busy_next & {16{others}};
 +    end
 +
-+    assign space_offered = link_space & ~(busy & {16{other}});
++    assign space_offered = link_space & ~hidden;
 +
 +    // lost offers, for the link's hot mark
 +    always @(posedge clk) begin
 +        if (rst)
-+            lost <= 1'b0;
++            lost <= 2'b00;
 +        else
 +            lost <= prop_valid & ~prop_grant;
 +    end

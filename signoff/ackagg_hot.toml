@@ -73,6 +73,32 @@ max = 0.0
 figure = "bench_hot_link_random_other_deferred_pct"
 max = 2.0
 
+# a backlog at the east end drains once the links are free
+[[goal]]
+figure = "bench_staggered_hold_latency_max"
+max = 13
+
+[[goal]]
+figure = "bench_staggered_hold_deferred_pct"
+max = 0.0
+
+[[goal]]
+figure = "bench_hot_link_staggered_other_latency_max"
+max = 13
+
+[[goal]]
+figure = "bench_hot_link_staggered_other_deferred_pct"
+max = 0.0
+
+[[goal]]
+figure = "bench_held_turns_after_latency_max"
+max = 13
+
+# the pairs of an aligned hot link share it
+[[goal]]
+figure = "bench_aligned_hot_pair_share_min_pct"
+min = 33.3
+
 # the drop at the worst phase of the bump array stays within the limit
 [[goal]]
 figure = "ir_drop_pct"
