@@ -700,7 +700,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -0,0 +1,85 @@
+@@ -0,0 +1,93 @@
 +// Pass-over of busy links at one east buffer
 +//
 +// A link is busy while it is hot (offers for it lose, or its skid was full a
@@ -744,23 +744,31 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +        ready_links = ready_links & ~busy & link_space;
 +    end
 +
-+    // A granted offer may take the last entry of its link, so its link is
-+    // not counted after this cycle. The push adds its link.
-+    wire [15:0] push_ready = {16{push_valid}} & (16'h0001 << push_link) & ~busy & link_space;
-+    wire [15:0] first_gone = 16'h0001 << prop_link[3:0];
-+    wire [15:0] second_gone = 16'h0001 << prop_link[7:4];
++    // at least one to four ready links
++    wire [15:0] ready_two = ready_links & (ready_links - 16'h0001);
++    wire [15:0] ready_three = ready_two & (ready_two - 16'h0001);
++    wire [15:0] ready_four = ready_three & (ready_three - 16'h0001);
++    wire [4:0]  at_least = {|ready_four, |ready_three, |ready_two, |ready_links, 1'b1};
 +
-+    wire [15:0] kept_none = ready_links | push_ready;
-+    wire [15:0] kept_first = (ready_links & ~first_gone) | push_ready;
-+    wire [15:0] kept_second = (ready_links & ~second_gone) | push_ready;
-+    wire [15:0] kept_both = (ready_links & ~first_gone & ~second_gone) | push_ready;
++    // A granted offer may take the last entry of its link, so its link no
++    // longer counts. The push counts when its link is not counted yet.
++    wire first_counted = ready_links[prop_link[3:0]];
++    wire second_counted = ready_links[prop_link[7:4]];
++    wire push_new = push_valid & ~busy[push_link] & link_space[push_link] & ~ready_links[push_link];
++
++    // links needed now for two after the edge: two, plus those that leave,
++    // less a new one pushed
++    wire [2:0] base = push_new ? 3'd1 : 3'd2;
++    wire [2:0] first_leaves = base + {2'd0, first_counted};
++    wire [2:0] second_leaves = base + {2'd0, second_counted};
++    wire [2:0] both_leave = base + {2'd0, first_counted} + {2'd0, second_counted};
 +
 +    always @* begin
 +        case (prop_grant)
-+            2'b00: others = |(kept_none & (kept_none - 16'h0001));
-+            2'b01: others = |(kept_first & (kept_first - 16'h0001));
-+            2'b10: others = |(kept_second & (kept_second - 16'h0001));
-+            default: others = |(kept_both & (kept_both - 16'h0001));
++            2'b00: others = at_least[base];
++            2'b01: others = at_least[first_leaves];
++            2'b10: others = at_least[second_leaves];
++            default: others = at_least[both_leave];
 +        endcase
 +    end
 +
