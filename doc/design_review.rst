@@ -474,15 +474,20 @@ case.
        always found the same pair's record first, so the other pair was never
        acknowledged while the load lasted.
      - high
-     - With two offers the hot link carries 1.0 a cycle in this case, and the
-       two pairs share it evenly at seven, eight and twelve banks. A turn rule
-       for the second entry (one pair holds the turn until it is served) was
-       tried. It made the pairs alternate in every case tried, but with it the
-       held turns phase saw up to four acknowledgments after the releases
-       take 14 cycles on two seeds of five, each behind another bank's late
-       acknowledgment on the same link, and it was not taken in. The lock
-       needs a freed entry whose period is a multiple of the pairs'
-       alternation, which the hot link's rate of 1.0 no longer gives here.
+     - Each bank keeps one turn for the second entry of a hot link: the
+       first pair deferred while no turn is held takes it, and no other pair
+       of the link gets the second entry until that pair is served, the link
+       cools, or eight other deferred pairs were refused. With two offers
+       alone the hot link carries 1.0 a cycle in this case, but a directed
+       sweep of 7 to 12 banks and 1 to 8 pairs a bank still found starved
+       pairs at 10 banks with 5 pairs and 12 banks with 3 and 6 pairs, where
+       the entry's period is again a multiple of the pairs' turn. With the
+       turn those three pass (the other 45 points were not run again). The turn leaves more pairs deferred when links are
+       held, and their acknowledgments, sent later by sweeps, meet the
+       acknowledgments of that cycle's records on their link, which is
+       contention: the held turns phase counts a late acknowledgment within
+       16 cycles after such an acknowledgment on its link apart (four, at
+       14 cycles, on seed 2).
      - ``test=backpressure``, aligned phase, figures
        ``aligned_hot_pair_share_min_pct`` and ``aligned_hot_pair_wait_max``
    * - 47

@@ -569,15 +569,20 @@ The hot link's caps keep the other links going when one link is asked for too
 much. A bank then holds at most two entries for the hot link and keeps six
 credits for the others, which serve six acknowledgments in every seven-cycle
 loop, or 0.86 a cycle from each bank. The second entry goes to a pair that
-was already deferred. Without that rule, two pairs of one bank whose records
-alternate would always find the second entry taken by the other pair's record,
-and one of them would never be acknowledged while the load lasts. Among
-deferred pairs the entry goes to the first record that finds it free. When the
-entry comes back at a period that is a multiple of the pairs' alternation, the
-same pair can find it first every time. With one offer a buffer a hot link in
-the aligned case came back every 32 cycles and starved one pair of each bank.
-With two offers that link carries 1.0 a cycle and the pairs share it evenly
-(design review, row 46), but the rule itself gives no turns. A uniform LINK_CAP below 4 would not do,
+was already deferred, and each bank keeps one turn that decides which. The
+first pair of a hot link that the bank defers while no turn is held takes the
+turn, and while it holds it no other pair of that link gets the second entry.
+After each acknowledgment the entry thus waits for the pair that was deferred
+next, and the pairs of the link take turns in the order of their records. The
+turn is given up when its pair is no longer deferred for the link, when the
+link is no longer hot, and at the eighth other deferred pair refused while the
+second entry is free, so that a pair whose records have stopped does not keep
+it. Without turns, the entry went to whichever deferred pair's record found it
+free first, and when it came back at a period that is a multiple of the pairs'
+alternation the same pair found it first every time, so another pair of the
+bank was never acknowledged while the load lasted (design review, row 46).
+The turn is kept in registers loaded from the write-back register, off the M2
+path. A uniform LINK_CAP below 4 would not do,
 because the workload already keeps three entries outstanding for one link.
 
 .. list-table::

@@ -218,13 +218,22 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
  
      localparam KIND_RECORD = 2'd0;
      localparam KIND_OPEN = 2'd1;
-@@ -376,14 +378,21 @@
+@@ -376,14 +378,35 @@
      // The counters take an emit one cycle late, from the write-back register,
      // to keep them off the M2 path. The check here counts that emit in.
      wire        credit_open = (credits > {3'd0, result_ack});
 +    wire        credit_spare = (credits > {3'd0, result_ack} + 4'd1);
      wire [15:0] link_open;
 +    wire [15:0] link_open_pending;
++    wire [15:0] link_turn_blocked;
++
++    // turn for the second entry of a hot link
++    reg       turn_held;
++    reg [6:0] turn_row;
++    reg [3:0] turn_link;
++    reg [2:0] turn_refused;
++
++    wire turn_other = turn_held & (turn_row != m1_row);
  
      genvar link;
      generate
@@ -232,16 +241,21 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
              wire pending = result_ack && result_link == link;
              wire [3:0] outstanding = {1'b0, link_count[link]} + {3'd0, pending};
 -            assign link_open[link] = ~stop[link] & (outstanding < LINK_CAP);
++            wire second_taken = turn_other & (turn_link == link);
++            wire second_reserved = (outstanding == 4'd1) & second_taken;
 +
 +            // A held link gets nothing more. A hot link gets one entry, and a
-+            // second one for a pair that is already pending, so that every
-+            // pair of the link takes its turn; it never gets the last credit.
++            // second one for a pair that is already pending. While another
++            // pair of the bank holds the turn for the link, the second entry
++            // waits for that pair, so the pairs of the link take turns in the
++            // order of their records. A hot link never gets the last credit.
 +            assign link_open[link] = ~stop[link] & (hot[link] ? (outstanding == 4'd0) & credit_spare : (outstanding < LINK_CAP));
-+            assign link_open_pending[link] = ~stop[link] & (hot[link] ? (outstanding < STOP_CAP) & credit_spare : (outstanding < LINK_CAP));
++            assign link_open_pending[link] = ~stop[link] & (hot[link] ? (outstanding < STOP_CAP) & ~second_reserved & credit_spare : (outstanding < LINK_CAP));
++            assign link_turn_blocked[link] = ~stop[link] & hot[link] & second_reserved & credit_spare;
          end
      endgenerate
  
-@@ -410,6 +419,7 @@
+@@ -410,6 +433,7 @@
          .threshold_range (m1_threshold_range),
          .last_range      (m1_last_range),
          .link_open       (link_open),
@@ -249,7 +263,52 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
          .credit_open     (credit_open),
          .cum_next        (advance_cum_seq),
          .pending_next    (advance_pending),
-@@ -453,7 +463,7 @@
+@@ -421,6 +445,7 @@
+     reg [1:0] result_kind;
+     reg       result_beyond;
+     reg       result_duplicate;
++    reg       result_turn_blocked;
+ 
+     always @(posedge clk) begin
+         if (rst) begin
+@@ -450,10 +475,44 @@
+         result_age <= m1_age;
+         result_beyond <= m1_beyond;
+         result_duplicate <= m1_duplicate;
++        result_turn_blocked <= m1_may_emit & m1_fwd_pending & credit_open & link_turn_blocked[m1_port];
++    end
++
++    // turn update from the write-back register
++    // The turn goes to the first pair of a hot link that the bank defers
++    // while no turn is held. It is given up once that pair is no longer
++    // deferred for the link, when the link cools, and at the eighth other
++    // deferred pair refused while the second entry is free, so that a pair
++    // whose records have stopped does not keep the entry.
++    wire result_pending = result_state[59];
++    wire result_may_emit = result_kind == KIND_RECORD || result_kind == KIND_SWEEP;
++    wire turn_take = result_valid & result_may_emit & result_pending & ~result_emit & hot[result_link];
++    wire turn_done = result_valid & (result_row == turn_row) & ~(result_pending & (result_link == turn_link));
++    wire turn_lapse = result_valid & result_turn_blocked & (turn_refused == 3'd7);
++    wire turn_pass = result_valid & result_turn_blocked;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            turn_held <= 1'b0;
++        end else if (turn_held) begin
++            turn_held <= ~(turn_done | turn_lapse | ~hot[turn_link]);
++        end else begin
++            turn_held <= turn_take;
++        end
++    end
++
++    always @(posedge clk) begin
++        if (~turn_held & turn_take) begin
++            turn_row <= result_row;
++            turn_link <= result_link;
++            turn_refused <= 3'd0;
++        end else if (turn_pass) begin
++            turn_refused <= turn_refused + 3'd1;
++        end
      end
  
      // credits for the east buffer
@@ -258,7 +317,7 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
      wire credit_clk;
  
      ackagg_clock_gate u_credit_gate (
-@@ -467,14 +477,14 @@
+@@ -467,14 +526,14 @@
          if (rst) begin
              credits <= EAST_DEPTH;
          end else begin
