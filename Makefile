@@ -75,7 +75,6 @@ docs:
 .PHONY: sim sim-all model docs
 
 include tools/equivalence.mk
-include eco/hot_eco.mk
 
 # continuous integration on release 1.3's RTL, the patched copy: sources,
 # bench, coverage and mutants, then the flow through placement with release

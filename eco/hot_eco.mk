@@ -1,6 +1,7 @@
-# Hot-link ECO of release 1.3: the logic patch and its layout on release 1.2's
-# routed database. The Makefile includes this file after flow/flow.mk and
-# eco/grid.mk.
+# Functional ECO of release 1.3 on release 1.2's routed database, record H2.
+# No longer part of the build: it ran at commit 17bf39a, whose Makefile
+# includes this file.
+# The logic patch and its layout on release 1.2's routed database.
 
 HOT ?= $(BUILD)/hot
 
