@@ -688,7 +688,10 @@ offers are found from the valid bits, the space bits and the age matrix, and
 the link compares between slots come from the stored words, so only the space
 bits are late. The longest path of the east end (space bits, offers, link
 arbiters, grants) ends at the valid bits, the mask and the egress registers,
-and never at a clock gate.
+and never at a clock gate. Each bank's buffer reads its own copy of the
+sixteen space bits, a register loaded with the next value of the skid bits,
+because one set of skid bits drove all eight buffers' offers and their fanout
+took about 40 ps at the start of that path.
 
 Two buffers whose offered entries name the same link still cannot both be
 served in one cycle. With links drawn at random for every acknowledgment, each

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 --- a/rtl/ackagg.v
 +++ b/rtl/ackagg.v
-@@ -147,13 +147,17 @@
+@@ -147,13 +147,18 @@
      wire [64*NUM_BANKS-1:0] cmd_window;
  
      // east side
@@ -16,6 +16,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +    wire [2*NUM_BANKS*LINKS-1:0] link_grant;
 +    reg [2*NUM_BANKS-1:0] prop_grant;
      wire [LINKS-1:0] link_space;
++    wire [LINKS-1:0] link_space_next;
      wire [LINKS-1:0] link_stop;
 +    wire [LINKS-1:0] link_hot;
 +    wire [LINKS-1:0] link_hot_next;
@@ -24,7 +25,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
      wire [LINKS-1:0] push_valid;
      wire [LINKS*ACK_W-1:0] push_ack;
  
-@@ -277,12 +281,18 @@
+@@ -277,12 +282,30 @@
              wire [23:0] ack_seq;
              wire ret_valid;
              wire [4+ACK_W-1:0] ret_data;
@@ -44,10 +45,22 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +            wire [7:0] entry_valid;
 +            wire [31:0] entry_link;
 +            wire [LINKS-1:0] space_offered;
++
++            // A copy of the links' space bits for this bank's east buffer.
++            // The skid bits drive every buffer's offers at the start of the
++            // east end's longest path, and one copy a bank cuts their fanout.
++            reg [LINKS-1:0] bank_space;
++
++            always @(posedge clk) begin
++                if (rst_east)
++                    bank_space <= {LINKS{1'b1}};
++                else
++                    bank_space <= link_space_next;
++            end
  
              ackagg_bank_arbiter #(
                  .NUM_BANKS(NUM_BANKS),
-@@ -346,6 +356,7 @@
+@@ -346,6 +369,7 @@
                  .credit_valid(credit_valid),
                  .credit_link(credit_link),
                  .stop(stop),
@@ -55,7 +68,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
                  .init_done(bank_init_done[bank]),
                  .ev_record(ev_record[bank]),
                  .ev_duplicate(ev_duplicate[bank]),
-@@ -378,50 +389,73 @@
+@@ -378,50 +402,73 @@
                  .push_valid(ret_valid),
                  .push_link(ret_data[4+ACK_W-1 -: 4]),
                  .push_ack(ret_data[ACK_W-1:0]),
@@ -86,7 +99,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +                .prop_grant(prop_grant[2*bank +: 2]),
 +                .entry_valid(entry_valid),
 +                .entry_link(entry_link),
-+                .link_space(link_space),
++                .link_space(bank_space),
 +                .busy(link_hot),
 +                .busy_next(link_hot_next),
 +                .space_offered(space_offered),
@@ -148,7 +161,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              end
          end
      end
-@@ -438,11 +472,24 @@
+@@ -438,11 +485,24 @@
                  .prop_valid(prop_valid),
                  .prop_link(prop_link),
                  .prop_ack(prop_ack),
@@ -174,6 +187,14 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              ackagg_egress_link #(
                  .NUM_BANKS(NUM_BANKS)
              ) u_egress (
+@@ -455,6 +515,7 @@
+                 .out_valid(out_valid[link]),
+                 .out_ack(out_ack[ACK_W*link +: ACK_W]),
+                 .space(link_space[link]),
++                .space_next(link_space_next[link]),
+                 .stop(link_stop[link])
+             );
+         end
 diff -ruN a/rtl/ackagg_axi_slave.v b/rtl/ackagg_axi_slave.v
 --- a/rtl/ackagg_axi_slave.v
 +++ b/rtl/ackagg_axi_slave.v
@@ -617,6 +638,25 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
          else
              credit_valid <= prop_grant;
      end
+diff -ruN a/rtl/ackagg_egress_link.v b/rtl/ackagg_egress_link.v
+--- a/rtl/ackagg_egress_link.v
++++ b/rtl/ackagg_egress_link.v
+@@ -19,6 +19,7 @@
+     output reg             out_valid,
+     output reg [ACK_W-1:0] out_ack,
+     output                 space,
++    output                 space_next,
+     output                 stop
+ );
+ 
+@@ -68,6 +69,7 @@
+     // Entries fill in order, so three held means the second skid entry is
+     // valid and two or more means the first one is.
+     assign space = ~skid_valid[1];
++    assign space_next = ~second_valid_next;
+     assign stop = skid_valid[0];
+ 
+     // data registers
 diff -ruN a/rtl/ackagg_hot_link.v b/rtl/ackagg_hot_link.v
 --- a/rtl/ackagg_hot_link.v
 +++ b/rtl/ackagg_hot_link.v
