@@ -1,12 +1,12 @@
-# Deliberate mutant that holds the pass-over flag other at 1, so hot links are masked even when no other entry can leave
+# Deliberate mutant that holds the pass-over flag others at 1, so busy links are hidden even when no other link can take an entry
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -54,7 +54,7 @@
-             other <= one | push_ready;
+@@ -73,7 +73,7 @@
+         if (rst)
+             hidden <= 16'h0000;
+         else
+-            hidden <= busy_next & {16{others}};
++            hidden <= busy_next;
      end
  
--    assign space_offered = link_space & ~(busy & {16{other}});
-+    assign space_offered = link_space & ~(busy & {16{1'b1}});
- 
-     // lost offers, for the link's hot mark
-     always @(posedge clk) begin
+     assign space_offered = link_space & ~hidden;

@@ -1,7 +1,7 @@
 # Deliberate mutant that feeds the stop station link_stop alone, so the banks never read a link as hot
 --- a/rtl/ackagg.v
 +++ b/rtl/ackagg.v
-@@ -434,7 +434,7 @@
+@@ -454,7 +454,7 @@
                  .rst(rst_bank[bank]),
                  .scan_en(scan_en),
                  .in_valid(1'b1),
