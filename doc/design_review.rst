@@ -273,8 +273,7 @@ case.
        random case's figure is in the specification, section Overloaded
        link.
      - ``test=backpressure``, figure ``random_link_acks_per_cycle`` (6.285
-       on release 1.2's RTL, run H1; 5.927 with one offer, run H3; 7.42 with
-       two, run H4)
+       on release 1.2's RTL, run H1)
    * - 29
      - A link asked for more than one acknowledgment a cycle holds up to six
        of each bank's eight credits, because its stop bit only rises when its
@@ -562,12 +561,36 @@ M2 prefix AND are now caught, and no input reaches the other two. With the
 changes of run E1 the check catches 29 of 30 and 19 of 20 in control logic,
 and only those two survive.
 
-The fix for an overloaded link has mutants of its own in ``eco/mutants/``,
-thirteen patches of its changed logic, from STOP_CAP raised to 6 to the
-arbiter's released pointer. ``make hot-mutants`` runs each in a copy, and all
-thirteen fail ``test=backpressure``. Before the directed phases for a shared
-link, one link fed by every bank, held links and a hot link's last credit,
-the arbiter's pointer and the dropped credit reserve survived.
+Release 1.3 has mutants of its own in ``eco/mutants/``, 24 patches of its
+changed logic, from STOP_CAP raised to 6 to the second offer on the first
+one's link. ``make hot-mutants`` runs each in a copy against
+``test=backpressure`` on seed 1, ``test=hazard`` on seeds 1 to 4 and
+``test=reset_axi`` on seed 1. Fourteen are caught. Ten survive, so the
+target fails, and each needs a better test:
+
+- ``granted_link_kept`` and ``taken_ready_inverted`` (the pass-over's count
+  of ready links after the grants): one bank's entry for a hot link while
+  the bank streams to the fifteen other links in turn. The fixed design
+  acknowledges it within 16 cycles and both mutants after about 317.
+- ``pass_over_counts_entries``: the case of row 49, two banks sharing a link
+  that never turns hot while the others keep a hot link busy. The fixed
+  design acknowledges the hot entry after 14 cycles, the mutant after 280.
+- ``no_credit_spare``: the hot-credit phase without its holds, with the bank
+  sending every fifth record to a free link, which brings it to its last
+  credit now that buffers drain two entries a cycle.
+- ``hot_hold_two``: the aligned phase's hot-link rate judged at 0.95, where
+  the fixed design gives 1.000 and the mutant 0.937.
+- ``turn_ignored``: the turn matters only where the entry's period is a
+  multiple of the pairs' alternation, found at 10 and 12 banks (row 46). An
+  aligned phase with three pairs a bank in a 12-bank side build would catch
+  it; the twelve runs at eight banks do not.
+- ``hot_full_low``, ``no_pass_over``, ``push_ready_dropped`` and
+  ``hidden_from_hot``: no input tried at the ports separated them. The stop
+  bit already stops the banks when a skid is full, and in the bench's loads
+  the pass-over mask is set in few buffer-cycles, so a load with entries for
+  three links at once in each buffer and exact latency checks is needed.
+
+These probes ran on a private bench, not in the repository.
 
 .. list-table::
    :header-rows: 1
