@@ -759,7 +759,7 @@ records go to a link of its own, every buffer offers its hot entry beside its
 other entry, and the hot link carries 1.0 acknowledgment a cycle. With every
 acknowledgment's link drawn at random over all sixteen links, three buffers
 often meet on one link, which then becomes hot for a while. The east side then
-carries 7.42 acknowledgments a cycle (``test=backpressure``, figure
+carries 7.39 acknowledgments a cycle (``test=backpressure``, figure
 ``random_link_acks_per_cycle``, run H4), and the rest go out later as
 fwd_pending.
 

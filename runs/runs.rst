@@ -173,6 +173,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations, deck clean in one draw; drop 2.97%; SIGNOFF FAIL on the record alone, then recorded
      - 54% utilization, 119,544 cells from synthesis
+   * - H4, record H4
+     - f554c48
+     - release 1.3 with two offers a buffer, turns and the AXI reset mend, through the whole flow and the grid ECO with release 1.2's pins; sign-off of ``signoff/ackagg_hot.toml`` with ``--record``
+     - +16.4 (sign-off), +7.6 (flow's timing)
+     - 0
+     - +20.9 slow, +8.9 fast (sign-off)
+     - 0
+     - 0 router violations; drop 2.71% (VDD) at phase (25, 25); 24 checks of the sign-off passed, the timing audit, ir, routing, goals and record had not ended
+     - 54.8% placed, 56.9% routed, 128,103 cells from synthesis
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

@@ -30,55 +30,63 @@ layout reaches 3.40% (VDD) and 3.82% (VSS), the ECO's at most 2.90% and
 2.93%. A whole `make signoff` took 2 h 18 min and 21.4 GB of memory, so only one runs
 at a time on a 47 GB machine.
 
-**Release 1.3** is in progress: the fix for an overloaded egress link
-(design review, row 29), where one upstream port asked for more
-acknowledgments than its link carries left the other links' acknowledgments
-deferred for thousands of cycles. The fix and its bench phases are patches
-(`eco/hot_link_rtl.patch`, `eco/hot_link_tb.patch`) that make applies to
-copies of `rtl/` and `tb/`, so release 1.2's sources and databases stay as
-they are (final DEF sha256 3481b558, grid DEF 0bc272bd, both rebuilt
-unchanged in this work). A link on which three east buffers meet, or whose
-skid is full, is hot for seven cycles; a bank keeps one entry for a hot link
-(two for a pair already deferred) and never its last credit, a held link
-takes no new entries, each east buffer sends its entries for other links
-ahead of a hot link's, and the link arbiters are round-robin as specified
-(release 1.2's granted the lowest buffer). The specification's section
-Overloaded link derives the rates. The hot-link phases fail on release 1.2's
-RTL (run H1) and pass on the fix on every seed.
+**Release 1.3** is in progress. It mends an overloaded egress link (design
+review, row 29), where one upstream port asked for more acknowledgments than
+its link carries and the other links' acknowledgments were deferred for
+thousands of cycles, and the east side's backlog of review row 45. Its RTL
+and bench are patches (`eco/hot_link_rtl.patch`, `eco/hot_link_tb.patch`)
+that make applies to copies of `rtl/` and `tb/`, so release 1.2's sources and
+databases stay as they are (final DEF sha256 3481b558, grid DEF 0bc272bd,
+rebuilt unchanged in this work). A link on which three east buffers meet, or
+whose skid is full, is hot for seven cycles; a bank keeps one entry for a hot
+link, a second one for the pair that holds the bank's turn, and never its
+last credit; a held link takes no new entries. Each east buffer offers two
+entries a cycle, the oldest whose link has space and the oldest after it for
+another link, so a buffer that fell behind catches up, and passes hot links
+over while it holds entries for two other links. The link arbiters are
+round-robin. The AXI slave's ready and valid outputs are low from the first
+edge that samples `axi_rst_n` low. The specification's section Overloaded
+link derives the rates. Each case has a phase of the bench that fails on the
+earlier RTL (H1 for the overloaded link; the staggered, held-turn, aligned
+and AXI reset cases on release 1.3 as it stood at commit 17bf39a).
 
-The fix was first built as a functional ECO on release 1.2's routed
-database (`make hot-diff hot-eco`, record H2): the patch is found by
-simulation and proved equivalent to the fixed synthesis, and placed, routed
-and repaired with every other cell locked. Both designs of the fix missed the
-clock at the east end by far (-251.8 and -311.5 ps), because the new logic
-sits on the east end's worst path and the frozen cells around it cannot be
-resized. Release 1.3 is therefore the fallback: the fixed RTL implemented
-whole with the frozen flow and the grid ECO (`make hot-full`), with release
-1.2's pins, outline and M8 to M9 kept, which `signoff/ackagg_hot.toml`
-checks under `[frozen]`. Its sign-off (run H3, `runs/h3_release13_full.rst`,
-not a release run) passed every check of the design and layout, 29 in all,
-timing audit and drop included: +31.3 ps setup at SS, +9.3 ps hold at FF,
-2.97% drop at the worst bump phase. It failed only `record`, because the fix
-moves the cell count by 4.1% and adds the hot-link figures; those are now
-recorded in `runs/signoff.csv`. Release 1.3 is **not signed off** yet: its
-clean-clone `make signoff` with the release bars has not run, and it is not
-tagged.
+The fix was first built as a functional ECO on release 1.2's routed database
+(`make hot-diff hot-eco`, record H2), which missed the clock at the east end
+by far (-251.8 and -311.5 ps), because the new logic sits on the east end's
+worst path and the frozen cells around it cannot be resized. Release 1.3 is
+therefore the fixed RTL implemented whole with the frozen flow and the grid
+ECO (`make hot-full`), with release 1.2's pins (`eco/hot_pins.def`), outline
+and M8 to M9 kept, which `signoff/ackagg_hot.toml` checks under `[frozen]`.
+The scripts of the functional ECO (`eco/hot_eco.mk`, `eco/hot_link.tcl`,
+`eco/hot_link_steps.tcl`, `eco/hot_link_diff.py`) are no longer used by the
+build or CI; they ran at commit 17bf39a (record H2).
+Release 1.3's implementation and sign-off are run H4
+(`runs/h4_release13_offers.rst`, the RTL of commit f554c48, signed off in the
+working tree and not as a release run): the flow's own timing +7.6 ps setup
+at SS and +9.3 ps hold at FF, and the sign-off's +16.4 ps setup at SS, +20.9
+ps hold at SS and +8.9 ps at FF, 54.8% placed utilization, the drop at
+release 1.2's worst bump phase 2.71% on VDD. Every check of its sign-off that had ended when this was
+written passed, 24 in all; the timing audit and the ir, routing, goals and
+record checks were still running.
 
-Still open, and listed under Open items in the integration notes: one
-finding of the design review (one offer per east buffer each cycle, row 28,
-now 5.9 acknowledgments a cycle with random links against 6.3), and the case
-of review row 39, where every bank's hot records fall in the same cycles and
-the hot link carries 0.25 a cycle. The sign-off's mutant draw on release
-1.3's RTL leaves one survivor in the fix's logic (the push term of bank 7's
-pass-over flag inverted), which still needs a better test, and the drop at
-the worst bump phase has 0.03 points of margin on release 1.3's layout.
+Release 1.3 is **not signed off** yet: its clean-clone `make signoff` with
+the release bars has not run, and it is not tagged. Still open, and listed
+under Open items in the integration notes: with three or four links held at
+once the free links' acknowledgments are deferred up to 10% during the holds
+(review row 48), a hot mark that lapses while the banks still send can
+defer an acknowledgment at seven banks (row 50, listed), and one record at
+twelve banks takes 16 cycles (row 52, not traced).
+Ten of the 24 own mutants of `eco/mutants/` survive `make hot-mutants` and
+need better tests (design review, Mutants). The drop sweep of release 1.3's
+layout has not run, so its feed points are still those of release 1.2's
+worst phase (25, 25), which `make signoff` would confirm or replace.
 Every timing and power figure that touches
 the register file rests on its typical-only view and Liberty power and is an
 estimate, and the register file has no layout, so DRC and LVS read it as its
 LEF pins. The sign-off's DRC check has judged every one of the die's 494
 windows of release 1.2's GDS, over 108 seeded runs with no judged marker
-(record D1, `runs/d1_drc_windows.rst`); release 1.3's GDS has had one seeded
-run so far. Its draw favours windows with more signal wires,
+(record D1, `runs/d1_drc_windows.rst`); release 1.3's GDS has had the
+sign-off's own draws only. Its draw favours windows with more signal wires,
 so 93 seeds in order reached 478 windows, and 15 seeds chosen by
 `make drc-screen` (which stops a run whose clips hold no window still
 unjudged) reached the last 16. The stand-in that ran the kit's deck on those
@@ -124,13 +132,15 @@ scan netlist fills 47.9% of it).
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
 | Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); 03adc23 (record D1) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
-| Release 1.3: other links under an overloaded link, fixed order and held | within 13 cycles, none deferred | 12 cycles, 0% and 0% | H3, sign-off bench | 1dcac91 |
-| Release 1.3: other links, random order | at most 2% deferred | 0.478% | H3, sign-off bench | 1dcac91 |
-| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.999 (held), 0.894 (random) | H3, sign-off bench | 1dcac91 |
-| Release 1.3: timing, drop, DRC | as above | +31.3 ps setup (SS), +9.3 ps hold (FF), 2.97% drop, deck clean in one draw | H3 | 27d1239 |
-| Release 1.3: sign-off | SIGNOFF PASS | FAIL on `record` alone (29 passed), figures then recorded; no release run yet | H3 | 27d1239 |
+| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H4, sign-off bench | f554c48 |
+| Release 1.3: other links, random order | at most 2% deferred | 0.292% (own links), 0.182% (staggered) | H4, sign-off bench | f554c48 |
+| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 0.989 (random), 1.000 (aligned) | H4, sign-off bench | f554c48 |
+| Release 1.3: after a four-cycle hold on shared links | within 13 cycles, none deferred | 12 cycles, 0% | H4, sign-off bench | f554c48 |
+| Release 1.3: timing | met | +16.4 ps setup (SS), +8.9 ps hold (FF), +4.49 ns shift setup | H4, sign-off slack | f554c48 |
+| Release 1.3: utilization, drop | from 48%; at most 3% | 54.8% placed, 56.9% routed; 2.71% (VDD) at release 1.2's worst bump phase, no sweep yet | H4 | f554c48 |
+| Release 1.3: sign-off | SIGNOFF PASS | 24 checks passed; the timing audit, ir, routing, goals and record had not ended; no release run | H4 | f554c48 |
 
-The first rows are release 1.2's, the last five release 1.3's. The bench figures are the sign-off command's (R10, H3). Coverage is part of CI. The cell count is more than twice the estimate;
+The first rows are release 1.2's, the last seven release 1.3's. The bench figures are the sign-off command's (R10, H4). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
@@ -138,11 +148,21 @@ with its extracted parasitics, and no separate flat-timing script is needed.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's source, bench and mutant checks, for release 1.2's configuration
-and for release 1.3's on the patched copy, synthesis and the layout flow
-through detailed placement, the floorplan and scan check, the equivalence of
-the placed netlist with the RTL, and the early sign-off on the placed DEF.
+The test command is `make ci`, which `.ci/run` calls. It runs on release
+1.3's RTL, the patched copy under `build/hot/src`: the sign-off command's
+source, bench, coverage and mutant checks of `signoff/ackagg_hot.toml`, then
+synthesis and the layout flow through detailed placement with release 1.2's
+pins from `eco/hot_pins.def`, the floorplan and scan check, the equivalence
+of the placed netlist with the RTL, and the early sign-off on the placed DEF.
+It runs at the default eight threads, since the flow repeats exactly only at
+a fixed thread count. Release 1.2's CI, the same checks on `rtl/` with its
+own placement, is `make ci` at commit cd3fad0.
+
+Each configuration has its own run record in `runs/signoff.csv` and its own
+rows in `signoff/pending`, under its file's name: `ackagg_hot` for release
+1.3, `ackagg_grid` for release 1.2 and `ackagg` for release 1.1's
+configuration. Release 1.2's record is that of commit cd3fad0, against which
+R10 passed.
 
 | Command | What it does |
 |---|---|
@@ -156,20 +176,20 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make equivalence` | the placed netlist against the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make docs` | the documents parse without warnings |
-| `make signoff` | everything below from a clean checkout, release 1.2 and release 1.3, then the whole sign-off of release 1.3's configuration with the own checks on its layout beside it; `RELEASE=1.2` signs off release 1.2 as before |
+| `make signoff` | everything below from a clean checkout, release 1.2 and release 1.3, then the whole sign-off of release 1.3's configuration with the own checks on its layout beside it, and once it has ended the drop sweep of that layout and the bump check; `RELEASE=1.2` does the same for release 1.2 with its own configuration and record |
 | `make images` | pictures of the routed layout and the congestion map |
 | `make views`, `make views-check` | hand-off views (LEF, timing models, netlist, SPEF, SDC) and their check |
 | `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed layout and the sign-off's timing of it (after a sign-off run) |
 | `make check-targets` | the final layout against outline, utilization, SLVT, macros, pins, supply layers, chains and port-register skew |
 | `make scan-shift` | a shift through all eight chains of the final netlist |
 | `make reset-x`, `make reset-x-rtl` | the four-state reset run on the netlist and on the RTL |
-| `make bump-sites-check` | the committed bump feed points against the layout |
+| `make bump-sites`, `make bump-sites-check` | the release's feed points (`signoff/ackagg_hot.bumps.toml`, or `signoff/ackagg_grid.bumps.toml` with `RELEASE=1.2`) written from its layout at the worst phase of its sweep, and the check of the committed copy |
 | `make bench-seeds`, `make bench-seeds-short` | six seed-sensitive bench runs on 20 (or 4) seeds; outside CI, since the bench's own compile takes over 20 minutes |
 | `make hold-classes` | the hold buffers of the final layout by class |
 | `make bus-plan-check` | the bus plan against the routed database and sign-off timing |
 | `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
 | `make grid` | the grid ECO of release 1.2 on the released routed database, into `build/ackagg/grid/` |
-| `make ir-sweep` | the sign-off's drop at 16 phases of the bump array, each run on its own; fails when a phase is over 3% |
+| `make ir-sweep` | the sign-off's drop at 16 phases of the bump array on the release's layout, with the release's configuration; fails when a phase is over 3%, and names the worst phase |
 | `make drc-seeds` | the sign-off's DRC check alone on each seed of record D1 (`runs/d1_drc_seeds.txt`), each run with its own output folder |
 | `make drc-screen` | starts seeds in turn and keeps only the runs whose clips hold a window that no run has judged yet |
 | `make drc-windows` | which of the die's 494 windows the sign-off's seeded DRC runs under `build/drc/seed*` judged, and how the draw falls |
@@ -179,9 +199,9 @@ the placed netlist with the RTL, and the early sign-off on the placed DEF.
 | `make hot-sim TEST=name`, `make hot-base-sim TEST=name` | one run of the bench on the fixed RTL, or on release 1.2's RTL with the new phases (built in about a minute, unoptimised) |
 | `make hot-seeds` | the seed runs of `make bench-seeds` on the fixed RTL |
 | `make hot-mutants` | each mutant of `eco/mutants/` in its own copy, which must fail a run |
-| `make hot-synth`, `make hot-diff`, `make hot-diff-bad` | the fixed RTL through synthesis, and the ECO's logic patch against release 1.2's routed netlist with its checks |
-| `make hot-eco`, `make hot-gds` | the functional ECO on release 1.2's grid database (record H2) |
-| `make hot-full` | release 1.3: the fixed RTL through the whole flow and the grid ECO, with release 1.2's pins |
+| `make hot-place` | release 1.3 through placement, as CI runs it |
+| `make hot-full` | release 1.3: the fixed RTL through the whole flow and the grid ECO, with release 1.2's pins from `eco/hot_pins.def` |
+| `make hot-pins`, `make hot-pins-check` | release 1.2's pins as `eco/hot_pins.def`, from its grid DEF, and the check of the committed copy against it |
 
 Each own check has a `-bad` twin that feeds it a bad input and passes only
 when the check fails (`check-targets-bad`, `scan-shift-bad`, `reset-x-bad`,
@@ -206,10 +226,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `model/` | Murphi models of the pair protocol and the bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, scan, placement and report scripts |
-| `eco/` | the grid ECO of release 1.2, and release 1.3's fix, bench phases, mutants and ECO stages |
+| `eco/` | the grid ECO of release 1.2, and release 1.3's fix, bench phases, mutants, release 1.2's pins for its floorplan, and the functional ECO of record H2 (outside the build) |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of release 1.1, of the grid ECO (release 1.2) and of release 1.3, locked limits and pending items |
+| `signoff/` | sign-off configurations of release 1.1, 1.2 and 1.3, their bump feed points, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review, generated pin order and bus plan |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
