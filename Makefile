@@ -106,8 +106,9 @@ pin-order: $(VIEW_SOURCE)/ackagg.def
 SWEEP_DEF ?= $(RELEASE_OUT)/grid/ackagg.def
 SWEEP_DIR ?= $(RELEASE_OUT)/sweep
 SWEEP_PARALLEL ?= 4
+SWEEP_CORES ?= 3
 ir-sweep: $(SWEEP_DEF)
-	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --config $(SIGNOFF_CONFIG) --parallel $(SWEEP_PARALLEL) --cores 3
+	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --config $(SIGNOFF_CONFIG) --parallel $(SWEEP_PARALLEL) --cores $(SWEEP_CORES)
 
 # feed points of the supply nets at the assumed bump sites, from the layout's
 # M9 straps, with the array at the worst phase of the layout's own sweep;
@@ -231,21 +232,41 @@ OWN_CHECKS := check-floorplan check-targets check-targets-bad $(RELEASE_CHECKS) 
     views-check views-check-bad hold-classes hold-classes-bad \
     bench-seeds bench-seeds-bad equivalence equivalence-bad
 TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
-SWEEP_CHECKS := ir-sweep bump-sites-check
 run_check = if $(MAKE) --no-print-directory $(RELEASE_VARS) $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
-signoff: $(release_layout)
+# The drop sweep runs beside the sign-off once the own checks have ended,
+# two phases at a time, which keeps the memory of both under the machine's
+# 47 GB (the sign-off peaks at about 26 GB, a phase at about 6 GB).
+SIGNOFF_SWEEP_PARALLEL ?= 2
+SIGNOFF_SWEEP_CORES ?= 5
+
+# Release 1.3's own layout and release 1.2's, whose pins it keeps, are built
+# side by side, each by a make of its own at THREADS threads; release 1.2's
+# output goes to $(BUILD)/release_1.2.log.
+release-layouts:
+ifeq ($(RELEASE),1.2)
+	$(MAKE) --no-print-directory $(release_layout)
+else
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory gds grid > $(BUILD)/release_1.2.log 2>&1 & other=$$!; \
+	status=0; $(MAKE) --no-print-directory hot-full hot-bench || status=1; \
+	if ! wait $$other; then tail -30 $(BUILD)/release_1.2.log; echo "release 1.2's layout failed, see $(BUILD)/release_1.2.log"; status=1; fi; \
+	exit $$status
+endif
+
+signoff: release-layouts
 	$(MAKE) --no-print-directory $(RELEASE_VARS) images views pin-order
 	@mkdir -p $(CHECKS_DIR)
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
 	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
+	export SWEEP_PARALLEL=$(SIGNOFF_SWEEP_PARALLEL) SWEEP_CORES=$(SIGNOFF_SWEEP_CORES); $(call run_check,ir-sweep); \
 	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
 	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \
 	wait $$run || status=1; \
-	for check in $(SWEEP_CHECKS); do $(call run_check,$$check); done; \
+	$(call run_check,bump-sites-check); \
 	grep -h '^worst ' $(CHECKS_DIR)/ir-sweep.log; \
 	cat $(CHECKS_DIR)/signoff.log; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff release-layouts
