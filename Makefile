@@ -102,13 +102,17 @@ pin-order: $(VIEW_SOURCE)/ackagg.def
 
 # static drop at 16 phases of the bump array on the release's layout, each a
 # run of the sign-off's ir check with the release's configuration; fails when
-# any phase is over the limit
+# any phase is over the limit. With SWEEP_WHILE set to a process id, only
+# SWEEP_NARROW phases run at a time while that process lives.
 SWEEP_DEF ?= $(RELEASE_OUT)/grid/ackagg.def
 SWEEP_DIR ?= $(RELEASE_OUT)/sweep
 SWEEP_PARALLEL ?= 4
 SWEEP_CORES ?= 3
+SWEEP_NARROW ?= 1
+SWEEP_WHILE ?=
 ir-sweep: $(SWEEP_DEF)
-	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --config $(SIGNOFF_CONFIG) --parallel $(SWEEP_PARALLEL) --cores $(SWEEP_CORES)
+	python3 scripts/ir_sweep.py $(SWEEP_DEF) $(SWEEP_DIR) --config $(SIGNOFF_CONFIG) --parallel $(SWEEP_PARALLEL) --cores $(SWEEP_CORES) \
+	    $(if $(SWEEP_WHILE),--narrow $(SWEEP_NARROW) --while-running $(SWEEP_WHILE))
 
 # feed points of the supply nets at the assumed bump sites, from the layout's
 # M9 straps, with the array at the worst phase of the layout's own sweep;
@@ -235,11 +239,13 @@ TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
 run_check = if $(MAKE) --no-print-directory $(RELEASE_VARS) $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
-# The drop sweep runs beside the sign-off once the own checks have ended,
-# two phases at a time, which keeps the memory of both under the machine's
-# 47 GB (the sign-off peaks at about 26 GB, a phase at about 6 GB).
-SIGNOFF_SWEEP_PARALLEL ?= 2
-SIGNOFF_SWEEP_CORES ?= 5
+# The drop sweep starts with the sign-off. Each phase runs the sign-off's
+# power and ir checks, about half an hour and 9 GB, so two phases run at a
+# time beside the sign-off, which has peaked at 26 GB, and four once it has
+# ended. Should memory still run out, the kernel ends a phase first (it runs
+# again) and the sign-off last.
+SIGNOFF_SWEEP_PARALLEL ?= 4
+SIGNOFF_SWEEP_NARROW ?= 2
 
 # Release 1.3's own layout and release 1.2's, whose pins it keeps, are built
 # side by side, each by a make of its own at THREADS threads; release 1.2's
@@ -259,11 +265,14 @@ signoff: release-layouts
 	$(MAKE) --no-print-directory $(RELEASE_VARS) images views pin-order
 	@mkdir -p $(CHECKS_DIR)
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
+	echo -500 > /proc/$$run/oom_score_adj; \
+	$(MAKE) --no-print-directory $(RELEASE_VARS) ir-sweep SWEEP_PARALLEL=$(SIGNOFF_SWEEP_PARALLEL) \
+	    SWEEP_NARROW=$(SIGNOFF_SWEEP_NARROW) SWEEP_WHILE=$$run > $(CHECKS_DIR)/ir-sweep.log 2>&1 & sweep=$$!; \
 	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
-	export SWEEP_PARALLEL=$(SIGNOFF_SWEEP_PARALLEL) SWEEP_CORES=$(SIGNOFF_SWEEP_CORES); $(call run_check,ir-sweep); \
 	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
 	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \
 	wait $$run || status=1; \
+	if wait $$sweep; then echo "PASS  ir-sweep"; else echo "FAIL  ir-sweep, see $(CHECKS_DIR)/ir-sweep.log"; status=1; fi; \
 	$(call run_check,bump-sites-check); \
 	grep -h '^worst ' $(CHECKS_DIR)/ir-sweep.log; \
 	cat $(CHECKS_DIR)/signoff.log; \

@@ -2,7 +2,7 @@
 """Static drop of one layout at 16 phases of the assumed bump array.
 
 usage: ir_sweep.py LAYOUT.def OUT_DIR [--config CONFIG] [--parallel N] [--cores N]
-                   [--phases DX,DY;...] [--table-only]
+                   [--narrow N --while-running PID] [--phases DX,DY;...] [--table-only]
 
 The array is shifted by 0, 12.5, 25 and 37.5 um in x and in y. For each phase,
 scripts/bump_sites.py writes the feed points under the shifted pads, and the
@@ -15,6 +15,12 @@ Each phase keeps the checksum of the layout it ran on, and a phase of another
 layout counts as one without figures. Once all 16 phases have figures,
 worst.json names the worst phase, the one whose higher rail is highest (the
 first such in the table's order), for scripts/bump_sites.py --sweep.
+
+With --while-running, no more than --narrow phases run at a time while that
+process lives (a zombie counts as ended), and --parallel once it has ended,
+so that the sweep can run beside another large job within the memory. The
+phases' processes are the first that the kernel ends when memory runs out,
+and a phase that ends without a report runs once more.
 """
 
 import argparse
@@ -25,6 +31,8 @@ import pathlib
 import re
 import subprocess
 import sys
+import threading
+import time
 import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -68,10 +76,59 @@ def run_phase(layout, digest, out, config, dx, dy, cores):
         return f"feed points not written: {(sites.stdout + sites.stderr).strip().splitlines()[-1]}"
     phase_config = folder / f"{config.stem}.toml"
     phase_config.write_text(configuration(config, bumps, layout))
-    with open(folder / "signoff.log", "w") as log:
-        subprocess.run(["signoff", "run", str(phase_config), "--only", "ir", "-j", str(cores),
-                        "--out", str(folder / "signoff")], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    # A phase that the kernel ends for want of memory runs once more; its
+    # processes are the first that the kernel ends.
+    for attempt in (1, 2):
+        with open(folder / "signoff.log", "w") as log:
+            subprocess.run(["signoff", "run", str(phase_config), "--only", "ir", "-j", str(cores),
+                            "--out", str(folder / "signoff")], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                           preexec_fn=first_to_end)
+        if (folder / "signoff" / "report.json").is_file():
+            break
+        print(f"phase {phase_name(dx, dy)}: no report after attempt {attempt}", flush=True)
     return None
+
+
+def first_to_end():
+    with open("/proc/self/oom_score_adj", "w") as score:
+        score.write("1000")
+
+
+def alive(pid):
+    """Whether the process runs, a zombie counting as ended."""
+    try:
+        state = pathlib.Path(f"/proc/{pid}/stat").read_text().rsplit(")", 1)[1].split()[0]
+    except (FileNotFoundError, ProcessLookupError, IndexError):
+        return False
+    return state not in ("Z", "X")
+
+
+class Slots:
+    """At most `narrow` phases at a time while `pid` lives, else `wide`."""
+
+    def __init__(self, wide, narrow, pid):
+        self.wide, self.narrow, self.pid = wide, narrow, pid
+        self.running = 0
+        self.changed = threading.Condition()
+
+    def allowed(self):
+        return self.narrow if self.pid and alive(self.pid) else self.wide
+
+    def __enter__(self):
+        with self.changed:
+            while self.running >= self.allowed():
+                self.changed.wait(timeout=30)
+            self.running += 1
+
+    def __exit__(self, *exc):
+        with self.changed:
+            self.running -= 1
+            self.changed.notify_all()
+
+
+def gated_phase(slots, *args):
+    with slots:
+        return run_phase(*args)
 
 
 def read_phase(out, digest, dx, dy):
@@ -115,6 +172,8 @@ def main():
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "signoff/ackagg.toml")
     parser.add_argument("--parallel", type=int, default=4)
     parser.add_argument("--cores", type=int, default=3)
+    parser.add_argument("--narrow", type=int, default=1, help="phases at a time while --while-running lives")
+    parser.add_argument("--while-running", type=int, metavar="PID")
     parser.add_argument("--phases", help="a subset, as DX,DY;DX,DY")
     parser.add_argument("--table-only", action="store_true", help="tabulate the runs already in OUT_DIR")
     args = parser.parse_args()
@@ -135,13 +194,14 @@ def main():
 
     failed_setup = {}
     if not args.table_only:
+        slots = Slots(args.parallel, min(args.narrow, args.parallel), args.while_running)
         with concurrent.futures.ThreadPoolExecutor(args.parallel) as pool:
-            runs = {pool.submit(run_phase, layout, digest, out, args.config.resolve(), dx, dy, args.cores): (dx, dy)
-                    for dx, dy in phases}
+            runs = {pool.submit(gated_phase, slots, layout, digest, out, args.config.resolve(), dx, dy, args.cores):
+                    (dx, dy) for dx, dy in phases}
             for run in concurrent.futures.as_completed(runs):
                 if reason := run.result():
                     failed_setup[runs[run]] = reason
-                print(f"phase {phase_name(*runs[run])} done", flush=True)
+                print(f"phase {phase_name(*runs[run])} done at {time.strftime('%H:%M:%S')}", flush=True)
 
     rows, bad = [], []
     worst = {net: (0.0, None) for net in NETS}
