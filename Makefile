@@ -239,13 +239,13 @@ TIMED_CHECKS := bus-plan bus-plan-bad bus-plan-check bus-plan-check-bad
 run_check = if $(MAKE) --no-print-directory $(RELEASE_VARS) $(1) > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
     else echo "FAIL  $(1), see $(CHECKS_DIR)/$(1).log"; status=1; fi
 
-# The drop sweep starts with the sign-off. Each phase runs the sign-off's
-# power and ir checks, about half an hour and 9 GB, so two phases run at a
-# time beside the sign-off, which has peaked at 26 GB, and four once it has
-# ended. Should memory still run out, the kernel ends a phase first (it runs
-# again) and the sign-off last.
+# The drop sweep starts once the own checks have ended. Each phase runs the
+# sign-off's power and ir checks, about half an hour and up to 9 GB, so one
+# phase runs at a time beside the sign-off, whose processes take up to 30 GB,
+# and four once it has ended. Should memory still run out, the kernel ends a
+# phase first, and the phase runs again.
 SIGNOFF_SWEEP_PARALLEL ?= 4
-SIGNOFF_SWEEP_NARROW ?= 2
+SIGNOFF_SWEEP_NARROW ?= 1
 
 # Release 1.3's own layout and release 1.2's, whose pins it keeps, are built
 # side by side, each by a make of its own at THREADS threads; release 1.2's
@@ -265,10 +265,9 @@ signoff: release-layouts
 	$(MAKE) --no-print-directory $(RELEASE_VARS) images views pin-order
 	@mkdir -p $(CHECKS_DIR)
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(CHECKS_DIR)/signoff.log 2>&1 & run=$$!; \
-	echo -500 > /proc/$$run/oom_score_adj; \
+	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
 	$(MAKE) --no-print-directory $(RELEASE_VARS) ir-sweep SWEEP_PARALLEL=$(SIGNOFF_SWEEP_PARALLEL) \
 	    SWEEP_NARROW=$(SIGNOFF_SWEEP_NARROW) SWEEP_WHILE=$$run > $(CHECKS_DIR)/ir-sweep.log 2>&1 & sweep=$$!; \
-	status=0; for check in $(OWN_CHECKS); do $(call run_check,$$check); done; \
 	while kill -0 $$run 2> /dev/null && ! grep -q -E '^[A-Z]+ +slack ' $(CHECKS_DIR)/signoff.log; do sleep 30; done; \
 	for check in $(TIMED_CHECKS); do $(call run_check,$$check); done; \
 	wait $$run || status=1; \

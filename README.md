@@ -176,7 +176,7 @@ R10 passed.
 | `make equivalence` | the placed netlist against the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make docs` | the documents parse without warnings |
-| `make signoff` | everything below from a clean checkout, release 1.2 and release 1.3, then the whole sign-off of release 1.3's configuration with the own checks on its layout beside it, the drop sweep of that layout beside the sign-off (two phases at a time, four once the sign-off has ended), and the bump check once both have ended; the two releases' layouts are built side by side; `RELEASE=1.2` does the same for release 1.2 with its own configuration and record |
+| `make signoff` | everything below from a clean checkout, release 1.2 and release 1.3, then the whole sign-off of release 1.3's configuration with the own checks on its layout beside it, the drop sweep of that layout beside the sign-off once the own checks have ended (one phase at a time, four once the sign-off has ended), and the bump check once both have ended; the two releases' layouts are built side by side; `RELEASE=1.2` does the same for release 1.2 with its own configuration and record |
 | `make images` | pictures of the routed layout and the congestion map |
 | `make views`, `make views-check` | hand-off views (LEF, timing models, netlist, SPEF, SDC) and their check |
 | `make bus-plan` | the bus plan, `doc/bus_plan.rst`, from the routed layout and the sign-off's timing of it (after a sign-off run) |
