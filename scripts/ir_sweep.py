@@ -20,7 +20,7 @@ With --while-running, no more than --narrow phases run at a time while that
 process lives (a zombie counts as ended), and --parallel once it has ended,
 so that the sweep can run beside another large job within the memory. The
 phases' processes are the first that the kernel ends when memory runs out,
-and a phase that ends without a report runs once more.
+and a phase that ends without both figures runs once more.
 """
 
 import argparse
@@ -76,16 +76,18 @@ def run_phase(layout, digest, out, config, dx, dy, cores):
         return f"feed points not written: {(sites.stdout + sites.stderr).strip().splitlines()[-1]}"
     phase_config = folder / f"{config.stem}.toml"
     phase_config.write_text(configuration(config, bumps, layout))
-    # A phase that the kernel ends for want of memory runs once more; its
-    # processes are the first that the kernel ends.
+    # A phase without both figures, as when the kernel ends one of its tools
+    # for want of memory, runs once more; its processes are the first that
+    # the kernel ends.
     for attempt in (1, 2):
         with open(folder / "signoff.log", "w") as log:
             subprocess.run(["signoff", "run", str(phase_config), "--only", "ir", "-j", str(cores),
                             "--out", str(folder / "signoff")], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
                            preexec_fn=first_to_end)
-        if (folder / "signoff" / "report.json").is_file():
+        figures = read_phase(out, digest, dx, dy)
+        if not isinstance(figures, str):
             break
-        print(f"phase {phase_name(dx, dy)}: no report after attempt {attempt}", flush=True)
+        print(f"phase {phase_name(dx, dy)}: {figures} after attempt {attempt}", flush=True)
     return None
 
 
