@@ -552,6 +552,21 @@ case.
      - Open, not traced.
      - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=12`` (outside
        the twelve runs)
+   * - 53
+     - At twelve banks, with four hot links that the other eleven banks load
+       and one bank sending one record in five to two free links, the
+       bank's buffer can hold entries for two hot links older than its free
+       entry. They take both offers while the buffer holds entries for only
+       one other link, so the pass-over mask stays clear and the free entry
+       waits. Two free entries then hold the credit that the hot links leave,
+       and 1 of 100 free-link acknowledgments is deferred (a probe of bank
+       3's state at the deferral: no credit left, eight entries for links 8
+       to 11, 0 and 1). The specification's rates are for one hot link.
+     - low
+     - Listed, not changed: no new feature beyond the repairs. At eight and
+       seven banks the phase defers none.
+     - ``test=backpressure``, hot-credit phase without holds, with
+       ``+define+ACKAGG_NUM_BANKS=12`` (outside the twelve runs; fails)
 
 Mutants
 =======
@@ -560,37 +575,6 @@ The sign-off's mutant check of run R3 left four mutants alive. The two in the
 M2 prefix AND are now caught, and no input reaches the other two. With the
 changes of run E1 the check catches 29 of 30 and 19 of 20 in control logic,
 and only those two survive.
-
-Release 1.3 has mutants of its own in ``eco/mutants/``, 24 patches of its
-changed logic, from STOP_CAP raised to 6 to the second offer on the first
-one's link. ``make hot-mutants`` runs each in a copy against
-``test=backpressure`` on seed 1, ``test=hazard`` on seeds 1 to 4 and
-``test=reset_axi`` on seed 1. Fourteen are caught. Ten survive, so the
-target fails, and each needs a better test:
-
-- ``granted_link_kept`` and ``taken_ready_inverted`` (the pass-over's count
-  of ready links after the grants): one bank's entry for a hot link while
-  the bank streams to the fifteen other links in turn. The fixed design
-  acknowledges it within 16 cycles and both mutants after about 317.
-- ``pass_over_counts_entries``: the case of row 49, two banks sharing a link
-  that never turns hot while the others keep a hot link busy. The fixed
-  design acknowledges the hot entry after 14 cycles, the mutant after 280.
-- ``no_credit_spare``: the hot-credit phase without its holds, with the bank
-  sending every fifth record to a free link, which brings it to its last
-  credit now that buffers drain two entries a cycle.
-- ``hot_hold_two``: the aligned phase's hot-link rate judged at 0.95, where
-  the fixed design gives 1.000 and the mutant 0.937.
-- ``turn_ignored``: the turn matters only where the entry's period is a
-  multiple of the pairs' alternation, found at 10 and 12 banks (row 46). An
-  aligned phase with three pairs a bank in a 12-bank side build would catch
-  it; the twelve runs at eight banks do not.
-- ``hot_full_low``, ``no_pass_over``, ``push_ready_dropped`` and
-  ``hidden_from_hot``: no input tried at the ports separated them. The stop
-  bit already stops the banks when a skid is full, and in the bench's loads
-  the pass-over mask is set in few buffer-cycles, so a load with entries for
-  three links at once in each buffer and exact latency checks is needed.
-
-These probes ran on a private bench, not in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +617,51 @@ in the cycle after the walk. Two
 ops of one row are therefore never one cycle apart, which the bank pipeline
 model also checks, and the flag only decides the sweep case, where it is 1
 anyway.
+
+Release 1.3 has mutants of its own in ``eco/mutants/``, 24 patches of its
+changed logic, from STOP_CAP raised to 6 to the second offer on the first
+one's link. ``make hot-mutants`` runs each in a copy against
+``test=backpressure`` on seed 1, ``test=hazard`` on seeds 1 to 4 and
+``test=reset_axi`` on seed 1, and fails while any survives. Three phases at
+the end of ``test=backpressure`` and a bound on the aligned phase's rate
+were written for the mutants that survived the bench before them:
+
+- ``no_credit_spare``: the hot-credit phase again without its holds, with one
+  record in five for a free link, which brings the bank to its last credit
+  now that buffers drain two entries a cycle. The mutant defers 2 of 100
+  free-link acknowledgments, the design none.
+- ``granted_link_kept`` and ``taken_ready_inverted`` (the pass-over's count
+  of ready links after the grants): a bank's records for a hot link, one in
+  about 65 at uneven gaps, while it streams to the other fifteen links and
+  three banks load the hot link. The design acknowledges each within 14
+  cycles, both mutants after up to 139 (bound ``MAX_LATENCY`` + 8 = 21).
+- ``pass_over_counts_entries``: the case of row 49, the same records while
+  the bank and a partner send all else to one link that two buffers offer
+  and that never turns hot: 29 cycles, the design 14.
+- ``hot_hold_two``: the aligned phase's hot-link rate, judged at 0.95,
+  is 0.937; the design gives 1.000.
+
+At commit 6aa8bf0, ``make hot-mutants`` ran 12 of the 24 before it was
+stopped for memory beside a sign-off run: nine were caught
+(``arbiter_pointer_released``, ``axi_pin_dropped``, ``granted_link_kept``,
+``hot_hold_two``, ``hot_single_loss``, ``lost_on_every_offer``,
+``no_credit_spare``, ``other_stuck_high``, ``pass_over_counts_entries``) and
+three survived (``hidden_from_hot``, ``hot_full_low``, ``no_pass_over``).
+``taken_ready_inverted`` and ``push_ready_dropped`` ran by hand with
+``+east_only``: the first fails the hot-stream phase, the second passes.
+The other ten (``pending_entry_dropped``, ``push_not_youngest``,
+``second_credit_dropped``, ``second_grant_kept``, ``second_offer_dropped``,
+``second_offer_same_link``, ``space_copy_late``, ``stop_cap_6``,
+``stop_without_hot`` and ``turn_ignored``) were not run at this commit; at
+commit ad3a82c all but ``turn_ignored`` were caught, and ``turn_ignored`` and
+``push_ready_dropped`` passed every run. These five need better tests:
+
+- ``turn_ignored``: the turn matters only where the entry's period is a
+  multiple of the pairs' alternation, found at 10 and 12 banks (row 46). An
+  aligned phase with three pairs a bank in a 12-bank side build would catch
+  it; the twelve runs at eight banks do not.
+- ``hot_full_low``, ``no_pass_over``, ``push_ready_dropped`` and
+  ``hidden_from_hot``: no input tried at the ports separated them. The stop
+  bit already stops the banks when a skid is full, and in the bench's loads
+  the pass-over mask is set in few buffer-cycles, so a load with entries for
+  three links at once in each buffer and exact latency checks is needed.

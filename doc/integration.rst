@@ -226,6 +226,10 @@ Open items
   the free links' acknowledgments are deferred during the holds, because the
   entries emitted before the stop bit keep their banks' credits
   (specification, section Overloaded link).
+- With several hot links at once, a buffer's two offers can both go to
+  older entries for hot links while it holds entries for only one other
+  link. At twelve banks with four hot links, one free-link acknowledgment in
+  a hundred of one bank was deferred (design review, row 53).
 - Release 1.3 has not yet passed a release run, so it is not signed off. Its
   views, pin order and bus plan come from its own layout with ``make views
   pin-order`` under release 1.3's settings (the pins equal release 1.2's).

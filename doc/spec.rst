@@ -752,7 +752,12 @@ deferred on the other links) are derived for eight banks, and the testbench
 measures them at eight banks. At seven banks the first entries alone give
 only about 0.67 a cycle. The testbench's phases with rotating links also run
 at seven and twelve banks (``+define+ACKAGG_NUM_BANKS``), where the hot link
-carries 0.875 and 1.0 a cycle and the other links keep their latency.
+carries 0.875 and 1.0 a cycle and the other links keep their latency. With
+several hot links at once, a buffer's two offers can both go to older entries
+for two hot links while it holds entries for only one other link, which the
+pass-over mask does not cover. At twelve banks with four hot links and one
+record in five of a bank for free links, one of that bank's 100 free-link
+acknowledgments was deferred (design review, row 53).
 
 When every bank's hot records fall in the same cycles and each bank's other
 records go to a link of its own, every buffer offers its hot entry beside its
