@@ -60,26 +60,35 @@ and M8 to M9 kept, which `signoff/ackagg_hot.toml` checks under `[frozen]`.
 The scripts of the functional ECO (`eco/hot_eco.mk`, `eco/hot_link.tcl`,
 `eco/hot_link_steps.tcl`, `eco/hot_link_diff.py`) are no longer used by the
 build or CI; they ran at commit 17bf39a (record H2).
-Release 1.3's implementation and sign-off are run H4
-(`runs/h4_release13_offers.rst`, the RTL of commit f554c48, signed off in the
-working tree and not as a release run): the flow's own timing +7.6 ps setup
-at SS and +9.3 ps hold at FF, and the sign-off's +16.4 ps setup at SS, +20.9
-ps hold at SS and +8.9 ps at FF, 54.8% placed utilization, the drop at
-release 1.2's worst bump phase 2.71% on VDD. Every check of its sign-off that had ended when this was
-written passed, 24 in all; the timing audit and the ir, routing, goals and
-record checks were still running.
+Release 1.3's implementation and sign-off are runs H4
+(`runs/h4_release13_offers.rst`, the RTL of commit f554c48) and H5, the
+same layout rebuilt unchanged on a new machine (grid DEF sha256 bfc6d73b)
+and signed off again with the bench of commit 6aa8bf0. H4: the flow's own
+timing +7.6 ps setup at SS and +9.3 ps hold at FF; the sign-off's +16.4 ps
+setup at SS and +8.9 ps hold at FF, 54.8% placed utilization. H5's partial
+run at commit 6aa8bf0 (`--only bench,size,placement,slack,power,routing
+--record`) passed all six checks with the same slacks and 148.4 mW, and
+renewed those figures in `runs/signoff.csv`, which until then held
+release 1.2's. H5's whole `make signoff SIGNOFF_FLAGS=--record` (a clone of
+commit 0969a17) had, at the time of this commit, every own check passed
+and 21 sign-off checks passed (three N/A) with none failed; the timing audit was still
+running. Its drop sweep of release 1.3's layout, one phase at a time beside
+the sign-off, had figures for six of the 16 phases: the highest, 2.99% on
+VDD at the shift (0, 25) um, is above the 2.71% at release 1.2's worst
+phase (25, 25), where the committed feed points still lie, and 0.01 points
+under the limit.
 
 Release 1.3 is **not signed off** yet: its clean-clone `make signoff` with
 the release bars has not run, and it is not tagged. Still open, and listed
 under Open items in the integration notes: with three or four links held at
 once the free links' acknowledgments are deferred up to 10% during the holds
 (review row 48), a hot mark that lapses while the banks still send can
-defer an acknowledgment at seven banks (row 50, listed), and one record at
-twelve banks takes 16 cycles (row 52, not traced).
-Ten of the 24 own mutants of `eco/mutants/` survive `make hot-mutants` and
-need better tests (design review, Mutants). The drop sweep of release 1.3's
-layout has not run, so its feed points are still those of release 1.2's
-worst phase (25, 25), which `make signoff` would confirm or replace.
+defer an acknowledgment at seven banks (row 50, listed), one record at
+twelve banks takes 16 cycles (row 52, not traced), and at twelve banks with
+four hot links one free-link acknowledgment in a hundred was deferred
+(row 53). Five of the 24 own mutants of `eco/mutants/` need better tests;
+`make hot-mutants` ran 12 of them at commit 6aa8bf0 before it was stopped
+for memory (design review, Mutants).
 Every timing and power figure that touches
 the register file rests on its typical-only view and Liberty power and is an
 estimate, and the register file has no layout, so DRC and LVS read it as its
