@@ -182,6 +182,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations; drop 2.71% (VDD) at phase (25, 25); 24 checks of the sign-off passed, the timing audit, ir, routing, goals and record had not ended
      - 54.8% placed, 56.9% routed, 128,103 cells from synthesis
+   * - H5, record H5
+     - 6aa8bf0 (record run), 0969a17 (whole run), in a clone; H4's layout rebuilt unchanged
+     - release 1.3: six sign-off checks with ``--record``; then ``make signoff SIGNOFF_FLAGS=--record``, stopped after 4 h 4 min in the timing audit; the drop sweep of release 1.3's layout
+     - +16.4 (sign-off)
+     - 0
+     - +8.9 fast (sign-off)
+     - 0
+     - every own check and 21 sign-off checks passed (drc, lvs and slack among them), none failed; no verdict; sweep in the record
+     - 54.8% placed, 56.9% routed, 128,087 cells from synthesis
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

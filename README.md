@@ -69,14 +69,18 @@ setup at SS and +8.9 ps hold at FF, 54.8% placed utilization. H5's partial
 run at commit 6aa8bf0 (`--only bench,size,placement,slack,power,routing
 --record`) passed all six checks with the same slacks and 148.4 mW, and
 renewed those figures in `runs/signoff.csv`, which until then held
-release 1.2's. H5's whole `make signoff SIGNOFF_FLAGS=--record` (a clone of
-commit 0969a17) had, at the time of this commit, every own check passed
-and 21 sign-off checks passed (three N/A) with none failed; the timing audit was still
-running. Its drop sweep of release 1.3's layout, one phase at a time beside
-the sign-off, had figures for six of the 16 phases: the highest, 2.99% on
-VDD at the shift (0, 25) um, is above the 2.71% at release 1.2's worst
-phase (25, 25), where the committed feed points still lie, and 0.01 points
-under the limit.
+release 1.2's. H5's whole `make signoff SIGNOFF_FLAGS=--record` (a clone of commit
+0969a17) passed every own check and 21 sign-off checks (three N/A) with
+none failed, and was stopped after 4 h 4 min in the timing audit, which on
+this layout runs about six hours; it has no verdict and wrote no record.
+**Release 1.3's layout misses the drop limit**: H5's sweep of its 16 bump
+phases (`runs/h5_release13_record.rst`) reads 3.20% on VSS and 3.01% on VDD at the shift (37.5, 25) um and 3.08% on VSS at (25, 25), over the 3% limit, and at most 3.00% at the other 14 phases (best 2.00% and 2.23%). The worst
+points are clock buffers at the core's upper edge (leaf buffer
+`clkbuf_leaf_15_g_bank_1__u_bank__01259_` at (122.3, 120.4) um and the
+banks' macro clock buffers), farthest from the bump rows at those phases.
+The feed points (`signoff/ackagg_hot.bumps.toml`) are now the layout's own
+worst phase, so the sign-off's ir check fails there until the layout
+changes.
 
 Release 1.3 is **not signed off** yet: its clean-clone `make signoff` with
 the release bars has not run, and it is not tagged. Still open, and listed
@@ -146,8 +150,8 @@ scan netlist fills 47.9% of it).
 | Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 0.989 (random), 1.000 (aligned) | H4, sign-off bench | f554c48 |
 | Release 1.3: after a four-cycle hold on shared links | within 13 cycles, none deferred | 12 cycles, 0% | H4, sign-off bench | f554c48 |
 | Release 1.3: timing | met | +16.4 ps setup (SS), +8.9 ps hold (FF), +4.49 ns shift setup | H4, sign-off slack | f554c48 |
-| Release 1.3: utilization, drop | from 48%; at most 3% | 54.8% placed, 56.9% routed; 2.71% (VDD) at release 1.2's worst bump phase, no sweep yet | H4 | f554c48 |
-| Release 1.3: sign-off | SIGNOFF PASS | 24 checks passed; the timing audit, ir, routing, goals and record had not ended; no release run | H4 | f554c48 |
+| Release 1.3: utilization, drop | from 48%; at most 3% | 54.8% placed, 56.9% routed; over 3% at 2 of 16 bump phases: 3.20% (VSS) and 3.01% (VDD) at the worst, (37.5, 25) um; 3.08% (VSS) at (25, 25) | H4; H5, `ir_sweep.py` | f554c48; 0969a17 |
+| Release 1.3: sign-off | SIGNOFF PASS | every own check and 21 sign-off checks passed, none failed; stopped in the timing audit (about six hours on this layout), so no verdict; no release run | H5 | 0969a17 |
 
 The first rows are release 1.2's, the last seven release 1.3's. The bench figures are the sign-off command's (R10, H4). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
