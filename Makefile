@@ -31,7 +31,7 @@ else
 SIGNOFF_CONFIG ?= signoff/ackagg_hot.toml
 release_layout = gds grid hot-full hot-bench
 RELEASE_OUT = $(HOT)/full/ackagg
-RELEASE_VARS = BUILD=$(HOT)/full HOT=$(HOT) RTL_DIR=$(HOT)/src/rtl SIM_DIR=$(HOT)/src/sim SIM_SRC=$(HOT)/src \
+RELEASE_VARS = BUILD=$(HOT)/full HOT=$(HOT) RTL_DIR=$(HOT)/src/rtl $(HOT_FLOW_VARS) SIM_DIR=$(HOT)/src/sim SIM_SRC=$(HOT)/src \
     SIM_FLAGS='$(HOT_BENCH_FLAGS)' BUS_PLAN_SIGNOFF=$(SIGNOFF_OUT) BUS_CHECK_SIGNOFF=$(SIGNOFF_OUT) \
     SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) HOT_PIN_SOURCE=$(OUT)/grid/ackagg.def
 RELEASE_CHECKS = hot-pins-check

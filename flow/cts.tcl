@@ -123,6 +123,15 @@ proc branch_nets {x y {count 4}} {
     dict values $branch
 }
 
+# Release 1.3 (make hot-full) sets MACRO_TAP_STAGGER to lower each state
+# macro's tap by that many um. The two taps of a column draw about 48 uA each,
+# and at the pin height they shared one channel rail pair, which has a single
+# stack up to M8. That row set the worst static drop of the band.
+set macro_tap_stagger 0
+if {[info exists ::env(MACRO_TAP_STAGGER)] && $::env(MACRO_TAP_STAGGER) ne ""} {
+    set macro_tap_stagger $::env(MACRO_TAP_STAGGER)
+}
+
 set macro_taps {}
 foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     set term [$inst findITerm [lindex $macro_clock_pins 0]]
@@ -132,8 +141,9 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
     set box [$inst getBBox]
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -1 : 1}]
     set tap_x [expr {$pin_x + $side * $macro_tap_offset}]
+    set tap_y [expr {$side < 0 ? $pin_y - $macro_tap_stagger : $pin_y}]
     set aim [expr {$core_mean - $macro_lead - $macro_tap_delay}]
-    set net [lindex [lsort -real -index 1 [lmap entry [branch_nets $tap_x $pin_y] {
+    set net [lindex [lsort -real -index 1 [lmap entry [branch_nets $tap_x $tap_y] {
         list [lindex $entry 0] [expr {abs([lindex $entry 1] - $aim)}]
     }]] 0 0]
     set pins {}
@@ -142,12 +152,12 @@ foreach inst [lsort -unique [lmap entry $macro_clocks { lindex $entry 0 }]] {
         lappend pins "[$inst getName]/$pin"
     }
     set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
-    insert_buffer -buffer_cell $macro_tap_cell -load_pins $pins -location [list $tap_x $pin_y] \
+    insert_buffer -buffer_cell $macro_tap_cell -load_pins $pins -location [list $tap_x $tap_y] \
         -buffer_name clock_macro_$name -net_name clock_macro_$name
     set tap [net_driver [[$inst findITerm [lindex $macro_clock_pins 0]] getNet]]
-    insert_buffer -buffer_cell $macro_tap_cell -load_pins [list "[$tap getName]/A"] -location [list $tap_x $pin_y] \
+    insert_buffer -buffer_cell $macro_tap_cell -load_pins [list "[$tap getName]/A"] -location [list $tap_x $tap_y] \
         -buffer_name clock_macro_feed_$name -net_name clock_macro_feed_$name
-    lappend macro_taps [list $inst $tap_x $pin_y [net_driver [[$tap findITerm A] getNet]]]
+    lappend macro_taps [list $inst $tap_x $tap_y [net_driver [[$tap findITerm A] getNet]]]
 }
 detailed_placement
 estimate_parasitics -placement

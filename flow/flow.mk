@@ -60,8 +60,13 @@ $(OUT)/floorplan/stamp: $(OUT)/synth/ackagg.v FORCE
 $(OUT)/place/stamp: $(OUT)/floorplan/ackagg.odb FORCE
 	$(call stamp,$(place_inputs),)
 
+# Release 1.3 lowers the state macros' clock taps (eco/hot_link.mk). The
+# setting enters the stamp only when set, so release 1.2's stamp stays as it was.
+MACRO_TAP_STAGGER ?=
+export MACRO_TAP_STAGGER
+
 $(OUT)/cts/stamp: $(OUT)/place/ackagg.odb FORCE
-	$(call stamp,$(cts_inputs),)
+	$(call stamp,$(cts_inputs),$(if $(MACRO_TAP_STAGGER),MACRO_TAP_STAGGER=$(MACRO_TAP_STAGGER)))
 
 $(OUT)/grt/stamp: $(OUT)/cts/ackagg.odb FORCE
 	$(call stamp,$(grt_inputs),)
