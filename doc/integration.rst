@@ -233,10 +233,12 @@ Open items
 - Release 1.3 has not yet passed a release run, so it is not signed off. Its
   views, pin order and bus plan come from its own layout with ``make views
   pin-order`` under release 1.3's settings (the pins equal release 1.2's).
-- Release 1.3's layout misses the static drop limit of 3% at some phases of
-  the bump array (run H5): the worst points are clock buffers at the core's
-  upper edge. The array's phase therefore matters for release 1.3 until its
-  layout changes; release 1.2 meets the limit at every phase.
+- Release 1.3's layout missed the static drop limit of 3% at two phases of
+  the bump array (run H5), where two macro clock buffers shared one rail row
+  at the core's upper edge. With the state macros' buffers placed lower (run
+  H6) the 14 phases swept read at most 2.93%, at the
+  register files' own supply points as in release 1.2. Phases (37.5, 0) and
+  (37.5, 37.5) of the new layout are still to be swept.
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over

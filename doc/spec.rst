@@ -1182,6 +1182,13 @@ in the macros and 52 mW in the logic. With the grid ECO of release 1.2 the
 drop lies between 2.00% and 2.90% on VDD and between 2.20% and 2.93% on VSS
 over 16 phases of the bump array (trial G10).
 
+A rail row of a bank channel is about 4.9 µm long and reaches M8 through a
+single stack, so a cell that draws much current should not share its row
+with another. Each macro's clock buffer (BUFx12f, about 48 µA) stands 2 µm
+into the channel. In release 1.2 it stands at the height of the macro's
+clock pins, where the window and state macros' buffers can share a row. In
+release 1.3 the state macro's buffer stands 2.16 µm lower (run H6).
+
 Threshold voltage
 -----------------
 

@@ -191,6 +191,15 @@ typical-only view are estimates.
      - 0
      - every own check and 21 sign-off checks passed (drc, lvs and slack among them), none failed; no verdict; sweep in the record
      - 54.8% placed, 56.9% routed, 128,087 cells from synthesis
+   * - H6, record H6
+     - the commit that lowers the state macros' clock taps, in a clone
+     - release 1.3 through the whole flow and the grid ECO with the taps lowered; drop sweep at 14 of the 16 phases; release 1.2 rebuilt bit for bit
+     - +8.0 (flow's timing)
+     - 0
+     - +22.4 slow, +9.7 fast (flow's timing)
+     - 0
+     - 0 router violations; drop at most 2.66% (VDD) and 2.93% (VSS) over those phases
+     - 58% (flow's report), 25,867 um2 of cells
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

@@ -73,14 +73,20 @@ release 1.2's. H5's whole `make signoff SIGNOFF_FLAGS=--record` (a clone of comm
 0969a17) passed every own check and 21 sign-off checks (three N/A) with
 none failed, and was stopped after 4 h 4 min in the timing audit, which on
 this layout runs about six hours; it has no verdict and wrote no record.
-**Release 1.3's layout misses the drop limit**: H5's sweep of its 16 bump
-phases (`runs/h5_release13_record.rst`) reads 3.20% on VSS and 3.01% on VDD at the shift (37.5, 25) um and 3.08% on VSS at (25, 25), over the 3% limit, and at most 3.00% at the other 14 phases (best 2.00% and 2.23%). The worst
-points are clock buffers at the core's upper edge (leaf buffer
-`clkbuf_leaf_15_g_bank_1__u_bank__01259_` at (122.3, 120.4) um and the
-banks' macro clock buffers), farthest from the bump rows at those phases.
-The feed points (`signoff/ackagg_hot.bumps.toml`) are now the layout's own
-worst phase, so the sign-off's ir check fails there until the layout
-changes.
+H5's sweep of its 16 bump phases (`runs/h5_release13_record.rst`) read
+3.20% on VSS and 3.01% on VDD at the shift (37.5, 25) um and 3.08% on VSS at
+(25, 25), over the 3% limit. Both macro clock taps of a bank column stood
+on one channel rail row at the core's upper edge, whose single stack carried
+120 uA. Run H6 (`runs/h6_release13_drop.rst`) places each state macro's tap
+2.16 um below its pins in release 1.3 alone (`MACRO_TAP_STAGGER`, passed by
+`eco/hot_link.mk`), which gives the grid DEF sha256 fbf8ec86 with +8.0 ps
+setup at SS and +9.7 ps hold at FF in the flow's timing, and release 1.2
+still rebuilds bit for bit. Over the 14 phases swept, the four with the rows
+at 25 um among them, the drop is now at most 2.66% on VDD and 2.93% on VSS.
+The worst VSS points are the register files' own supply points, which the
+mend left as they were, and release 1.2's sweep also reads 2.93% on VSS.
+The feed points (`signoff/ackagg_hot.bumps.toml`) are still those of H5's
+worst phase, since the new layout's sweep is not whole.
 
 Release 1.3 is **not signed off** yet: its clean-clone `make signoff` with
 the release bars has not run, and it is not tagged. Still open, and listed
