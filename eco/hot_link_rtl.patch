@@ -1,7 +1,15 @@
 diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 --- a/rtl/ackagg.v
 +++ b/rtl/ackagg.v
-@@ -147,13 +147,18 @@
+@@ -49,6 +49,7 @@
+     localparam ACK_W = PAIR_W + 24;
+     localparam OP_W = 2 + 7 + 24 + 8;
+     localparam LINKS = 16;
++    localparam EAST_DEPTH = 12;
+ 
+     // clocks and resets
+     input clk;
+@@ -147,13 +148,19 @@
      wire [64*NUM_BANKS-1:0] cmd_window;
  
      // east side
@@ -13,6 +21,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +    wire [2*NUM_BANKS-1:0] prop_valid;
 +    wire [8*NUM_BANKS-1:0] prop_link;
 +    wire [2*ACK_W*NUM_BANKS-1:0] prop_ack;
++    wire [2*LINKS*NUM_BANKS-1:0] prop_request;
 +    wire [2*NUM_BANKS*LINKS-1:0] link_grant;
 +    reg [2*NUM_BANKS-1:0] prop_grant;
      wire [LINKS-1:0] link_space;
@@ -25,7 +34,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
      wire [LINKS-1:0] push_valid;
      wire [LINKS*ACK_W-1:0] push_ack;
  
-@@ -277,12 +282,30 @@
+@@ -277,12 +284,30 @@
              wire [23:0] ack_seq;
              wire ret_valid;
              wire [4+ACK_W-1:0] ret_data;
@@ -42,8 +51,8 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              wire stop_valid;
              wire [LINKS-1:0] stop;
 +            wire [LINKS-1:0] hot;
-+            wire [7:0] entry_valid;
-+            wire [31:0] entry_link;
++            wire [EAST_DEPTH-1:0] entry_valid;
++            wire [4*EAST_DEPTH-1:0] entry_link;
 +            wire [LINKS-1:0] space_offered;
 +
 +            // A copy of the links' space bits for this bank's east buffer.
@@ -60,7 +69,17 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
  
              ackagg_bank_arbiter #(
                  .NUM_BANKS(NUM_BANKS),
-@@ -346,6 +369,7 @@
+@@ -326,7 +351,8 @@
+ 
+             ackagg_bank #(
+                 .NUM_BANKS(NUM_BANKS),
+-                .BANK(bank)
++                .BANK(bank),
++                .EAST_DEPTH(EAST_DEPTH)
+             ) u_bank (
+                 .clk(clk),
+                 .rst(rst_bank[bank]),
+@@ -346,6 +372,7 @@
                  .credit_valid(credit_valid),
                  .credit_link(credit_link),
                  .stop(stop),
@@ -68,7 +87,17 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
                  .init_done(bank_init_done[bank]),
                  .ev_record(ev_record[bank]),
                  .ev_duplicate(ev_duplicate[bank]),
-@@ -378,50 +402,73 @@
+@@ -370,7 +397,8 @@
+             );
+ 
+             ackagg_east_buffer #(
+-                .NUM_BANKS(NUM_BANKS)
++                .NUM_BANKS(NUM_BANKS),
++                .DEPTH(EAST_DEPTH)
+             ) u_east_buffer (
+                 .clk(clk),
+                 .rst(rst_east),
+@@ -378,71 +406,117 @@
                  .push_valid(ret_valid),
                  .push_link(ret_data[4+ACK_W-1 -: 4]),
                  .push_ack(ret_data[ACK_W-1:0]),
@@ -81,6 +110,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +                .prop_valid(prop_valid[2*bank +: 2]),
 +                .prop_link(prop_link[8*bank +: 8]),
 +                .prop_ack(prop_ack[2*ACK_W*bank +: 2*ACK_W]),
++                .prop_request(prop_request[2*LINKS*bank +: 2*LINKS]),
 +                .prop_grant(prop_grant[2*bank +: 2]),
                  .credit_valid(east_credit_valid),
 -                .credit_link(east_credit_link)
@@ -89,7 +119,9 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +                .entry_link(entry_link)
 +            );
 +
-+            ackagg_pass_over u_pass_over (
++            ackagg_pass_over #(
++                .DEPTH(EAST_DEPTH)
++            ) u_pass_over (
 +                .clk(clk),
 +                .rst(rst_east),
 +                .push_valid(ret_valid),
@@ -161,9 +193,27 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              end
          end
      end
-@@ -438,11 +485,24 @@
-                 .prop_valid(prop_valid),
-                 .prop_link(prop_link),
+ 
+     genvar link;
++    genvar ask;
+     generate
+         for (link = 0; link < LINKS; link = link + 1) begin : g_link
++            // the offers that ask this link, two for each buffer
++            wire [2*NUM_BANKS-1:0] link_asks;
++
++            for (ask = 0; ask < 2 * NUM_BANKS; ask = ask + 1) begin : g_ask
++                assign link_asks[ask] = prop_request[LINKS*ask + link];
++            end
++
+             ackagg_link_arbiter #(
+                 .NUM_BANKS(NUM_BANKS),
+                 .LINK(link)
+             ) u_link_arbiter (
+                 .clk(clk),
+                 .rst(rst_east),
+-                .prop_valid(prop_valid),
+-                .prop_link(prop_link),
++                .asks(link_asks),
                  .prop_ack(prop_ack),
 -                .grant(link_grant[NUM_BANKS*link +: NUM_BANKS]),
 +                .grant(link_grant[2*NUM_BANKS*link +: 2*NUM_BANKS]),
@@ -187,7 +237,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              ackagg_egress_link #(
                  .NUM_BANKS(NUM_BANKS)
              ) u_egress (
-@@ -455,6 +515,7 @@
+@@ -455,6 +529,7 @@
                  .out_valid(out_valid[link]),
                  .out_ack(out_ack[ACK_W*link +: ACK_W]),
                  .space(link_space[link]),
@@ -218,7 +268,15 @@ diff -ruN a/rtl/ackagg_axi_slave.v b/rtl/ackagg_axi_slave.v
 diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 --- a/rtl/ackagg_bank.v
 +++ b/rtl/ackagg_bank.v
-@@ -25,9 +25,10 @@
+@@ -8,6 +8,7 @@
+ module ackagg_bank #(
+     parameter NUM_BANKS = 8,
+     parameter BANK = 0,
++    parameter EAST_DEPTH = 12,
+     parameter PAIR_W = (NUM_BANKS <= 8) ? 10 : $clog2(128 * NUM_BANKS)
+ ) (
+     input                   clk,
+@@ -25,9 +26,10 @@
      output reg [3:0]        ack_link,
      output reg [PAIR_W-1:0] ack_pair,
      output reg [23:0]       ack_seq,
@@ -231,11 +289,13 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
      output reg              init_done,
      output reg              ev_record,
      output reg              ev_duplicate,
-@@ -40,6 +41,7 @@
+@@ -38,8 +40,8 @@
+     output [63:0]           cmd_window
+ );
  
-     localparam EAST_DEPTH = 8;
+-    localparam EAST_DEPTH = 8;
      localparam LINK_CAP = 6;
-+    localparam STOP_CAP = 2;
++    localparam STOP_CAP = 3;
  
      localparam KIND_RECORD = 2'd0;
      localparam KIND_OPEN = 2'd1;
@@ -248,7 +308,7 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 +    wire [15:0] link_open_pending;
 +    wire [15:0] link_turn_blocked;
 +
-+    // turn for the second entry of a hot link
++    // turn for the last entry of a hot link
 +    reg       turn_held;
 +    reg [6:0] turn_row;
 +    reg [3:0] turn_link;
@@ -263,13 +323,13 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
              wire [3:0] outstanding = {1'b0, link_count[link]} + {3'd0, pending};
 -            assign link_open[link] = ~stop[link] & (outstanding < LINK_CAP);
 +            wire second_taken = turn_other & (turn_link == link);
-+            wire second_reserved = (outstanding == 4'd1) & second_taken;
++            wire second_reserved = (outstanding == STOP_CAP - 1) & second_taken;
 +
-+            // A held link gets nothing more. A hot link gets one entry, and a
-+            // second one for a pair that is already pending. While another
-+            // pair of the bank holds the turn for the link, the second entry
-+            // waits for that pair, so the pairs of the link take turns in the
-+            // order of their records. A hot link never gets the last credit.
++            // A held link gets nothing more. A hot link gets one entry, and
++            // two more for pairs that are already pending. While another pair
++            // of the bank holds the turn for the link, the last entry waits
++            // for that pair, so the pairs of the link take turns in the order
++            // of their records. A hot link never gets the last credit.
 +            assign link_open[link] = ~stop[link] & (hot[link] ? (outstanding == 4'd0) & credit_spare : (outstanding < LINK_CAP));
 +            assign link_open_pending[link] = ~stop[link] & (hot[link] ? (outstanding < STOP_CAP) & ~second_reserved & credit_spare : (outstanding < LINK_CAP));
 +            assign link_turn_blocked[link] = ~stop[link] & hot[link] & second_reserved & credit_spare;
@@ -303,7 +363,7 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 +    // The turn goes to the first pair of a hot link that the bank defers
 +    // while no turn is held. It is given up once that pair is no longer
 +    // deferred for the link, when the link cools, and at the eighth other
-+    // deferred pair refused while the second entry is free, so that a pair
++    // deferred pair refused while the last entry is free, so that a pair
 +    // whose records have stopped does not keep the entry.
 +    wire result_pending = result_state[59];
 +    wire result_may_emit = result_kind == KIND_RECORD || result_kind == KIND_SWEEP;
@@ -378,7 +438,7 @@ diff -ruN a/rtl/ackagg_bank_advance.v b/rtl/ackagg_bank_advance.v
 diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 --- a/rtl/ackagg_east_buffer.v
 +++ b/rtl/ackagg_east_buffer.v
-@@ -1,28 +1,33 @@
+@@ -1,132 +1,265 @@
  // East buffer at the end of one return bus
  //
 -// Eight entries of {link, ack} kept in arrival order, position 0 oldest.
@@ -386,7 +446,7 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 -// held link only parks its own entries while the others keep moving. When
 -// the link arbiter takes the offer the entry is removed, the younger ones
 -// close the gap, and the link goes back to the bank as a credit.
-+// Eight slots of {link, ack}. A push takes the lowest free slot and an age
++// Twelve slots of {link, ack}. A push takes the lowest free slot and an age
 +// matrix keeps the order of arrival, so entries never move and a slot's
 +// register is written only by the push. Every cycle we offer two entries: the
 +// oldest one whose egress link has room, and the oldest one after it for
@@ -397,7 +457,9 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
  module ackagg_east_buffer #(
      parameter NUM_BANKS = 8,
      parameter PAIR_W = (NUM_BANKS <= 8) ? 10 : $clog2(128 * NUM_BANKS),
-     parameter ACK_W = PAIR_W + 24
+-    parameter ACK_W = PAIR_W + 24
++    parameter ACK_W = PAIR_W + 24,
++    parameter DEPTH = 12
  ) (
 -    input              clk,
 -    input              rst,
@@ -422,15 +484,16 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 +    output [1:0]         prop_valid,
 +    output [7:0]         prop_link,
 +    output [2*ACK_W-1:0] prop_ack,
++    output [31:0]        prop_request,
 +    input  [1:0]         prop_grant,
 +    output reg [1:0]     credit_valid,
 +    output reg [7:0]     credit_link,
-+    output [7:0]         entry_valid,
-+    output [31:0]        entry_link
++    output [DEPTH-1:0]   entry_valid,
++    output [4*DEPTH-1:0] entry_link
  );
  
-     localparam DEPTH = 8;
-@@ -30,103 +35,148 @@
+-    localparam DEPTH = 8;
+     localparam WORD_W = 4 + ACK_W;
  
      reg  [DEPTH-1:0]        valid;
      wire [DEPTH*WORD_W-1:0] words;
@@ -452,8 +515,44 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 +    wire [DEPTH-1:0]        push_slot;
 +    wire [DEPTH-1:0]        first;
 +    wire [DEPTH-1:0]        second;
-+    wire [DEPTH-1:0]        mixed;
++    wire [DEPTH-1:0]        next_in_link;
++    wire [DEPTH-1:0]        head_next;
 +    wire [DEPTH*DEPTH-1:0]  older;
++
++    // Heads: the oldest entry of each link in the buffer. Only heads are
++    // offered, so the two offers always name two links and the second offer
++    // needs no compare of links on the late path.
++    reg [DEPTH-1:0] head;
++    wire [DEPTH-1:0] push_link_entries;
++    wire             push_head;
++
++    // at least two bits set, in groups of four so that it stays shallow
++    localparam GROUPS = (DEPTH + 3) / 4;
++
++    function automatic several(input [DEPTH-1:0] bits);
++        reg [4*GROUPS-1:0] padded;
++        reg [GROUPS-1:0]   any_in;
++        reg [GROUPS-1:0]   two_in;
++        reg                two_groups;
++        integer g;
++        integer a;
++        integer b;
++        begin
++            padded = {{(4*GROUPS-DEPTH){1'b0}}, bits};
++            two_groups = 1'b0;
++            for (g = 0; g < GROUPS; g = g + 1) begin
++                any_in[g] = |padded[4*g +: 4];
++                two_in[g] = 1'b0;
++                for (a = 0; a < 4; a = a + 1)
++                    for (b = a + 1; b < 4; b = b + 1)
++                        two_in[g] = two_in[g] | (padded[4*g + a] & padded[4*g + b]);
++            end
++            for (a = 0; a < GROUPS; a = a + 1)
++                for (b = a + 1; b < GROUPS; b = b + 1)
++                    two_groups = two_groups | (any_in[a] & any_in[b]);
++            several = (|two_in) | two_groups;
++        end
++    endfunction
 +
 +    // Age matrix: ahead[i][j], for i < j, is set while slot i is older than
 +    // slot j. A push makes its slot younger than every other.
@@ -522,23 +621,11 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 -                assign first_free = ~valid_ext[i];
 -            end else begin : g_body
 -                assign first_free = ~valid_ext[i] & valid_ext[i-1];
-+            for (j = 0; j < DEPTH; j = j + 1) begin : g_compare
-+                assign other_link[j] = (links[4*j +: 4] != links[4*i +: 4]);
-             end
+-            end
 -            assign load_push[i] = push_valid & (prop_grant ? last_valid : first_free);
- 
+-
 -            assign valid_next[i] = load_push[i] | (shift[i] ? valid_ext[i+1] : valid_ext[i]);
-+            // First offer: no older entry is eligible.
-+            assign eligible[i] = valid[i] & link_space[links[4*i +: 4]];
-+            assign first[i] = eligible[i] & ~|(eligible & elders);
-+
-+            // Second offer: older eligible entries exist, none has this
-+            // entry's link, and they all share one link, which holds when
-+            // none of them sees an older eligible entry of another link.
-+            assign mixed[i] = eligible[i] & |(eligible & elders & other_link);
-+            assign second[i] = eligible[i] & |(eligible & elders) & ~|(eligible & elders & ~other_link)
-+                             & ~|(mixed & elders);
- 
+-
 -            // entry storage
 -            if (i == DEPTH - 1) begin : g_tail
 -                assign enable = load_push[i];
@@ -546,10 +633,34 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 -            end else begin : g_move
 -                assign enable = load_push[i] | (shift[i] & valid_ext[i+1]);
 -                assign word_next = load_push[i] ? push_word : words[(i+1)*WORD_W +: WORD_W];
--            end
++            for (j = 0; j < DEPTH; j = j + 1) begin : g_compare
++                assign other_link[j] = (links[4*j +: 4] != links[4*i +: 4]);
+             end
+ 
++            // The first offer has no older eligible head, the second
++            // exactly one.
++            wire [DEPTH-1:0] eligible_elders;
++            assign eligible[i] = head[i] & link_space[links[4*i +: 4]];
++            assign eligible_elders = eligible & elders;
++            assign first[i] = eligible[i] & ~|eligible_elders;
++            assign second[i] = eligible[i] & |eligible_elders & ~several(eligible_elders);
++
++            // A slot turns head when the older entry of its link leaves. At
++            // most one entry of a link leaves in a cycle, because the two
++            // offers name two links. The cases are prepared from the offers
++            // and the grants select, as they arrive late.
++            wire [DEPTH-1:0] link_elders;
++            wire             leaves;
++            wire             elder_leaves;
++            assign link_elders = valid & elders & ~other_link;
++            assign next_in_link[i] = valid[i] & |link_elders & ~several(link_elders);
++            assign leaves = (prop_grant[0] & first[i]) | (prop_grant[1] & second[i]);
++            assign elder_leaves = (prop_grant[0] & |(first & link_elders)) | (prop_grant[1] & |(second & link_elders));
++            assign head_next[i] = (head[i] & ~leaves) | (next_in_link[i] & elder_leaves) | (push_slot[i] & push_valid & push_head);
++
 +            // storage, written only by a push
 +            assign load = push_valid & push_slot[i];
- 
++
              ackagg_clock_gate u_entry_gate (
                  .clk         (clk),
 -                .enable      (enable),
@@ -582,18 +693,54 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 +        for (n = 0; n < DEPTH; n = n + 1) begin
 +            first_word = first_word | ({WORD_W{first[n]}} & words[n*WORD_W +: WORD_W]);
 +            second_word = second_word | ({WORD_W{second[n]}} & words[n*WORD_W +: WORD_W]);
-         end
-     end
- 
--    assign prop_valid = eligible_seen[DEPTH];
--    assign prop_link = prop_word[WORD_W-1 -: 4];
--    assign prop_ack = prop_word[ACK_W-1:0];
++        end
++    end
++
++    // The offers' requests by link, decoded from the slots, so that a link
++    // arbiter needs no compare of the offered link on its path.
++    wire [15:0] first_request;
++    wire [15:0] second_request;
++    genvar l;
++
++    generate
++        for (l = 0; l < 16; l = l + 1) begin : g_request
++            wire [DEPTH-1:0] on_link;
++            for (j = 0; j < DEPTH; j = j + 1) begin : g_slot
++                assign on_link[j] = (links[4*j +: 4] == l);
++            end
++            assign first_request[l] = |(first & on_link);
++            assign second_request[l] = |(second & on_link);
++        end
++    endgenerate
++
++    assign prop_request = {second_request, first_request};
 +    assign prop_valid = {|second, |eligible};
 +    assign prop_link = {second_word[WORD_W-1 -: 4], first_word[WORD_W-1 -: 4]};
 +    assign prop_ack = {second_word[ACK_W-1:0], first_word[ACK_W-1:0]};
 +
 +    assign entry_valid = valid;
 +
++    // A pushed entry is a head when no entry of its link stays.
++    generate
++        for (i = 0; i < DEPTH; i = i + 1) begin : g_push_link
++            assign push_link_entries[i] = valid[i] & (links[4*i +: 4] == push_link);
+         end
++    endgenerate
++
++    assign push_head = ~|push_link_entries
++                     | (~several(push_link_entries)
++                        & ((prop_grant[0] & |(first & push_link_entries)) | (prop_grant[1] & |(second & push_link_entries))));
++
++    always @(posedge clk) begin
++        if (rst)
++            head <= {DEPTH{1'b0}};
++        else
++            head <= head_next;
+     end
+ 
+-    assign prop_valid = eligible_seen[DEPTH];
+-    assign prop_link = prop_word[WORD_W-1 -: 4];
+-    assign prop_ack = prop_word[ACK_W-1:0];
 +    // occupancy: granted slots free up, the push fills one
 +    wire [DEPTH-1:0] leave = ({DEPTH{prop_grant[0]}} & first) | ({DEPTH{prop_grant[1]}} & second);
  
@@ -734,7 +881,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
  module ackagg_link_arbiter #(
      parameter NUM_BANKS = 8,
      parameter LINK = 0,
-@@ -7,10 +11,10 @@
+@@ -7,10 +11,9 @@
  ) (
      input                        clk,
      input                        rst,
@@ -742,14 +889,13 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 -    input  [4*NUM_BANKS-1:0]     prop_link,
 -    input  [ACK_W*NUM_BANKS-1:0] prop_ack,
 -    output [NUM_BANKS-1:0]       grant,
-+    input  [2*NUM_BANKS-1:0]       prop_valid,
-+    input  [8*NUM_BANKS-1:0]       prop_link,
++    input  [2*NUM_BANKS-1:0]       asks,
 +    input  [2*ACK_W*NUM_BANKS-1:0] prop_ack,
 +    output [2*NUM_BANKS-1:0]       grant,
      output                       push_valid,
      output [ACK_W-1:0]           push_ack
  );
-@@ -19,6 +23,9 @@
+@@ -19,6 +22,9 @@
      reg  [NUM_BANKS-1:0] upper;
  
      wire [NUM_BANKS-1:0] request;
@@ -759,18 +905,18 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
      wire [NUM_BANKS-1:0] upper_request;
      wire [NUM_BANKS:0]   request_seen;
      wire [NUM_BANKS:0]   upper_seen;
-@@ -35,7 +42,9 @@
+@@ -35,7 +41,9 @@
      generate
          for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank
              // offers for this link
 -            assign request[b] = prop_valid[b] & (prop_link[4*b +: 4] == LINK);
-+            assign first_asks[b] = prop_valid[2*b] & (prop_link[8*b +: 4] == LINK);
-+            assign second_asks[b] = prop_valid[2*b+1] & (prop_link[8*b+4 +: 4] == LINK);
++            assign first_asks[b] = asks[2*b];
++            assign second_asks[b] = asks[2*b+1];
 +            assign request[b] = first_asks[b] | second_asks[b];
              assign upper_request[b] = request[b] & upper[b];
  
              // first request from the pointer on, else first overall
-@@ -43,10 +52,13 @@
+@@ -43,10 +51,13 @@
              assign upper_seen[b+1] = upper_seen[b] | upper_request[b];
              assign first_request[b] = request[b] & ~request_seen[b];
              assign first_upper[b] = upper_request[b] & ~upper_seen[b];
@@ -787,7 +933,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
          end
      endgenerate
  
-@@ -69,7 +81,7 @@
+@@ -69,7 +80,7 @@
          if (rst)
              upper <= {NUM_BANKS{1'b1}};
          else if (push_valid)
@@ -799,7 +945,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -0,0 +1,93 @@
+@@ -0,0 +1,95 @@
 +// Pass-over of busy links at one east buffer
 +//
 +// A link is busy while it is hot (offers for it lose, or its skid was full a
@@ -810,7 +956,9 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +// fill only one offer, and the other must stay free for the busy links. The
 +// hidden links are a register, loaded from the next hot marks, so the only
 +// logic on the buffer's offer path is the gate on each space bit.
-+module ackagg_pass_over (
++module ackagg_pass_over #(
++    parameter DEPTH = 12
++) (
 +    input             clk,
 +    input             rst,
 +    input             push_valid,
@@ -818,8 +966,8 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    input      [1:0]  prop_valid,
 +    input      [7:0]  prop_link,
 +    input      [1:0]  prop_grant,
-+    input      [7:0]  entry_valid,
-+    input      [31:0] entry_link,
++    input      [DEPTH-1:0]   entry_valid,
++    input      [4*DEPTH-1:0] entry_link,
 +    input      [15:0] link_space,
 +    input      [15:0] busy,
 +    input      [15:0] busy_next,
@@ -837,7 +985,7 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +
 +    always @* begin
 +        ready_links = 16'h0000;
-+        for (i = 0; i < 8; i = i + 1) begin
++        for (i = 0; i < DEPTH; i = i + 1) begin
 +            ready_links = ready_links | ({16{entry_valid[i]}} & (16'h0001 << entry_link[4*i +: 4]));
 +        end
 +        ready_links = ready_links & ~busy & link_space;

@@ -1,12 +1,12 @@
 # Deliberate mutant that never makes the east buffer's second offer, so each buffer sends one entry a cycle
 --- a/rtl/ackagg_east_buffer.v
 +++ b/rtl/ackagg_east_buffer.v
-@@ -134,7 +134,7 @@
-         end
-     end
+@@ -136,7 +136,7 @@
+             assign eligible[i] = head[i] & link_space[links[4*i +: 4]];
+             assign eligible_elders = eligible & elders;
+             assign first[i] = eligible[i] & ~|eligible_elders;
+-            assign second[i] = eligible[i] & |eligible_elders & ~several(eligible_elders);
++            assign second[i] = 1'b0;
  
--    assign prop_valid = {|second, |eligible};
-+    assign prop_valid = {1'b0, |eligible};
-     assign prop_link = {second_word[WORD_W-1 -: 4], first_word[WORD_W-1 -: 4]};
-     assign prop_ack = {second_word[ACK_W-1:0], first_word[ACK_W-1:0]};
- 
+             // A slot turns head when the older entry of its link leaves. At
+             // most one entry of a link leaves in a cycle, because the two

@@ -1,12 +1,12 @@
-# Deliberate mutant that drops the same-link term of the second offer, so it may ask the link of the first offer or of another older entry
+# Deliberate mutant that offers entries that are not the oldest of their link, so the second offer may name the first offer's link
 --- a/rtl/ackagg_east_buffer.v
 +++ b/rtl/ackagg_east_buffer.v
-@@ -101,7 +101,7 @@
-             // entry's link, and they all share one link, which holds when
-             // none of them sees an older eligible entry of another link.
-             assign mixed[i] = eligible[i] & |(eligible & elders & other_link);
--            assign second[i] = eligible[i] & |(eligible & elders) & ~|(eligible & elders & ~other_link)
-+            assign second[i] = eligible[i] & |(eligible & elders)
-                              & ~|(mixed & elders);
- 
-             // storage, written only by a push
+@@ -133,7 +133,7 @@
+             // The first offer has no older eligible head, the second
+             // exactly one.
+             wire [DEPTH-1:0] eligible_elders;
+-            assign eligible[i] = head[i] & link_space[links[4*i +: 4]];
++            assign eligible[i] = valid[i] & link_space[links[4*i +: 4]];
+             assign eligible_elders = eligible & elders;
+             assign first[i] = eligible[i] & ~|eligible_elders;
+             assign second[i] = eligible[i] & |eligible_elders & ~several(eligible_elders);
