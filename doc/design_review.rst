@@ -8,8 +8,9 @@ second pass over the revised plan. Rows 27 to 30 were found later, by the
 pipeline model and by probes of the east side and the bench, and row 31 by
 the sign-off's drop analysis of the routed layout. Rows 32 to 44 come from
 the review of the fix for an overloaded link, of its plan, its first designs
-and the design of release 1.3. Rows 45 to 52 come from simulation at the ports
-of release 1.3 and from the review of its east side with two offers a cycle.
+and the design of release 1.3. Rows 45 to 53 come from simulation at the ports
+of release 1.3 and from the review of its east side with two offers a cycle,
+and rows 54 to 56 from simulation at the ports of release 1.3 with its turns.
 Each row names the testbench run (``test=...``) or flow run that covers the
 case.
 
@@ -504,11 +505,11 @@ case.
        reached them keep their credits for the whole hold. With three or four
        links held, a bank has too few credits left for the free links.
      - medium
-     - Listed. Up to 10% of the free links' acknowledgments are deferred
-       during such holds (specification, section Overloaded link), and every
-       acknowledgment is back at 12 cycles within 20 cycles of the last
-       release. Twelve credits a bank would remove the deferrals at the cost
-       of about 1,200 flip-flops in a frozen outline.
+     - Each bank has twelve credits (row 55), so the entries held for up to
+       four links leave enough for the free links, and none of their
+       acknowledgments is deferred during the holds. Some are still late or
+       deferred just after a release (specification, section Overloaded
+       link).
      - ``test=backpressure``, held turns phase, figures
        ``held_turns_hold*``
    * - 49
@@ -529,9 +530,12 @@ case.
        banks, a bank can then run out of credits and defer an acknowledgment
        for another link.
      - medium
-     - Listed, not changed. Holding the mark while the link is still granted
-       would lower the random order's hot-link rate. The testbench's
-       staggered phases at seven, eight and twelve banks defer none.
+     - The mark is not changed, because holding it while the link is still
+       granted would lower the random order's hot-link rate. The entries
+       that the banks emit while it is clear take at most ``LINK_CAP`` of
+       each bank's twelve credits, which leaves six for the other links
+       (row 55). The staggered phases at seven, eight and twelve banks defer
+       none.
      - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=7`` and ``12``
        (outside the twelve runs)
    * - 51
@@ -541,9 +545,14 @@ case.
      - medium
      - The hot marks and the pass-over mask are registers of their own, the
        entries never move, and a slot's register is written only by a push,
-       so the path ends at data inputs. The full implementation is the
-       measure.
-     - run H4
+       so the path ends at data inputs. With twelve slots (row 55) the path
+       missed the clock by about 110 ps, so only the oldest entry of each
+       link, marked by a head bit, is offered, the second offer is the head
+       with exactly one older head with space, and each buffer sends the
+       link arbiters a request bit for each link instead of the offered
+       link's number. The offers equal those of the earlier logic in every
+       cycle of the twelve runs. The full implementation is the measure.
+     - run H7
    * - 52
      - At twelve banks the first record of one pair on link 5, 27 cycles
        into the staggered load, is acknowledged after 16 cycles, on every
@@ -567,6 +576,44 @@ case.
        seven banks the phase defers none.
      - ``test=backpressure``, hot-credit phase without holds, with
        ``+define+ACKAGG_NUM_BANKS=12`` (outside the twelve runs; fails)
+   * - 54
+     - With the turn on a hot link's second entry, three banks whose records
+       all went to one link, each to 24 pairs in turn, gave the link 0.73
+       acknowledgments a cycle. The pair that held the turn got its next
+       record 24 cycles later, mostly after the link had cooled, and the
+       second entry waited for it unused.
+     - high
+     - A hot link takes up to three entries of a bank: one for any
+       acknowledgment and two for deferred pairs, of which the turn reserves
+       only the last. Three banks now give 0.83 a cycle and four 0.97, and
+       the turns of row 46 stay.
+     - ``test=backpressure``, three-bank phase, figures
+       ``hot_link_three_banks_hot_acks_per_cycle`` and
+       ``hot_link_four_banks_hot_acks_per_cycle``
+   * - 55
+     - When every bank received three records in a row for one link whose
+       hot mark was clear, each bank emitted three entries for it before the
+       mark reached it. The link carries one a cycle, so those entries held
+       three of each bank's eight credits for up to 24 cycles, and 1.1% of
+       the other links' acknowledgments were deferred although each bank
+       sent them at most six in seven cycles. Longer runs of records left
+       up to ``LINK_CAP`` entries of a bank waiting.
+     - high
+     - A bank learns that a link is contended only about six cycles after
+       its first entry for it, so it must be able to leave ``LINK_CAP``
+       entries waiting and still serve six in seven to the other links.
+       Each east buffer has twelve slots and each bank twelve credits. Runs
+       of three, five and eight such records defer none.
+     - ``test=backpressure``, burst phase, figures ``hot_link_burst_*``
+   * - 56
+     - At seven banks the aligned phase's hot link carries 0.875 a cycle,
+       the figure that the specification gives for seven banks, and the
+       phase holds it to 0.95, so the phase fails there, with the earlier
+       RTL as well.
+     - low
+     - Listed. The phase's bound is derived for eight banks.
+     - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=7`` (outside the
+       twelve runs; fails)
 
 Mutants
 =======

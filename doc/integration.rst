@@ -222,10 +222,11 @@ Open items
   fewer than eight acknowledgments a cycle, and the rest go out later as
   fwd_pending. The specification gives the figure in section Overloaded
   link.
-- With three or four links held at once for hundreds of cycles, up to 10% of
-  the free links' acknowledgments are deferred during the holds, because the
-  entries emitted before the stop bit keep their banks' credits
-  (specification, section Overloaded link).
+- After a release of links held for hundreds of cycles, a few
+  acknowledgments on the released links, and after a hold of several links
+  some on the other links too, may be late or deferred until the entries held
+  for the released links have drained (specification, section Overloaded
+  link).
 - With several hot links at once, a buffer's two offers can both go to
   older entries for hot links while it holds entries for only one other
   link. At twelve banks with four hot links, one free-link acknowledgment in

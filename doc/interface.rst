@@ -788,11 +788,12 @@ Egress back-pressure and the per-link cap
      - L carries one acknowledgment a cycle, at least 0.8 a cycle on average
        at full load. L becomes hot in the cycle after three east buffers
        offer it at once and stays hot for seven cycles after each later lost
-       offer for it. While L is hot each bank keeps one entry for L, two
-       when the second is for a pair already deferred, and never spends its
-       last credit on L, and each buffer sends its entries for other links
-       ahead of those for L. The other links keep the 13-cycle latency when
-       each bank sends at most six of any seven acknowledgments to them.
+       offer for it. While L is hot each bank keeps one entry for L, up to
+       three when the others are for pairs already deferred, and never
+       spends its last credit on L, and each buffer sends its entries for
+       other links ahead of those for L. The other links keep the 13-cycle
+       latency when each bank sends at most six of any seven acknowledgments
+       to them.
    * - two banks sending one link more than it carries
      - L does not become hot, and each bank keeps up to six entries for it,
        as for a free link

@@ -113,8 +113,8 @@ The units are listed in the order of the data, from west to east.
        credits of each bank
    * - East buffers
      - ``NUM_BANKS``
-     - eight slots each in arrival order, two offers a cycle, credited back
-       to their bank
+     - twelve slots each in arrival order, two offers a cycle from the
+       oldest entries of their links, credited back to their bank
    * - Pass-over
      - ``NUM_BANKS``
      - masks the space of hot links at each east buffer while it holds
@@ -515,8 +515,8 @@ record would never be granted.
 Credits and the credit loop
 ---------------------------
 
-Each bank bus ends at the east in an eight-entry buffer (EAST_DEPTH = 8). The
-bank starts with eight credits and spends one for each acknowledgment it emits.
+Each bank bus ends at the east in a twelve-entry buffer (EAST_DEPTH = 12). The
+bank starts with twelve credits and spends one for each acknowledgment it emits.
 The buffer returns the credit when the entry leaves, tagged with the entry's
 link. The loop is timed from the edge at which M2 registers an emission.
 
@@ -544,9 +544,17 @@ link. The loop is timed from the edge at which M2 registers an emission.
      - earliest emission that can spend the credit again
 
 A credit serves one emission every seven cycles at best, so seven credits keep
-a bank at one acknowledgment a cycle and the eighth is the margin. The buffer
-returns up to two credits a cycle, one for each granted offer, and the bank
-adds both at D + 6.
+a bank at one acknowledgment a cycle. The other five are for a link that
+several banks load at once. Its entries wait in the buffers for longer than a
+loop, and a bank learns that the link is contended only when its hot mark
+arrives, about six cycles after the bank's first entry for it, by which time
+the bank may have emitted up to LINK_CAP entries for it. Twelve credits are
+LINK_CAP plus the six that the other links need for six acknowledgments in
+any seven cycles. With eight credits, three records of every bank in a row
+for one link whose mark was clear held three credits of each bank until the
+link had carried all 24 entries, and the other links' acknowledgments of a
+bank that kept to six in seven were deferred. The buffer returns up to two
+credits a cycle, one for each granted offer, and the bank adds both at D + 6.
 
 Per-link cap
 ------------
@@ -556,31 +564,36 @@ link (emitted, credit not yet back). It emits for link L only while its count
 for L is below LINK_CAP = 6 and L's stop bit is clear. While L is hot (section
 Egress links and stop bits), a bank emits a new acknowledgment for L only with
 no entry outstanding for it, and the acknowledgment of a pair whose
-fwd_pending is set while fewer than STOP_CAP = 2 are outstanding. A hot link
+fwd_pending is set while fewer than STOP_CAP = 3 are outstanding. A hot link
 never takes the bank's last credit.
 
 LINK_CAP limits one bank sending to one free-flowing link to six
 acknowledgments in any seven cycles, because a full-rate stream needs seven
 entries in the loop. Two banks sending to one link already reach the link's own
-limit of one a cycle. A cap of 7 would leave a single credit for the other
-links, and 6 is the chosen balance.
+limit of one a cycle. With twelve credits a cap of 6 leaves six for the other
+links, as many as their six acknowledgments in seven cycles need.
 
 The hot link's caps keep the other links going when one link is asked for too
-much. A bank then holds at most two entries for the hot link and keeps six
-credits for the others, which serve six acknowledgments in every seven-cycle
-loop, or 0.86 a cycle from each bank. The second entry goes to a pair that
-was already deferred, and each bank keeps one turn that decides which. The
-first pair of a hot link that the bank defers while no turn is held takes the
-turn, and while it holds it no other pair of that link gets the second entry.
-After each acknowledgment the entry thus waits for the pair that was deferred
-next, and the pairs of the link take turns in the order of their records. The
-turn is given up when its pair is no longer deferred for the link, when the
-link is no longer hot, and at the eighth other deferred pair refused while the
-second entry is free, so that a pair whose records have stopped does not keep
-it. Without turns, the entry went to whichever deferred pair's record found it
-free first, and when it came back at a period that is a multiple of the pairs'
-alternation the same pair found it first every time, so another pair of the
-bank was never acknowledged while the load lasted (design review, row 46).
+much. A bank then holds at most three entries for the hot link and keeps
+nine credits for the others, more than the six that six acknowledgments in
+every seven-cycle loop need. The second and third entries go to pairs that
+were already deferred. The second goes to any of them, and each bank keeps
+one turn that decides who gets the third. The first pair of a hot link that
+the bank defers while no turn is held takes the turn, and while it holds it no
+other pair of that link gets the third entry. After each acknowledgment the
+entry thus waits for the pair that was deferred next, and the pairs of the
+link take turns in the order of their records. The turn is given up when its
+pair is no longer deferred for the link, when the link is no longer hot, and
+at the eighth other deferred pair refused while the third entry is free, so
+that a pair whose records have stopped does not keep it. Without turns, the
+entry went to whichever deferred pair's record found it free first, and when
+it came back at a period that is a multiple of the pairs' alternation the same
+pair found it first every time, so another pair of the bank was never
+acknowledged while the load lasted (design review, row 46). With the turn on
+the second entry and no third, a link loaded by three banks whose 24 pairs
+each got a record every 24 cycles carried only 0.73 a cycle, because the pair
+that held the turn was seldom back before the link cooled and the entry
+stayed unused (design review, row 54).
 The turn is kept in registers loaded from the write-back register, off the M2
 path. A uniform LINK_CAP below 4 would not do,
 because the workload already keeps three entries outstanding for one link.
@@ -596,15 +609,15 @@ because the workload already keeps three entries outstanding for one link.
      - up to 6
      - at least 2
    * - hot
-     - 1, or 2 for a deferred pair, never the last credit
-     - at least 6
+     - 1, or up to 3 for deferred pairs, never the last credit
+     - at least 9
    * - held (stop bit set)
      - none added
      - all that are not yet in the link's entries
 
 Entries that a bank emitted before the stop bit or the hot mark reached it
-stay where they are, so a held link may keep up to six entries of a bank until
-they leave.
+stay where they are, so a held or hot link may keep up to six entries of a
+bank until they leave, and the bank still has six credits for the others.
 
 Egress links and stop bits
 --------------------------
@@ -638,8 +651,8 @@ For example, suppose every bank sends a quarter of its acknowledgments to link
 3 at full load, two a cycle for a link that carries one. In the first cycle in
 which three buffers offer link 3, two of them lose, link 3 becomes hot at the
 next edge but one, and three cycles after the losses every bank reads it as
-hot. From then on each bank keeps at most two entries for link 3, and its
-other three quarters of acknowledgments go out with six credits. Link 3 keeps
+hot. From then on each bank keeps at most three entries for link 3, and its
+other three quarters of acknowledgments go out with nine credits. Link 3 keeps
 receiving offers, so it stays hot.
 
 East buffers and link arbitration
@@ -682,11 +695,20 @@ keeps one link, so the acknowledgments of one pair reach their link in the
 order of emission.
 
 Entries do not move. A push takes the lowest free slot, whose register is
-written only then, and an age matrix (28 bits, one for each pair of slots)
-keeps the order of arrival. A granted entry clears its slot's valid bit. The
-offers are found from the valid bits, the space bits and the age matrix, and
-the link compares between slots come from the stored words, so only the space
-bits are late. The longest path of the east end (space bits, offers, link
+written only then, and an age matrix (66 bits, one for each pair of slots)
+keeps the order of arrival. A granted entry clears its slot's valid bit. Each
+slot also has a head bit, set while it holds the oldest entry of its link, and
+only heads are offered. The first offer is the head with space that has no
+older head with space, and the second the one that has exactly one, so the
+two offers name two links without a compare of links on the offer path. A
+slot becomes head when the one older entry of its link is granted, and a
+pushed entry when no entry of its link stays. The grants arrive late, so the
+head bits for each pair of grants are prepared from the offers, and the
+grants select. Each buffer also tells each link arbiter by a request bit
+of its own whether an offer asks that link, decoded from the slots, so that
+the arbiters compare no link numbers. The offers are found from the head
+bits, the space bits and the age matrix, and the link compares between slots
+come from the stored words, so only the space bits are late. The longest path of the east end (space bits, offers, link
 arbiters, grants) ends at the valid bits, the mask and the egress registers,
 and never at a clock gate. Each bank's buffer reads its own copy of the
 sixteen space bits, a register loaded with the next value of the skid bits,
@@ -696,7 +718,7 @@ took about 40 ps at the start of that path.
 Two buffers whose offered entries name the same link still cannot both be
 served in one cycle. With links drawn at random for every acknowledgment, each
 link draws an entry from each bank with chance 1/16, links on which three
-buffers meet become hot and take at most two entries of each bank, and the
+buffers meet become hot and take at most three entries of each bank, and the
 east side's rate in this case is measured by the testbench (section
 Overloaded link). Records are not slowed by this, because the banks never
 stall and acknowledgments that find no credit go out later as fwd_pending,
@@ -712,24 +734,37 @@ earliest (section Credits and the credit loop). At full load there are no
 sweeps, so a deferred pair of that link goes out only with the bank's next
 record for it, which at a quarter share comes about four cycles later. With
 one entry in that loop each bank sends about one acknowledgment every ten to
-eleven cycles, and the eight banks about 0.8 a cycle. The second entry, for a
-deferred pair, fills the link's remaining cycles, so the hot link carries at
-least 0.8 acknowledgments a cycle and up to its limit of one. The bench holds
-it to 0.8. Two banks alone on one link never make it hot, so such a link keeps
-LINK_CAP and carries up to one a cycle, where the hot caps would have held it
-to four entries in a seven-cycle loop, 0.57 a cycle.
+eleven cycles, and the eight banks about 0.8 a cycle. The second and third
+entries, for deferred pairs, fill the link's remaining cycles, so the hot link
+carries at least 0.8 acknowledgments a cycle and up to its limit of one. The
+bench holds it to 0.8. Fewer banks lean on those entries more. Three banks
+that send all their records to one link must each send it 0.27
+acknowledgments a cycle, more than one entry's loop gives, and the link
+carries 0.83 a cycle, with four banks 0.97 (``test=backpressure``, figures
+``hot_link_three_banks_hot_acks_per_cycle`` and
+``hot_link_four_banks_hot_acks_per_cycle``, run H7). Two banks alone on one
+link never make it hot, so such a link keeps LINK_CAP and carries up to one a
+cycle.
 
 The other links keep their latency. The figures are taken with each bank's
 other records on two links of its own. In the fixed order every fourth record
 of a bank goes to the hot link, with the banks staggered, and the others
 alternate between the bank's two links. A bank then sends at most six records
-in any seven cycles to other links, and its six credits cover that. The buffer
+in any seven cycles to other links, and its nine credits cover that. The buffer
 sends their entries before any entry for the hot link, so they leave in their
 first cycle and are acknowledged within 12 cycles, and none is deferred. In
 the random order each record goes to the hot link with chance 1/4 and
 otherwise to one of its bank's two links. A bank can then meet seven
 other-link records in seven cycles, and up to two in a hundred other-link
 acknowledgments are deferred to the pair's next record.
+
+A link whose hot mark is clear takes up to LINK_CAP entries of each bank
+before the mark reaches the banks, for instance when every bank receives three
+records in a row for it. Those entries wait until the link has carried them
+all, 24 of them at eight banks, and keep their credits meanwhile. Each bank
+still has six credits for the other links, so none of their acknowledgments
+is deferred (``test=backpressure``, burst phase, figures
+``hot_link_burst_other_*``).
 
 When the hot link is then held off (``out_ready`` low), its skid fills, the
 banks stop emitting for it, and it stays hot for as long. The entries already
@@ -738,14 +773,19 @@ released it stays hot for seven more cycles, so those entries leave in the
 buffers' spare offers and not ahead of the other links' entries. Held links
 take no new entries, but the entries that the banks emitted before the stop
 bit reached them keep their credits for as long as the hold lasts, about one
-entry of each bank for each held link. One or two links held at once leave
-the banks enough credits. With three or four held at once and the others
-loaded at six acknowledgments in seven cycles, up to 10% of the free links'
-acknowledgments were deferred during the holds, and a deferred one waited up
-to 640 cycles for its pair's next record (``test=backpressure``, figures
-``held_turns_hold3_*`` and ``held_turns_hold4_*``, seeds 1 to 5). Within 20
-cycles of the last release every acknowledgment is again taken 12 cycles after
-its record.
+entry of each bank for each held link. Even with four links held at once and
+the others loaded at six acknowledgments in seven cycles, the banks keep
+enough credits, and none of the free links' acknowledgments is deferred
+during the holds, though some take up to 15 cycles (``test=backpressure``,
+figures ``held_turns_hold*``, run H7). After a release, acknowledgments on
+the released links, and after a hold of several links some on the other links
+too, may be late or deferred until the entries held for the released links
+have drained. With one to four links held in turn for 300 to 600 cycles and
+every link free for 60 cycles in between, the records taken 21 to 48 cycles
+after a release on a link that was not held next were all acknowledged within
+12 cycles in 11 of 12 runs at eight banks. In the other run and in 10 of 12
+runs at twelve banks, up to 24 of about 1,400 such records were late, by up
+to four cycles, or deferred, up to 165 cycles (run H7).
 
 These figures (0.8 a cycle on the hot link, the 13-cycle bound and at most 2%
 deferred on the other links) are derived for eight banks, and the testbench
@@ -764,8 +804,8 @@ records go to a link of its own, every buffer offers its hot entry beside its
 other entry, and the hot link carries 1.0 acknowledgment a cycle. With every
 acknowledgment's link drawn at random over all sixteen links, three buffers
 often meet on one link, which then becomes hot for a while. The east side then
-carries 7.39 acknowledgments a cycle (``test=backpressure``, figure
-``random_link_acks_per_cycle``, run H4), and the rest go out later as
+carries 7.62 acknowledgments a cycle (``test=backpressure``, figure
+``random_link_acks_per_cycle``, run H7), and the rest go out later as
 fwd_pending.
 
 Control, clocks and resets
@@ -1010,6 +1050,10 @@ bank costs about 1,500 flip-flops with its share of the return path.
      - 560
    * - total
      - about 19,100
+
+The count is that of the first plan, which sized the outline. The east
+buffers of release 1.3 have twelve slots each and a head bit for each slot,
+which adds about 1,650 flip-flops.
 
 With about 42,000 other cells the block has about 61,000 cells with scan
 against the required estimate of 50,000. A bank with its return path is about

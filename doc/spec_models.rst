@@ -38,7 +38,7 @@ The sizes are scaled down by the same ratios as the real fields.
      - 1 to 65535
      - 1 and 2
    * - east buffer, link cap
-     - 8, 6
+     - 12, 6
      - 3, 2
 
 With 8 sequences sent, every late record is at most 8 behind cum_seq, so each record is classified as it would be at full size. The age test is left open: a sweep may find a pair with cum_seq ≠ last_fwd expired or not.
