@@ -341,6 +341,7 @@ foreach {unit plan_x} [list u_pt_a $pt_a_x u_pt_b $pt_b_x] {
     set width [expr {[cells_area [unit_cells [list "^$unit\\."]]] / ($pt_top - $m) / $region_fill}]
     add_region $unit [list [list [expr {$x - $width / 2}] $m [expr {$x + $width / 2}] $pt_top]] [list "^$unit\\."]
     if {$unit eq "u_pt_a"} { set pt_a_left [expr {$x - $width / 2}] }
+    if {$unit eq "u_pt_b"} { set pt_b_right [expr {$x + $width / 2}] }
 }
 
 # The control unit sits at the middle of the south edge, by its pins.
@@ -353,7 +354,16 @@ add_region control [list [list [expr {$control_x - $width / 2}] $m [expr {$contr
 # pass-through leaves room.
 add_region west [list [list $m $m $west_x $core_top] [list $west_x $m [expr {$pt_a_left - 1}] $pt_top]] \
     {{^u_ingress\.} {^u_cmd_slot\.} {^g_bank\[\d+\]\.u_arbiter\.}}
-add_region east [list [list $east_x $m $core_right $core_top]] {{^g_bank\[\d+\]\.u_east_buffer\.} {^g_link\[}}
+
+# Release 1.3 (make hot-full sets EAST_REGION_BAND) has twelve slots in each
+# east buffer, which fill the east region alone to 99%, so the east logic also
+# takes the southern band back to station B, as the west logic does to
+# station A.
+set east_boxes [list [list $east_x $m $core_right $core_top]]
+if {[info exists ::env(EAST_REGION_BAND)] && $::env(EAST_REGION_BAND) eq "1"} {
+    lappend east_boxes [list [expr {$pt_b_right + 1}] $m $east_x $pt_top]
+}
+add_region east $east_boxes {{^g_bank\[\d+\]\.u_east_buffer\.} {^g_link\[}}
 
 # Above the pass-through band lies a band of bus stations, return stations
 # below and crossbar stations above, and above that the bank pipelines under

@@ -54,8 +54,13 @@ endef
 $(OUT)/synth/stamp: FORCE
 	$(call stamp,$(synth_inputs),NUM_BANKS=$(NUM_BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE))
 
+# Release 1.3 widens the east region (eco/hot_link.mk); the setting enters the
+# stamp only when set.
+EAST_REGION_BAND ?=
+export EAST_REGION_BAND
+
 $(OUT)/floorplan/stamp: $(OUT)/synth/ackagg.v FORCE
-	$(call stamp,$(floorplan_inputs),)
+	$(call stamp,$(floorplan_inputs),$(if $(EAST_REGION_BAND),EAST_REGION_BAND=$(EAST_REGION_BAND)))
 
 $(OUT)/place/stamp: $(OUT)/floorplan/ackagg.odb FORCE
 	$(call stamp,$(place_inputs),)
