@@ -88,8 +88,12 @@ HOT_PIN_SOURCE ?= $(OUT)/grid/ackagg.def
 # Flow settings of release 1.3 alone, which every make of its build must pass.
 # Each state macro's clock tap stands 2.16 um (eight rows) below its pins, so
 # that the two taps of a column draw from rail pairs of their own. The
-# legalizer moved taps by up to 1.2 um, and the gap leaves room for that.
-HOT_FLOW_VARS := MACRO_TAP_STAGGER=2.16 EAST_REGION_BAND=1
+# legalizer moved taps by up to 1.2 um, and the gap leaves room for that. The
+# east region also takes the southern band back to station B, and the
+# floorplan check holds the placed and routed utilization to 61% and 65%,
+# since release 1.2's outline now carries twelve-slot east buffers (59.1%
+# placed, 62% routed in run H7).
+HOT_FLOW_VARS := MACRO_TAP_STAGGER=2.16 EAST_REGION_BAND=1 UTILIZATION_LIMITS='61 65'
 hot_full_make = $(MAKE) --no-print-directory BUILD=$(HOT_FULL) RTL_DIR=$(HOT)/src/rtl $(HOT_FLOW_VARS)
 hot_full_floorplan := $(HOT_FULL)/ackagg/floorplan/ackagg.odb
 

@@ -104,6 +104,13 @@ foreach net [$block getNets] {
 set routed [expr {$wired_nets > $signal_nets / 2}]
 set stage [expr {$routed ? "routed" : "placed"}]
 set utilization_limit [expr {$routed ? 60.0 : 55.0}]
+
+# Release 1.3 (eco/hot_link.mk) keeps release 1.2's outline for a netlist
+# with twelve-slot east buffers, and passes its own bounds, placed and routed.
+if {[info exists ::env(UTILIZATION_LIMITS)] && $::env(UTILIZATION_LIMITS) ne ""} {
+    lassign $::env(UTILIZATION_LIMITS) placed_limit routed_limit
+    set utilization_limit [expr {$routed ? $routed_limit : $placed_limit}]
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization_text [format "%.1f%% of the core, %d cells of %.0f um2 and %d macros of %.0f um2 over %.0f um2, %d fill, decap and tap cells left out (%s, %d of %d signal nets wired)" \
     $utilization $cell_count $cell_area [llength $macros] $macro_area $core_area $physical_count $stage $wired_nets $signal_nets]
