@@ -551,7 +551,10 @@ case.
        with exactly one older head with space, and each buffer sends the
        link arbiters a request bit for each link instead of the offered
        link's number. The offers equal those of the earlier logic in every
-       cycle of the twelve runs. The full implementation is the measure.
+       cycle of the twelve runs. The east logic then filled its placement
+       region to 98.6% and the routed design still missed by 8.6 ps, so the
+       region also takes the southern band back to station B. The sign-off's
+       slack check reads +22.8 ps setup and +9.2 ps hold.
      - run H7
    * - 52
      - At twelve banks the first record of one pair on link 5, 27 cycles
@@ -665,13 +668,14 @@ ops of one row are therefore never one cycle apart, which the bank pipeline
 model also checks, and the flag only decides the sweep case, where it is 1
 anyway.
 
-Release 1.3 has mutants of its own in ``eco/mutants/``, 24 patches of its
+Release 1.3 has mutants of its own in ``eco/mutants/``, 26 patches of its
 changed logic, from STOP_CAP raised to 6 to the second offer on the first
 one's link. ``make hot-mutants`` runs each in a copy against
 ``test=backpressure`` on seed 1, ``test=hazard`` on seeds 1 to 4 and
 ``test=reset_axi`` on seed 1, and fails while any survives. Three phases at
 the end of ``test=backpressure`` and a bound on the aligned phase's rate
-were written for the mutants that survived the bench before them:
+were written for the mutants that survived the bench before them, and
+caught them on the RTL before twelve credits:
 
 - ``no_credit_spare``: the hot-credit phase again without its holds, with one
   record in five for a free link, which brings the bank to its last credit
@@ -688,27 +692,35 @@ were written for the mutants that survived the bench before them:
 - ``hot_hold_two``: the aligned phase's hot-link rate, judged at 0.95,
   is 0.937; the design gives 1.000.
 
-At commit 6aa8bf0, ``make hot-mutants`` ran 12 of the 24 before it was
-stopped for memory beside a sign-off run: nine were caught
-(``arbiter_pointer_released``, ``axi_pin_dropped``, ``granted_link_kept``,
-``hot_hold_two``, ``hot_single_loss``, ``lost_on_every_offer``,
-``no_credit_spare``, ``other_stuck_high``, ``pass_over_counts_entries``) and
-three survived (``hidden_from_hot``, ``hot_full_low``, ``no_pass_over``).
-``taken_ready_inverted`` and ``push_ready_dropped`` ran by hand with
-``+east_only``: the first fails the hot-stream phase, the second passes.
-The other ten (``pending_entry_dropped``, ``push_not_youngest``,
-``second_credit_dropped``, ``second_grant_kept``, ``second_offer_dropped``,
-``second_offer_same_link``, ``space_copy_late``, ``stop_cap_6``,
-``stop_without_hot`` and ``turn_ignored``) were not run at this commit; at
-commit ad3a82c all but ``turn_ignored`` were caught, and ``turn_ignored`` and
-``push_ready_dropped`` passed every run. These five need better tests:
+With twelve credits and the head bits (record H7) the three mutants whose
+lines changed follow the new logic, and two new ones drop the hand-over of
+the head bit to a link's next entry (``head_not_passed``) and the head bit of
+an entry pushed behind its link's last leaving entry
+(``push_head_kept_back``): 26 in all. Twelve ran on this RTL with the six
+runs of ``make hot-mutants``, each built by hand as that target builds it.
+Seven were caught (``arbiter_pointer_released``, ``axi_pin_dropped``,
+``head_not_passed``, ``push_head_kept_back``, ``second_grant_kept``,
+``second_offer_dropped``, ``second_offer_same_link``) and five survived:
 
-- ``turn_ignored``: the turn matters only where the entry's period is a
-  multiple of the pairs' alternation, found at 10 and 12 banks (row 46). An
-  aligned phase with three pairs a bank in a 12-bank side build would catch
-  it; the twelve runs at eight banks do not.
-- ``hot_full_low``, ``no_pass_over``, ``push_ready_dropped`` and
-  ``hidden_from_hot``: no input tried at the ports separated them. The stop
-  bit already stops the banks when a skid is full, and in the bench's loads
-  the pass-over mask is set in few buffer-cycles, so a load with entries for
-  three links at once in each buffer and exact latency checks is needed.
+- ``no_credit_spare`` and ``stop_cap_6``: with twelve credits no phase
+  brings a bank's hot-link entries up to its last credit or past three for
+  one link while it still has free-link records. Six hot links (8 to 13)
+  loaded by the other seven banks, with one record in five or in seven of
+  bank 3 for free links, left both mutants and the design with no deferral.
+- ``turn_ignored``: with two entries for deferred pairs, the aligned phase's
+  two pairs a bank share the link without the turn. The turn matters only
+  where the entries' period is a multiple of more pairs' alternation, which
+  a directed search over 7 to 12 banks and 1 to 8 pairs would have to find
+  again for three entries.
+- ``granted_link_kept`` and ``hidden_from_hot``: no run separates them on
+  this RTL. The hot-stream phase caught the first on the RTL before twelve
+  credits; why it no longer does was not traced.
+
+The other fourteen (``hot_full_low``, ``hot_hold_two``, ``hot_single_loss``,
+``lost_on_every_offer``, ``no_pass_over``, ``other_stuck_high``,
+``pass_over_counts_entries``, ``pending_entry_dropped``,
+``push_not_youngest``, ``push_ready_dropped``, ``second_credit_dropped``,
+``space_copy_late``, ``stop_without_hot`` and ``taken_ready_inverted``) did
+not run on this RTL; at commit 6aa8bf0, on the RTL before twelve credits,
+``hot_full_low``, ``no_pass_over`` and ``push_ready_dropped`` survived as
+well. Each survivor needs a better test.

@@ -783,9 +783,10 @@ too, may be late or deferred until the entries held for the released links
 have drained. With one to four links held in turn for 300 to 600 cycles and
 every link free for 60 cycles in between, the records taken 21 to 48 cycles
 after a release on a link that was not held next were all acknowledged within
-12 cycles in 11 of 12 runs at eight banks. In the other run and in 10 of 12
-runs at twelve banks, up to 24 of about 1,400 such records were late, by up
-to four cycles, or deferred, up to 165 cycles (run H7).
+13 cycles in 11 of 12 runs at eight banks and in 4 of 12 at twelve banks. In
+each of the others up to 25 of about 4,000 such records were late or
+deferred, and the worst was acknowledged 165 cycles after its record (run
+H7).
 
 These figures (0.8 a cycle on the hot link, the 13-cycle bound and at most 2%
 deferred on the other links) are derived for eight banks, and the testbench
@@ -1113,6 +1114,12 @@ then ends at 65 × 1.234 ≈ 80.2 µm and the east region starts at 255 × 1.234
 314.6 µm. The eight bank columns share the 234.4 µm between them, so they stand
 29.3 µm apart, and the macros (23.72 µm a column) leave about 5.6 µm between
 columns.
+
+The west region also takes the southern band up to station A. In release 1.3
+the east region likewise takes the band under the return stations from
+station B to 314.6 µm, 9,419 µm² in all, because the twelve-slot east
+buffers filled the east region alone to 99% at global placement and the
+routed design missed the clock at the east end (run H7).
 
 The longest ingress bus runs from the west region to bank 7, whose column
 centre lies at 80.2 + 7.5 × 29.3 ≈ 300.0 µm. That is 219.8 µm along x. On the

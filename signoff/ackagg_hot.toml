@@ -99,6 +99,20 @@ max = 13
 figure = "bench_aligned_hot_pair_share_min_pct"
 min = 33.3
 
+# a link that three banks load carries the hot link's rate
+[[goal]]
+figure = "bench_hot_link_three_banks_hot_acks_per_cycle"
+min = 0.8
+
+# a burst to a link whose hot mark is clear defers no other link's ack
+[[goal]]
+figure = "bench_hot_link_burst_other_deferred"
+max = 0
+
+[[goal]]
+figure = "bench_hot_link_burst_other_latency_max"
+max = 13
+
 # the drop at the worst phase of the bump array stays within the limit
 [[goal]]
 figure = "ir_drop_pct"
