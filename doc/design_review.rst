@@ -696,11 +696,12 @@ With twelve credits and the head bits (record H7) the three mutants whose
 lines changed follow the new logic, and two new ones drop the hand-over of
 the head bit to a link's next entry (``head_not_passed``) and the head bit of
 an entry pushed behind its link's last leaving entry
-(``push_head_kept_back``): 26 in all. Twelve ran on this RTL with the six
+(``push_head_kept_back``): 26 in all. Fourteen ran on this RTL with the six
 runs of ``make hot-mutants``, each built by hand as that target builds it.
-Seven were caught (``arbiter_pointer_released``, ``axi_pin_dropped``,
-``head_not_passed``, ``push_head_kept_back``, ``second_grant_kept``,
-``second_offer_dropped``, ``second_offer_same_link``) and five survived:
+Eight were caught (``arbiter_pointer_released``, ``axi_pin_dropped``,
+``head_not_passed``, ``hot_hold_two``, ``push_head_kept_back``,
+``second_grant_kept``, ``second_offer_dropped``, ``second_offer_same_link``)
+and six survived:
 
 - ``no_credit_spare`` and ``stop_cap_6``: with twelve credits no phase
   brings a bank's hot-link entries up to its last credit or past three for
@@ -715,12 +716,14 @@ Seven were caught (``arbiter_pointer_released``, ``axi_pin_dropped``,
 - ``granted_link_kept`` and ``hidden_from_hot``: no run separates them on
   this RTL. The hot-stream phase caught the first on the RTL before twelve
   credits; why it no longer does was not traced.
+- ``hot_full_low``: it survived on the RTL before twelve credits as well.
+  The stop bit already stops the banks when a skid is full, so a load with
+  exact latency checks while a held link's skid fills is needed.
 
-The other fourteen (``hot_full_low``, ``hot_hold_two``, ``hot_single_loss``,
-``lost_on_every_offer``, ``no_pass_over``, ``other_stuck_high``,
-``pass_over_counts_entries``, ``pending_entry_dropped``,
-``push_not_youngest``, ``push_ready_dropped``, ``second_credit_dropped``,
-``space_copy_late``, ``stop_without_hot`` and ``taken_ready_inverted``) did
-not run on this RTL; at commit 6aa8bf0, on the RTL before twelve credits,
-``hot_full_low``, ``no_pass_over`` and ``push_ready_dropped`` survived as
-well. Each survivor needs a better test.
+The other twelve (``hot_single_loss``, ``lost_on_every_offer``,
+``no_pass_over``, ``other_stuck_high``, ``pass_over_counts_entries``,
+``pending_entry_dropped``, ``push_not_youngest``, ``push_ready_dropped``,
+``second_credit_dropped``, ``space_copy_late``, ``stop_without_hot`` and
+``taken_ready_inverted``) did not run on this RTL; at commit 6aa8bf0, on the
+RTL before twelve credits, ``no_pass_over`` and ``push_ready_dropped``
+survived. Each survivor needs a better test.

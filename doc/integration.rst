@@ -237,9 +237,10 @@ Open items
 - Release 1.3's layout missed the static drop limit of 3% at two phases of
   the bump array (run H5), where two macro clock buffers shared one rail row
   at the core's upper edge. With the state macros' buffers placed lower (run
-  H6) the 14 phases swept read at most 2.93%, at the
-  register files' own supply points as in release 1.2. Phases (37.5, 0) and
-  (37.5, 37.5) of the new layout are still to be swept.
+  H6) the 14 phases swept read at most 2.93%, at the register files' own
+  supply points as in release 1.2. The layout with twelve credits (run H7)
+  has been swept at 12 of the 16 phases, at most 2.94% (VSS) at (25, 25) um, and
+  the feed points stand at that phase until its sweep is whole.
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over

@@ -200,6 +200,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations; drop at most 2.66% (VDD) and 2.93% (VSS) over those phases
      - 58% (flow's report), 25,867 um2 of cells
+   * - H7, record H7
+     - e29323f to 3001768
+     - release 1.3 with twelve credits, trial layouts at eight threads, then the whole flow and the grid ECO with the east region widened; sign-off slack and electrical checks; drop sweep of 12 of 16 phases, at most 2.66% (VDD) and 2.94% (VSS)
+     - +14.6 (flow's timing); +22.8 (sign-off)
+     - 0
+     - +24.3 slow, +7.1 fast (flow's timing); +9.2 (sign-off)
+     - 0
+     - 0 router violations
+     - 62% (flow's report), 27,665 um2 of cells
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

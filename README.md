@@ -39,16 +39,21 @@ that make applies to copies of `rtl/` and `tb/`, so release 1.2's sources and
 databases stay as they are (final DEF sha256 3481b558, grid DEF 0bc272bd,
 rebuilt unchanged in this work). A link on which three east buffers meet, or
 whose skid is full, is hot for seven cycles; a bank keeps one entry for a hot
-link, a second one for the pair that holds the bank's turn, and never its
-last credit; a held link takes no new entries. Each east buffer offers two
-entries a cycle, the oldest whose link has space and the oldest after it for
-another link, so a buffer that fell behind catches up, and passes hot links
-over while it holds entries for two other links. The link arbiters are
-round-robin. The AXI slave's ready and valid outputs are low from the first
-edge that samples `axi_rst_n` low. The specification's section Overloaded
-link derives the rates. Each case has a phase of the bench that fails on the
-earlier RTL (H1 for the overloaded link; the staggered, held-turn, aligned
-and AXI reset cases on release 1.3 as it stood at commit 17bf39a).
+link and two more for pairs already deferred, the last of them for the pair
+that holds the bank's turn, and never its last credit; a held link takes no
+new entries. Each bank has twelve credits and each east buffer twelve slots,
+LINK_CAP plus the six that the other links need, so entries emitted for a
+link before its hot mark arrives leave the other links their credits. Each
+buffer offers two entries a cycle from the oldest entries of their links
+(head bits), the oldest with space and the next for another link, so a
+buffer that fell behind catches up, and passes hot links over while it holds
+entries for two other links. The link arbiters are round-robin. The AXI
+slave's ready and valid outputs are low from the first edge that samples
+`axi_rst_n` low. The specification's section Overloaded link derives the
+rates. Each case has a phase of the bench that fails on the earlier RTL (H1
+for the overloaded link; the staggered, held-turn, aligned and AXI reset
+cases on release 1.3 as it stood at commit 17bf39a; a link that three banks
+load and a burst to a link whose mark is clear at commit d555b83, record H7).
 
 The fix was first built as a functional ECO on release 1.2's routed database
 (`make hot-diff hot-eco`, record H2), which missed the clock at the east end
@@ -59,46 +64,36 @@ ECO (`make hot-full`), with release 1.2's pins (`eco/hot_pins.def`), outline
 and M8 to M9 kept, which `signoff/ackagg_hot.toml` checks under `[frozen]`.
 The scripts of the functional ECO (`eco/hot_eco.mk`, `eco/hot_link.tcl`,
 `eco/hot_link_steps.tcl`, `eco/hot_link_diff.py`) are no longer used by the
-build or CI; they ran at commit 17bf39a (record H2).
-Release 1.3's implementation and sign-off are runs H4
-(`runs/h4_release13_offers.rst`, the RTL of commit f554c48) and H5, the
-same layout rebuilt unchanged on a new machine (grid DEF sha256 bfc6d73b)
-and signed off again with the bench of commit 6aa8bf0. H4: the flow's own
-timing +7.6 ps setup at SS and +9.3 ps hold at FF; the sign-off's +16.4 ps
-setup at SS and +8.9 ps hold at FF, 54.8% placed utilization. H5's partial
-run at commit 6aa8bf0 (`--only bench,size,placement,slack,power,routing
---record`) passed all six checks with the same slacks and 148.4 mW, and
-renewed those figures in `runs/signoff.csv`, which until then held
-release 1.2's. H5's whole `make signoff SIGNOFF_FLAGS=--record` (a clone of commit
-0969a17) passed every own check and 21 sign-off checks (three N/A) with
-none failed, and was stopped after 4 h 4 min in the timing audit, which on
-this layout runs about six hours; it has no verdict and wrote no record.
-H5's sweep of its 16 bump phases (`runs/h5_release13_record.rst`) read
-3.20% on VSS and 3.01% on VDD at the shift (37.5, 25) um and 3.08% on VSS at
-(25, 25), over the 3% limit. Both macro clock taps of a bank column stood
-on one channel rail row at the core's upper edge, whose single stack carried
-120 uA. Run H6 (`runs/h6_release13_drop.rst`) places each state macro's tap
-2.16 um below its pins in release 1.3 alone (`MACRO_TAP_STAGGER`, passed by
-`eco/hot_link.mk`), which gives the grid DEF sha256 fbf8ec86 with +8.0 ps
-setup at SS and +9.7 ps hold at FF in the flow's timing, and release 1.2
-still rebuilds bit for bit. Over the 14 phases swept, the four with the rows
-at 25 um among them, the drop is now at most 2.66% on VDD and 2.93% on VSS.
-The worst VSS points are the register files' own supply points, which the
-mend left as they were, and release 1.2's sweep also reads 2.93% on VSS.
-The feed points (`signoff/ackagg_hot.bumps.toml`) are still those of H5's
-worst phase, since the new layout's sweep is not whole.
+build or CI; they ran at commit 17bf39a (record H2). Release 1.3's flow
+differs from release 1.2's in two settings that `eco/hot_link.mk` passes:
+each state macro's clock tap stands 2.16 um below its pins (record H6, which
+found two taps on one rail row at the core's upper edge behind H5's drop of
+3.20%), and the east region also takes the southern band back to station B
+(record H7, where the twelve-slot buffers had filled it to 98.6%).
+
+The current layout is run H7 (`runs/h7_release13_credits.rst`, commit
+3001768, grid DEF sha256 d212d90b): the flow's timing +14.6 ps setup and
++24.3 ps hold at SS, +7.1 ps hold at FF, 62% of the core in cells.
+The sign-off's slack and electrical checks on it (`--only slack,electrical`)
+passed with +22.8 ps setup and +9.2 ps hold. The drop sweep of this layout read at most 2.66% on VDD at (25, 25) um and 2.94% on VSS at (25, 25) um over 12 of the 16 phases, and 1.94% and 2.20% at the best. Phases (25, 0) and (37.5, 0) ran out of memory (openroad ended with -9 in the power check) and (25, 37.5) and (37.5, 37.5) were not started before the session ended, so the sweep is not whole. The feed points (`signoff/ackagg_hot.bumps.toml`) now stand at (25, 25) um, the worst phase so far, which was also the worst of the y = 25 um row in runs H5 and H6.
+Runs H4 and H5 (`runs/h4_release13_offers.rst`,
+`runs/h5_release13_record.rst`) laid out and signed off the RTL before the
+twelve credits: every own check and 21 sign-off checks passed, and the whole
+run was stopped after 4 h 4 min in the timing audit, which on that layout
+runs about six hours.
 
 Release 1.3 is **not signed off** yet: its clean-clone `make signoff` with
-the release bars has not run, and it is not tagged. Still open, and listed
-under Open items in the integration notes: with three or four links held at
-once the free links' acknowledgments are deferred up to 10% during the holds
-(review row 48), a hot mark that lapses while the banks still send can
-defer an acknowledgment at seven banks (row 50, listed), one record at
-twelve banks takes 16 cycles (row 52, not traced), and at twelve banks with
-four hot links one free-link acknowledgment in a hundred was deferred
-(row 53). Five of the 24 own mutants of `eco/mutants/` need better tests;
-`make hot-mutants` ran 12 of them at commit 6aa8bf0 before it was stopped
-for memory (design review, Mutants).
+the release bars has not run, and it is not tagged. `runs/signoff.csv` still
+holds H5's figures for release 1.3, which the new bench phases and rates no
+longer match, so a run with `--record` comes first. Still open, and listed
+under Open items in the integration notes: acknowledgments just after the
+release of held links may be late or deferred (specification, Overloaded
+link), one record at twelve banks takes 16 cycles (row 52, not traced), at
+twelve banks with four hot links one free-link acknowledgment in a hundred
+was deferred (row 53), and the aligned phase's bound fails at seven banks
+(row 56). Of the 26 own mutants of `eco/mutants/`, fourteen ran on this RTL:
+eight were caught and six survived and need better tests, and twelve did
+not run (design review, Mutants).
 Every timing and power figure that touches
 the register file rests on its typical-only view and Liberty power and is an
 estimate, and the register file has no layout, so DRC and LVS read it as its
@@ -151,13 +146,14 @@ scan netlist fills 47.9% of it).
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
 | Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); 03adc23 (record D1) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
-| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H4, sign-off bench | f554c48 |
-| Release 1.3: other links, random order | at most 2% deferred | 0.292% (own links), 0.182% (staggered) | H4, sign-off bench | f554c48 |
-| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 0.989 (random), 1.000 (aligned) | H4, sign-off bench | f554c48 |
-| Release 1.3: after a four-cycle hold on shared links | within 13 cycles, none deferred | 12 cycles, 0% | H4, sign-off bench | f554c48 |
-| Release 1.3: timing | met | +16.4 ps setup (SS), +8.9 ps hold (FF), +4.49 ns shift setup | H4, sign-off slack | f554c48 |
-| Release 1.3: utilization, drop | from 48%; at most 3% | 54.8% placed, 56.9% routed; over 3% at 2 of 16 bump phases: 3.20% (VSS) and 3.01% (VDD) at the worst, (37.5, 25) um; 3.08% (VSS) at (25, 25) | H4; H5, `ir_sweep.py` | f554c48; 0969a17 |
-| Release 1.3: sign-off | SIGNOFF PASS | every own check and 21 sign-off checks passed, none failed; stopped in the timing audit (about six hours on this layout), so no verdict; no release run | H5 | 0969a17 |
+| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H7, sign-off bench (`make ci-signoff`) | e29323f |
+| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H7, sign-off bench | e29323f |
+| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H7, sign-off bench | e29323f |
+| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear | within 13 cycles, none deferred | 12 cycles, 0% in each | H7, sign-off bench | e29323f |
+| Release 1.3: timing | met | +22.8 ps setup (SS), +9.2 ps hold | H7, sign-off slack | 3001768 |
+| Release 1.3: utilization, port registers | from 48%; within 30 ps | 59.1% placed, 61.5% routed; +22.4 ps (SS), +18.2 ps (FF) | H7, `make check-targets` | 3001768 |
+| Release 1.3: drop | at most 3% | at most 2.66% (VDD) and 2.94% (VSS), at (25, 25) um, over 12 of 16 bump phases; the sweep is not whole | H7, `ir_sweep.py` | 3001768 |
+| Release 1.3: sign-off | SIGNOFF PASS | not run whole; lock, design, bench, coverage, mutants, slack, electrical and the early checks passed, the rest not run; no release run | H7 | 3001768 |
 
 The first rows are release 1.2's, the last seven release 1.3's. The bench figures are the sign-off command's (R10, H4). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
