@@ -617,6 +617,62 @@ case.
      - Listed. The phase's bound is derived for eight banks.
      - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=7`` (outside the
        twelve runs; fails)
+   * - 57
+     - With two or more hot links, a buffer can hold heads for two hot links
+       that are older than its one free-link entry. Both offers go to them
+       and lose, and the pass-over mask stays clear, since the buffer holds
+       entries for only one other link, so the free entry waits. At eight
+       banks the free-link acknowledgments of a bank that sends them one
+       record in five (four hot links) take up to 17 cycles, and one in ten
+       beside three hot links and a burst up to 22, where the interface
+       gives 13 cycles for links that get at most six of any seven. None is
+       deferred. This is the cause of row 53 without the deferral.
+     - medium
+     - Listed, not changed: no new feature beyond the repairs. The
+       specification's rates are for one hot link. The two phases judge
+       deferral and report the latency.
+     - ``test=backpressure``, hot-credit phase without holds and
+       burst-credit phase (latency printed, not judged)
+   * - 58
+     - The timing model of the shift mode at the fast corner gives the hold
+       check of ``s_axi_bready`` 2.32 ps less slack than the block itself
+       (-150.63 against -148.31 ps), where the view check allows 2.0 ps of
+       pessimism. Every other port of the four views lies within the band.
+     - low
+     - Open, not traced. The model errs on the safe side.
+     - ``make views-check`` (fails on release 1.3's layout, run H8)
+   * - 59
+     - A hot entry that its buffer offers in every cycle should be granted
+       within ``NUM_BANKS`` - 1 cycles by the round-robin, 19 cycles from
+       its record at eight banks, and the hot-beside-stream and pass-over
+       phases hold it to that (18 in both). With the pass-over phase run
+       after the hot-beside-stream phase instead of before it, its watched
+       record took 20 cycles on the design.
+     - low
+     - Open, not traced. The twelve runs keep the order in which both
+       phases pass.
+     - a side run of ``test=backpressure`` with the two phases swapped
+       (record H8)
+   * - 60
+     - Bursts of six records to a link whose mark is clear take up to
+       ``LINK_CAP`` of a bank's credits, and three hot links take all but
+       the last of the rest, so a free-link record of the bank can find no
+       credit until one comes back. The twelve credits cover ``LINK_CAP``
+       entries waiting for one contended link, not a burst beside three hot
+       links. In the burst-credit phase, with one record in ten of bank 3
+       for a free link, 2 of 105 were deferred (up to 71 cycles) with the
+       simulator's seed 2 and the phase order of commit 6f13e6d, on the RTL
+       and on both netlists; with seed 1 none. In the order of commit
+       949fbb0 the netlists defer 1 of 105 with the simulator's seed 3, and
+       ``make hot-seeds`` fails on it in 7 of 20 seeds of
+       ``test=backpressure`` (3, 5, 11, 12, 13, 16 and 20), 1 of 105 deferred
+       in each.
+     - medium
+     - Listed, not changed: no new feature beyond the repairs. The phase
+       stays in the twelve runs, and the sign-off's gate-level check, whose
+       runs use seeds 1 to 3, fails on it (``signoff/pending``).
+     - ``test=backpressure``, burst-credit phase; sign-off ``gatesim`` and
+       ``make hot-seeds`` (record H8; both fail)
 
 Mutants
 =======
@@ -696,34 +752,71 @@ With twelve credits and the head bits (record H7) the three mutants whose
 lines changed follow the new logic, and two new ones drop the hand-over of
 the head bit to a link's next entry (``head_not_passed``) and the head bit of
 an entry pushed behind its link's last leaving entry
-(``push_head_kept_back``): 26 in all. Fourteen ran on this RTL with the six
-runs of ``make hot-mutants``, each built by hand as that target builds it.
-Eight were caught (``arbiter_pointer_released``, ``axi_pin_dropped``,
-``head_not_passed``, ``hot_hold_two``, ``push_head_kept_back``,
-``second_grant_kept``, ``second_offer_dropped``, ``second_offer_same_link``)
-and six survived:
+(``push_head_kept_back``): 26 in all. All 26 ran on this RTL with the six
+runs of ``make hot-mutants``, each built by hand as that target builds it
+(records H7 and H8). Seventeen were caught by the bench of record H7, and
+nine survived. Four phases at the end of ``test=backpressure`` now catch
+five of them:
 
-- ``no_credit_spare`` and ``stop_cap_6``: with twelve credits no phase
-  brings a bank's hot-link entries up to its last credit or past three for
-  one link while it still has free-link records. Six hot links (8 to 13)
-  loaded by the other seven banks, with one record in five or in seven of
-  bank 3 for free links, left both mutants and the design with no deferral.
-- ``turn_ignored``: with two entries for deferred pairs, the aligned phase's
-  two pairs a bank share the link without the turn. The turn matters only
-  where the entries' period is a multiple of more pairs' alternation, which
-  a directed search over 7 to 12 banks and 1 to 8 pairs would have to find
-  again for three entries.
-- ``granted_link_kept`` and ``hidden_from_hot``: no run separates them on
-  this RTL. The hot-stream phase caught the first on the RTL before twelve
-  credits; why it no longer does was not traced.
-- ``hot_full_low``: it survived on the RTL before twelve credits as well.
-  The stop bit already stops the banks when a skid is full, so a load with
-  exact latency checks while a held link's skid fills is needed.
+- ``stop_cap_6``: every bank fills three entries on each of two hot links,
+  the links are held, and each bank then sends six records in seven to a
+  free link of its own. Six credits serve six acknowledgments in seven
+  cycles, so none may be late or deferred. The design gives 12 cycles and
+  no deferral over 1,296 records, the mutant 875 deferred and up to 269
+  cycles.
+- ``no_credit_spare``: bursts of six records to a link whose mark is clear
+  take a bank's credits, and the bank's other records go to three hot links
+  but one in ten to a free link. A hot link never takes the last credit, so
+  no free-link acknowledgment is deferred. The mutant defers 6 of 105, the
+  design none. The phase relies on a credit coming back between the burst
+  and the bank's first free record (eleven cycles), which no document
+  states, and judges deferral only (row 57).
+- ``turn_ignored``: every bank sends every record to link 7, to two and
+  then four pairs in turn. At eight banks a bank's entry comes back every
+  eight cycles, a multiple of the pairs' order, so without the turn the
+  same pair takes it each time. The fewest acknowledgments of one pair in
+  500 cycles are 31 and 15 on the design, 0 and 0 on the mutant.
+- ``granted_link_kept``, and with it ``taken_ready_inverted``: the other
+  banks load link 11 while bank 3 streams one record a cycle to the other
+  fifteen links, with one for link 11 every 40 to 46 cycles. The buffer
+  then holds one other link at a time, too few to pass link 11 over, so its
+  entry is offered every cycle and the round-robin grants it within
+  ``NUM_BANKS`` - 1 cycles: at most 19 cycles at eight banks. The design
+  takes 18, both mutants 421.
 
-The other twelve (``hot_single_loss``, ``lost_on_every_offer``,
-``no_pass_over``, ``other_stuck_high``, ``pass_over_counts_entries``,
-``pending_entry_dropped``, ``push_not_youngest``, ``push_ready_dropped``,
-``second_credit_dropped``, ``space_copy_late``, ``stop_without_hot`` and
-``taken_ready_inverted``) did not run on this RTL; at commit 6aa8bf0, on the
-RTL before twelve credits, ``no_pass_over`` and ``push_ready_dropped``
-survived. Each survivor needs a better test.
+A fifth phase catches ``no_pass_over`` and ``push_ready_dropped``. With two
+offers a cycle, a buffer that holds its hot entry and one other entry offers
+both, so the mask changes nothing. It matters when a buffer holds entries
+for two other links beside a losing hot entry, which needs one of them to
+have just lost its link to another buffer, and it shows at the ports only
+when the entry that the hot entry holds back then meets a later entry on
+its own link and loses again. In the pass-over phase bank 0 streams six
+records in seven to the fifteen other links while the other banks load
+link 11, with two records for link 11 in each period of 70 or 77 cycles.
+In the cycle after the second, bank 1 sends a record to the link of bank
+0's record of that cycle and wins it, and a cycle later bank 2 sends one to
+the link of bank 0's next entry. The design sends both of bank 0's entries
+at once and every free-link acknowledgment leaves within 13 cycles; both
+mutants hold one back a cycle, and it leaves after 14. The watched hot
+record is granted within ``NUM_BANKS`` - 1 cycles, 18 on the design and
+610 with ``taken_ready_inverted``.
+
+The five phases pass at seven and at twelve banks (``+east_only``, where
+the twelve-bank runs fail only on row 53). Two survive:
+
+- ``hidden_from_hot``: the mask lags the marks by one cycle only at the
+  edges of a hot mark, and delays an entry only while the buffer holds
+  entries for two other ready links. One of them has then already waited
+  for a contended link, and no document bounds that wait. The pass-over
+  phase keeps link 11 hot throughout, so it does not reach the lag either.
+- ``hot_full_low``: a full skid is also the link's stop bit, and the banks
+  read both through the same register, so nothing is emitted for the link
+  while it is set either way. What remains are the hot caps in the seven
+  cycles after the skid drains, and a link that only its skid makes hot is
+  offered by at most two buffers, so a bank never builds up entries on it.
+  Holds of 1 in 2, 4 in 8, 3 in 4 and 6 in 8 cycles and a link shared by
+  two banks gave the same credits and no deferral on the design and the
+  mutant.
+
+Each needs a better test, or a case that shows it cannot change what
+leaves the block.

@@ -229,18 +229,25 @@ Open items
   link).
 - With several hot links at once, a buffer's two offers can both go to
   older entries for hot links while it holds entries for only one other
-  link. At twelve banks with four hot links, one free-link acknowledgment in
-  a hundred of one bank was deferred (design review, row 53).
-- Release 1.3 has not yet passed a release run, so it is not signed off. Its
-  views, pin order and bus plan come from its own layout with ``make views
-  pin-order`` under release 1.3's settings (the pins equal release 1.2's).
+  link. Free-link acknowledgments then take up to 22 cycles at eight banks,
+  and at twelve banks with four hot links one in a hundred of one bank was
+  deferred. A burst to a link whose mark is clear, beside three hot links,
+  can take a bank's last credits, and 1 or 2 of 105 of its free-link
+  acknowledgments were deferred on 7 of 20 seeds (design review, rows 53,
+  57 and 60).
+- Release 1.3 has not yet passed a release run, so it is not signed off.
+  Every check of the sign-off but the timing audit has passed on its layout
+  (record H8); the audit runs about seven hours on this layout and has not
+  ended in any run. Its views, pin order and bus plan come from its own
+  layout with ``make views pin-order`` under release 1.3's settings (the
+  pins equal release 1.2's). The timing model of the shift mode at the fast
+  corner is 2.32 ps pessimistic at the hold check of ``s_axi_bready``
+  (design review, row 58).
 - Release 1.3's layout missed the static drop limit of 3% at two phases of
   the bump array (run H5), where two macro clock buffers shared one rail row
   at the core's upper edge. With the state macros' buffers placed lower (run
-  H6) the 14 phases swept read at most 2.93%, at the register files' own
-  supply points as in release 1.2. The layout with twelve credits (run H7)
-  has been swept at 12 of the 16 phases, at most 2.94% (VSS) at (25, 25) um, and
-  the feed points stand at that phase until its sweep is whole.
+  H6) and twelve credits (run H7), the 16 phases read at most 2.94% (VSS) at
+  (25, 25) um (record H8), where the feed points stand.
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over
@@ -248,5 +255,6 @@ Open items
   layout, is read as its LEF pins. The deck run on M8, V8 and M9 alone over the whole die found
   only rules that the sign-off leaves to stock blocks, among them M8.S.3
   (46 nm between short edges) where a bar piece stops 40 nm from a stack pad.
-- The drop at the worst bump phase is 2.93% on VSS, 0.07 points under the
-  limit, and rests on the register files' Liberty power.
+- The drop at the worst bump phase is 2.93% on VSS in release 1.2 and 2.94%
+  in release 1.3, 0.07 and 0.06 points under the limit, and rests on the
+  register files' Liberty power.

@@ -793,7 +793,10 @@ Egress back-pressure and the per-link cap
        spends its last credit on L, and each buffer sends its entries for
        other links ahead of those for L. The other links keep the 13-cycle
        latency when each bank sends at most six of any seven acknowledgments
-       to them.
+       to them. With two or more links hot at once this is not kept: their
+       acknowledgments may take up to about 22 cycles, and beside a burst
+       to a further link a few may be deferred (integration notes, Open
+       items).
    * - two banks sending one link more than it carries
      - L does not become hot, and each bank keeps up to six entries for it,
        as for a free link
