@@ -209,6 +209,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations
      - 62% (flow's report), 27,665 um2 of cells
+   * - H8, record H8
+     - 6f13e6d and 949fbb0 (bench); H7's layout (3001768)
+     - the last four drop phases; every sign-off check but the timing audit, in two runs with ``--record``; the audit started and stopped after its pace was measured; own checks; all 26 own mutants, and five bench phases for the survivors
+     - +22.8 (sign-off)
+     - 0
+     - +23.6 slow, +9.2 fast (sign-off)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean; drop 2.94% (VSS) at the worst of 16 phases; gatesim fails on the burst-credit phase at seed 2; views-check fails by 0.32 ps
+     - 62.0% (sign-off placement), 22,952 um2 of cells
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

@@ -75,25 +75,41 @@ The current layout is run H7 (`runs/h7_release13_credits.rst`, commit
 3001768, grid DEF sha256 d212d90b): the flow's timing +14.6 ps setup and
 +24.3 ps hold at SS, +7.1 ps hold at FF, 62% of the core in cells.
 The sign-off's slack and electrical checks on it (`--only slack,electrical`)
-passed with +22.8 ps setup and +9.2 ps hold. The drop sweep of this layout read at most 2.66% on VDD at (25, 25) um and 2.94% on VSS at (25, 25) um over 12 of the 16 phases, and 1.94% and 2.20% at the best. Phases (25, 0) and (37.5, 0) ran out of memory (openroad ended with -9 in the power check) and (25, 37.5) and (37.5, 37.5) were not started before the session ended, so the sweep is not whole. The feed points (`signoff/ackagg_hot.bumps.toml`) now stand at (25, 25) um, the worst phase so far, which was also the worst of the y = 25 um row in runs H5 and H6.
+passed with +22.8 ps setup and +9.2 ps hold. The drop sweep of this layout
+(records H7 and H8) read at most 2.66% on VDD and 2.94% on VSS, both at
+phase (25, 25) um, over all 16 phases, and 1.91% and 2.20% at the best; the
+feed points (`signoff/ackagg_hot.bumps.toml`) stand at that phase, and
+`make bump-sites-check` passes.
 Runs H4 and H5 (`runs/h4_release13_offers.rst`,
 `runs/h5_release13_record.rst`) laid out and signed off the RTL before the
 twelve credits: every own check and 21 sign-off checks passed, and the whole
 run was stopped after 4 h 4 min in the timing audit, which on that layout
 runs about six hours.
 
-Release 1.3 is **not signed off** yet: its clean-clone `make signoff` with
-the release bars has not run, and it is not tagged. `runs/signoff.csv` still
-holds H5's figures for release 1.3, which the new bench phases and rates no
-longer match, so a run with `--record` comes first. Still open, and listed
-under Open items in the integration notes: acknowledgments just after the
-release of held links may be late or deferred (specification, Overloaded
-link), one record at twelve banks takes 16 cycles (row 52, not traced), at
-twelve banks with four hot links one free-link acknowledgment in a hundred
-was deferred (row 53), and the aligned phase's bound fails at seven banks
-(row 56). Of the 26 own mutants of `eco/mutants/`, fourteen ran on this RTL:
-eight were caught and six survived and need better tests, and twelve did
-not run (design review, Mutants).
+Release 1.3 is **not signed off** yet, and it is not tagged. Record H8
+(`runs/h8_release13_signoff.rst`) ran every check of the sign-off on this
+layout but the timing audit (`sdc`, `constrained`, `exceptions` and
+`clocks`), in two runs with `--record`. All passed but `gatesim`, on which
+a new bench phase defers 1 or 2 of 105 free-link acknowledgments with the
+simulator's seed 2 or 3 (review row 60, listed in `signoff/pending`), and the
+own checks passed but `views-check` (row 58) and `bench-seeds`, where the
+same phase fails on 7 of 20 seeds of `test=backpressure` (row 60). The audit searches from each of
+the 2,541 inputs alone, twice a mode; on this layout with its parasitics a
+search took about 5 s, where one without parasitics takes under 2 s on
+this layout as on release 1.2's, so the audit alone runs about seven hours and a
+whole or release run cannot end within a working session. Why the
+parasitics multiply the timer's clock states (45,836 against 9,350) has not
+been traced. `runs/signoff.csv` holds the figures of H8's runs, and the
+audit's three still from run H5. Still open, and listed under Open items in
+the integration notes: acknowledgments just after the release of held links
+may be late or deferred (specification, Overloaded link), one record at
+twelve banks takes 16 cycles (row 52, not traced), at twelve banks with four
+hot links one free-link acknowledgment in a hundred was deferred (row 53),
+free-link acknowledgments beside two or more hot links take up to 22 cycles
+(row 57), and the aligned phase's bound fails at seven banks (row 56). Of
+the 26 own mutants of `eco/mutants/`, 24 are caught, and `hidden_from_hot`
+and `hot_full_low` survive and need better tests (design review,
+Mutants).
 Every timing and power figure that touches
 the register file rests on its typical-only view and Liberty power and is an
 estimate, and the register file has no layout, so DRC and LVS read it as its
@@ -146,14 +162,18 @@ scan netlist fills 47.9% of it).
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
 | Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); 03adc23 (record D1) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
-| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H7, sign-off bench (`make ci-signoff`) | e29323f |
-| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H7, sign-off bench | e29323f |
-| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H7, sign-off bench | e29323f |
-| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear | within 13 cycles, none deferred | 12 cycles, 0% in each | H7, sign-off bench | e29323f |
-| Release 1.3: timing | met | +22.8 ps setup (SS), +9.2 ps hold | H7, sign-off slack | 3001768 |
-| Release 1.3: utilization, port registers | from 48%; within 30 ps | 59.1% placed, 61.5% routed; +22.4 ps (SS), +18.2 ps (FF) | H7, `make check-targets` | 3001768 |
-| Release 1.3: drop | at most 3% | at most 2.66% (VDD) and 2.94% (VSS), at (25, 25) um, over 12 of 16 bump phases; the sweep is not whole | H7, `ir_sweep.py` | 3001768 |
-| Release 1.3: sign-off | SIGNOFF PASS | not run whole; lock, design, bench, coverage, mutants, slack, electrical and the early checks passed, the rest not run; no release run | H7 | 3001768 |
+| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H8, sign-off bench (`--record`) | 6f13e6d |
+| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H8, sign-off bench | 6f13e6d |
+| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H8, sign-off bench | 6f13e6d |
+| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear | within 13 cycles, none deferred | 12 cycles, 0% in each | H8, sign-off bench | 6f13e6d |
+| Release 1.3: other links beside two or more hot links | within 13 cycles, none deferred | none deferred at seed 1, up to 22 cycles (row 57); 1 or 2 of 105 deferred on 7 of 20 bench seeds and at the simulator's seeds 2 and 3 (row 60) | H8, sign-off bench and gatesim; `make bench-seeds` | 6f13e6d; 949fbb0 (seeds) |
+| Release 1.3: timing | met | +22.8 ps setup (SS), +23.6 ps hold (SS), +9.2 ps (FF); shift +4.43 ns | H8, sign-off slack | 6f13e6d (layout 3001768) |
+| Release 1.3: utilization, port registers | from 48%; within 30 ps | 59.1% placed, 61.5% routed; +22.4 ps (SS), +18.2 ps (FF) | H8, `make check-targets` | 6f13e6d (layout 3001768) |
+| Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at (25, 25) um, the worst of 16 bump phases; 2.94% in the sign-off's ir at those feed points | H8, `make ir-sweep` phases and sign-off ir | 6f13e6d (layout 3001768) |
+| Release 1.3: power at the workload | no target | 150.3 mW, 93.5 mW of it in the register files | H8, sign-off power | 6f13e6d |
+| Release 1.3: own mutants | every one caught | 24 of 26; `hidden_from_hot` and `hot_full_low` survive | H8, the six runs of `make hot-mutants`, each by hand | 949fbb0 |
+| Release 1.3: hand-off views | within the check's band | one hold arc 2.32 ps pessimistic against 2.0 (row 58) | H8, `make views-check` | 6f13e6d (layout 3001768) |
+| Release 1.3: sign-off | SIGNOFF PASS | not run whole: the timing audit runs about seven hours on this layout and has not ended; every other check passed in two `--only` runs with `--record` but gatesim (row 60, listed in `signoff/pending`); no release run | H8 | 6f13e6d (layout 3001768) |
 
 The first rows are release 1.2's, the last seven release 1.3's. The bench figures are the sign-off command's (R10, H4). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
