@@ -618,15 +618,17 @@ case.
      - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=7`` (outside the
        twelve runs; fails)
    * - 57
-     - With two or more hot links, a buffer can hold heads for two hot links
+     - With two or more links hot because the banks ask them for more than
+       one acknowledgment a cycle, a buffer can hold heads for two hot links
        that are older than its one free-link entry. Both offers go to them
        and lose, and the pass-over mask stays clear, since the buffer holds
        entries for only one other link, so the free entry waits. At eight
        banks the free-link acknowledgments of a bank that sends them one
        record in five (four hot links) take up to 17 cycles, and one in ten
        beside three hot links and a burst up to 22, where the interface
-       gives 13 cycles for links that get at most six of any seven. None is
-       deferred. This is the cause of row 53 without the deferral.
+       gives 13 cycles for links that get at most six of any seven and
+       names this case as the exception. None is deferred on seed 1 (row
+       60). This is the cause of row 53 without the deferral.
      - medium
      - Listed, not changed: no new feature beyond the repairs. The
        specification's rates are for one hot link. The two phases judge

@@ -224,17 +224,18 @@ Open items
   link.
 - After a release of links held for hundreds of cycles, a few
   acknowledgments on the released links, and after a hold of several links
-  some on the other links too, may be late or deferred until the entries held
-  for the released links have drained (specification, section Overloaded
-  link).
-- With several hot links at once, a buffer's two offers can both go to
-  older entries for hot links while it holds entries for only one other
-  link. Free-link acknowledgments then take up to 22 cycles at eight banks,
-  and at twelve banks with four hot links one in a hundred of one bank was
-  deferred. A burst to a link whose mark is clear, beside three hot links,
-  can take a bank's last credits, and 1 or 2 of 105 of its free-link
-  acknowledgments were deferred on 7 of 20 seeds (design review, rows 53,
-  57 and 60).
+  some on the other links too, may be late or deferred for records taken in
+  the tens of cycles after the release (specification, section Overloaded
+  link, run H7).
+- With several links asked for more than one acknowledgment a cycle at
+  once, a buffer's two offers can both go to older entries for those links
+  while it holds entries for only one other link. Free-link acknowledgments
+  then take up to 22 cycles at eight banks (run H8), and at twelve banks
+  with four such links one in a hundred of one bank was deferred (run H5).
+  A burst to a link whose mark is clear, beside three such links, can take
+  a bank's last credits, and 1 of 105 of its free-link acknowledgments was
+  deferred on 7 of 20 bench seeds and 2 of 105 with the simulator's seed 2
+  (run H8; design review, rows 53, 57 and 60).
 - Release 1.3 has not yet passed a release run, so it is not signed off.
   Every check of the sign-off but the timing audit has passed on its layout
   (record H8); the audit runs about seven hours on this layout and has not

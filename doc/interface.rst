@@ -782,7 +782,13 @@ Egress back-pressure and the per-link cap
        stop emitting for L once L holds two. L is also hot from then until
        seven cycles after it is released, so the buffers send their entries
        for other links first. The other links keep running, and
-       ``in_ready`` is not affected.
+       ``in_ready`` is not affected. While up to four links are held, no
+       acknowledgment for another link is deferred, and records for the
+       other links taken later in the hold keep the 13-cycle latency.
+       Counted from just before each hold to 20 cycles after its release,
+       they took up to 15 cycles in run H8 (figures ``held_turns_hold*``).
+       After a release some may be late or deferred for longer
+       (specification, section Overloaded link).
    * - link L asked for more than one acknowledgment a cycle, ``out_ready``
        high
      - L carries one acknowledgment a cycle, at least 0.8 a cycle on average
@@ -793,10 +799,11 @@ Egress back-pressure and the per-link cap
        spends its last credit on L, and each buffer sends its entries for
        other links ahead of those for L. The other links keep the 13-cycle
        latency when each bank sends at most six of any seven acknowledgments
-       to them. With two or more links hot at once this is not kept: their
-       acknowledgments may take up to about 22 cycles, and beside a burst
-       to a further link a few may be deferred (integration notes, Open
-       items).
+       to them. With two or more links asked for more than one
+       acknowledgment a cycle at once this is not kept. The other links'
+       acknowledgments may then take up to about 22 cycles (run H8), and
+       beside a burst to a further link, or at twelve banks, a few may be
+       deferred (integration notes, Open items).
    * - two banks sending one link more than it carries
      - L does not become hot, and each bank keeps up to six entries for it,
        as for a free link

@@ -775,18 +775,20 @@ take no new entries, but the entries that the banks emitted before the stop
 bit reached them keep their credits for as long as the hold lasts, about one
 entry of each bank for each held link. Even with four links held at once and
 the others loaded at six acknowledgments in seven cycles, the banks keep
-enough credits, and none of the free links' acknowledgments is deferred
-during the holds, though some take up to 15 cycles (``test=backpressure``,
-figures ``held_turns_hold*``, run H7). After a release, acknowledgments on
-the released links, and after a hold of several links some on the other links
-too, may be late or deferred until the entries held for the released links
-have drained. With one to four links held in turn for 300 to 600 cycles and
-every link free for 60 cycles in between, the records taken 21 to 48 cycles
-after a release on a link that was not held next were all acknowledged within
-13 cycles in 11 of 12 runs at eight banks and in 4 of 12 at twelve banks. In
-each of the others up to 25 of about 4,000 such records were late or
-deferred, and the worst was acknowledged 165 cycles after its record (run
-H7).
+enough credits for the free links. Their outcome during the holds is given
+in the Sarawak-ACKAGG interface document, section Egress back-pressure and
+the per-link cap. After a release, acknowledgments on the released links, and after a hold of several
+links some on the other links too, may be late or deferred for records taken
+up to 48 cycles after the release (run H7, which gives no figures for records
+taken later). In that run one to four random links were held in turn
+for 300 to 600 cycles under the rotating load (bank b's record in cycle c
+for link (b + c + k) mod 16, none when (c + b) mod 7 = 0), with every link
+free for 60 cycles in between. The records taken 21 to 48 cycles after a
+release on a link that was not held next were all acknowledged within 13
+cycles in 11 of 12 runs at eight banks and in 4 of 12 at twelve banks. In
+the others up to 9 of 2,580 such records at eight banks and up to 25 of
+4,020 at twelve were late or deferred, and the worst was acknowledged 165
+cycles after its record.
 
 These figures (0.8 a cycle on the hot link, the 13-cycle bound and at most 2%
 deferred on the other links) are derived for eight banks, and the testbench

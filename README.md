@@ -104,8 +104,8 @@ audit's three still from run H5. Still open, and listed under Open items in
 the integration notes: acknowledgments just after the release of held links
 may be late or deferred (specification, Overloaded link), one record at
 twelve banks takes 16 cycles (row 52, not traced), at twelve banks with four
-hot links one free-link acknowledgment in a hundred was deferred (row 53),
-free-link acknowledgments beside two or more hot links take up to 22 cycles
+overloaded links one free-link acknowledgment in a hundred was deferred (row 53),
+free-link acknowledgments beside two or more overloaded links take up to 22 cycles
 (row 57), and the aligned phase's bound fails at seven banks (row 56). Of
 the 26 own mutants of `eco/mutants/`, 24 are caught, and `hidden_from_hot`
 and `hot_full_low` survive and need better tests (design review,
@@ -166,7 +166,7 @@ scan netlist fills 47.9% of it).
 | Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H8, sign-off bench | 6f13e6d |
 | Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H8, sign-off bench | 6f13e6d |
 | Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear | within 13 cycles, none deferred | 12 cycles, 0% in each | H8, sign-off bench | 6f13e6d |
-| Release 1.3: other links beside two or more hot links | within 13 cycles, none deferred | none deferred at seed 1, up to 22 cycles (row 57); 1 or 2 of 105 deferred on 7 of 20 bench seeds and at the simulator's seeds 2 and 3 (row 60) | H8, sign-off bench and gatesim; `make bench-seeds` | 6f13e6d; 949fbb0 (seeds) |
+| Release 1.3: other links beside two or more overloaded links | within 13 cycles, none deferred | none deferred at seed 1, up to 22 cycles (row 57); 1 or 2 of 105 deferred on 7 of 20 bench seeds and at the simulator's seeds 2 and 3 (row 60) | H8, sign-off bench and gatesim; `make bench-seeds` | 6f13e6d; 949fbb0 (seeds) |
 | Release 1.3: timing | met | +22.8 ps setup (SS), +23.6 ps hold (SS), +9.2 ps (FF); shift +4.43 ns | H8, sign-off slack | 6f13e6d (layout 3001768) |
 | Release 1.3: utilization, port registers | from 48%; within 30 ps | 59.1% placed, 61.5% routed; +22.4 ps (SS), +18.2 ps (FF) | H8, `make check-targets` | 6f13e6d (layout 3001768) |
 | Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at (25, 25) um, the worst of 16 bump phases; 2.94% in the sign-off's ir at those feed points | H8, `make ir-sweep` phases and sign-off ir | 6f13e6d (layout 3001768) |
