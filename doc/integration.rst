@@ -187,9 +187,9 @@ the long buses with their slack.
 Overloaded egress link
 ======================
 
-Release 1.3 changes how the block behaves when one upstream port is asked for
-more acknowledgments than its egress link carries, the incast case of a
-switch. The upstream logic sees the following at the ports.
+In release 1.3, when one upstream port is asked for more acknowledgments
+than its egress link carries (the incast case of a switch), the upstream
+logic sees the following at the ports.
 
 - The overloaded link carries one acknowledgment a cycle while ``out_ready``
   is high, and at least 0.8 a cycle on average at full load.
@@ -203,10 +203,10 @@ switch. The upstream logic sees the following at the ports.
   state and leave later with a newer cum_seq. Upstream sees fewer and later
   acknowledgments on that link, never a lost one. At full load no sweep runs,
   so a pair that gets no further record waits until the load drops.
-- A link held off with ``out_ready`` low behaves as before for the other
-  links. When it is released it stays in the overloaded state for seven more
-  cycles, and its parked acknowledgments leave in the east buffers' idle
-  cycles.
+- A link held off with ``out_ready`` low takes no new acknowledgments, and
+  the other links keep running. When it is released it stays in the
+  overloaded state for seven more cycles, and its parked acknowledgments
+  leave in the east buffers' idle cycles.
 - Two banks that share one link at full rate are not treated as an overload.
 
 The rules and their derivation are in the specification, section Flow
@@ -244,11 +244,10 @@ Open items
   pins equal release 1.2's). The timing model of the shift mode at the fast
   corner is 2.32 ps pessimistic at the hold check of ``s_axi_bready``
   (design review, row 58).
-- Release 1.3's layout missed the static drop limit of 3% at two phases of
-  the bump array (run H5), where two macro clock buffers shared one rail row
-  at the core's upper edge. With the state macros' buffers placed lower (run
-  H6) and twelve credits (run H7), the 16 phases read at most 2.94% (VSS) at
-  (25, 25) um (record H8), where the feed points stand.
+- In release 1.3 each state macro's clock buffer stands 2.16 um below the
+  macro's clock pins (run H6), so that no two macro clock buffers share a
+  rail row at the core's upper edge, which takes the static drop over the
+  3% limit at two phases of the bump array (run H5).
 - The register file has a typical-only timing view and a Liberty power, so
   every path and power figure that touches it is an estimate.
 - The sign-off's DRC check judged all 494 windows of release 1.2's GDS over
@@ -256,6 +255,7 @@ Open items
   layout, is read as its LEF pins. The deck run on M8, V8 and M9 alone over the whole die found
   only rules that the sign-off leaves to stock blocks, among them M8.S.3
   (46 nm between short edges) where a bar piece stops 40 nm from a stack pad.
-- The drop at the worst bump phase is 2.93% on VSS in release 1.2 and 2.94%
-  in release 1.3, 0.07 and 0.06 points under the limit, and rests on the
+- The drop at the worst bump phase is 2.93% on VSS in release 1.2 (trial
+  G10) and 2.94% in release 1.3, at (25, 25) um where its feed points stand
+  (record H8), 0.07 and 0.06 points under the limit, and rests on the
   register files' Liberty power.

@@ -826,11 +826,8 @@ a later one and never lost. At full load there are no sweeps, so a pair that
 receives no further record keeps its acknowledgment pending until the load
 drops or the pair's next record arrives.
 
-These outcomes are those of release 1.3, the functional ECO for an
-overloaded link. In release 1.2 a buffer offered its oldest eligible entry
-every cycle and the link arbiters granted the lowest-numbered buffer that
-offered, so an overloaded link with ``out_ready`` high took up to six entries
-of every buffer and served the low banks first.
+These outcomes are those of release 1.3. In release 1.2 an overloaded link
+starves the other links (integration notes, section Overloaded egress link).
 
 Two AXI requests on one register
 --------------------------------

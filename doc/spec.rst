@@ -548,13 +548,11 @@ a bank at one acknowledgment a cycle. The other five are for a link that
 several banks load at once. Its entries wait in the buffers for longer than a
 loop, and a bank learns that the link is contended only when its hot mark
 arrives, about six cycles after the bank's first entry for it, by which time
-the bank may have emitted up to LINK_CAP entries for it. Twelve credits are
-LINK_CAP plus the six that the other links need for six acknowledgments in
-any seven cycles. With eight credits, three records of every bank in a row
-for one link whose mark was clear held three credits of each bank until the
-link had carried all 24 entries, and the other links' acknowledgments of a
-bank that kept to six in seven were deferred. The buffer returns up to two
-credits a cycle, one for each granted offer, and the bank adds both at D + 6.
+the bank may have emitted up to LINK_CAP entries for it. Twelve credits
+cover LINK_CAP entries waiting for one contended link and leave the six that
+the other links need for six acknowledgments in any seven cycles. The buffer
+returns up to two credits a cycle, one for each granted offer, and the bank
+adds both at D + 6.
 
 Per-link cap
 ------------
@@ -585,15 +583,13 @@ entry thus waits for the pair that was deferred next, and the pairs of the
 link take turns in the order of their records. The turn is given up when its
 pair is no longer deferred for the link, when the link is no longer hot, and
 at the eighth other deferred pair refused while the third entry is free, so
-that a pair whose records have stopped does not keep it. Without turns, the
-entry went to whichever deferred pair's record found it free first, and when
-it came back at a period that is a multiple of the pairs' alternation the same
-pair found it first every time, so another pair of the bank was never
-acknowledged while the load lasted (design review, row 46). With the turn on
-the second entry and no third, a link loaded by three banks whose 24 pairs
-each got a record every 24 cycles carried only 0.73 a cycle, because the pair
-that held the turn was seldom back before the link cooled and the entry
-stayed unused (design review, row 54).
+that a pair whose records have stopped does not keep it. The turn lets the
+pairs share the third entry even when it comes back at a period that is a
+multiple of the pairs' alternation, where the same pair's record would
+otherwise find it free first every time. The turn reserves only the third
+entry, because the pair that holds it may get its next record only after
+the link has cooled, and a reserved second entry would stand unused until
+then.
 The turn is kept in registers loaded from the write-back register, off the M2
 path. A uniform LINK_CAP below 4 would not do,
 because the workload already keeps three entries outstanding for one link.
@@ -665,11 +661,7 @@ round-robin among the buffers that offer an entry for its link, starting from
 the buffer after the last one granted, and every granted entry leaves its
 buffer and enters the egress link at the same edge. A buffer can thus send two
 entries in a cycle while its bank pushes at most one, so a buffer that fell
-behind catches up as soon as its links are free. With one offer a cycle a
-buffer that lost one arbitration stayed one entry behind for as long as its
-bank emitted every cycle, since it then received as many entries as it sent.
-Its late entries met the next bank's entries for the same links, and the
-backlog passed from buffer to buffer without ever draining.
+behind catches up as soon as its links are free.
 
 Hot links are passed over while the buffer has enough else to send. While the
 buffer holds entries for two or more links that are neither hot nor out of
@@ -712,8 +704,8 @@ come from the stored words, so only the space bits are late. The longest path of
 arbiters, grants) ends at the valid bits, the mask and the egress registers,
 and never at a clock gate. Each bank's buffer reads its own copy of the
 sixteen space bits, a register loaded with the next value of the skid bits,
-because one set of skid bits drove all eight buffers' offers and their fanout
-took about 40 ps at the start of that path.
+so that the fanout of one set of skid bits to every buffer's offers does not
+lengthen the start of that path.
 
 Two buffers whose offered entries name the same link still cannot both be
 served in one cycle. With links drawn at random for every acknowledgment, each

@@ -146,7 +146,7 @@ Findings and decisions
 
 No other pair of the bank is swept, so an advance below the threshold is never acknowledged, however old it is. We settled the rule in the model as follows: when the pointer's row is barred, the sweep takes the next row, and a completed sweep moves the pointer to the row after the one it swept. The busy pair itself is still never swept while its pattern lasts, but its own records test the expiry.
 
-**A cancelled sweep that keeps the pointer.** Run E1 found that the rule above is not enough while a cancelled sweep sets the pointer back to its row. A row that is busy every third slot then has every sweep of its row cancelled, and the rows behind it wait. The model with two rows could not show this, because a barred sweep there always reads the other row. The RTL now moves the pointer past a cancelled row, and records test the expiry as sweeps do, so the record that cancels the sweep reads the pair in its place. The model has three rows for this. With the old cancel rule it fails after six cycles: a sweep of row 1 is cancelled by a record of row 1, the pointer goes back from row 2 to row 1, and row 2 waits a fourth idle slot.
+**A cancelled sweep that keeps the pointer.** The rule above is not enough if a cancelled sweep sets the pointer back to its row. A row that is busy every third slot then has every sweep of its row cancelled, and the rows behind it wait. The model has three rows, because with two a barred sweep always reads the other row and the case cannot arise. The RTL moves the pointer past a cancelled row, and records test the expiry as sweeps do, so the record that cancels the sweep reads the pair in its place. With the pointer set back to the cancelled row the model fails after six cycles: a sweep of row 1 is cancelled by a record of row 1, the pointer goes back from row 2 to row 1, and row 2 waits a fourth idle slot.
 
 **A withheld beyond-window acknowledgment.** Without fwd_pending the pair model fails as follows (sequence space 16, window 4, opened at 13, threshold 1). The sender sends 13 to 2 and stops. A record {14, 0b10} sets the window bit of 15, which does not advance cum_seq. The egress then asserts stop, and a record {1, 0b11} covers 1 and 2, which lie 4 and 5 past cum_seq 13 and so beyond the window. Its acknowledgment is due but withheld. cum_seq still equals last_fwd, so no later sweep is due, and the sender never learns that 1 and 2 were dropped. With fwd_pending the first sweep after stop clears emits {13}.
 
