@@ -113,6 +113,23 @@ max = 0
 figure = "bench_hot_link_burst_other_latency_max"
 max = 13
 
+# links of the banks' own keep their latency beside a hot and a shared link
+[[goal]]
+figure = "bench_own_beside_hot4_latency_max"
+max = 13
+
+[[goal]]
+figure = "bench_own_beside_hot4_deferred"
+max = 0
+
+[[goal]]
+figure = "bench_own_beside_hot5_latency_max"
+max = 13
+
+[[goal]]
+figure = "bench_own_beside_hot5_deferred"
+max = 0
+
 # the drop at the worst phase of the bump array stays within the limit
 [[goal]]
 figure = "ir_drop_pct"
