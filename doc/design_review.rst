@@ -520,7 +520,7 @@ case.
      - high
      - The mask is set only while the buffer holds entries for two or more
        links that are neither hot nor out of space, counted without the
-       links of granted offers.
+       links whose last entry a granted offer takes.
      - review with a cycle model of the east side; a mutant that counts
        entries (``eco/mutants/``)
    * - 50
@@ -675,6 +675,27 @@ case.
        runs use seeds 1 to 3, fails on it (``signoff/pending``).
      - ``test=backpressure``, burst-credit phase; sign-off ``gatesim`` and
        ``make hot-seeds`` (record H8; both fail)
+   * - 61
+     - The pass-over count left out the link of every granted offer, even
+       where the link kept another entry. A buffer with entries for a hot
+       link and two others had both offers granted, the mask dropped for a
+       cycle although both links still held entries, and the next two offers
+       went to the hot link and to a link that another bank also served.
+       Both lost, and the buffer's entry for its own link waited a cycle.
+       The lag held the bank's credits for that link longer, so its count
+       reached ``LINK_CAP`` at six in seven and the next acknowledgment was
+       deferred. With every bank sending one record in five to the hot link
+       at eight banks, 12 of 4,301 own-link acknowledgments took up to 15
+       cycles and 16 were deferred; with one in four at twelve banks, 9 and
+       9 of 6,336.
+     - high
+     - A granted offer's link now leaves the count only when the offer takes
+       its last entry and the push is for another link. A link holds another
+       entry when one of its entries is not its head, so the count reads the
+       buffer's head bits. Both phases now give every acknowledgment exactly
+       12 cycles after its record.
+     - ``test=backpressure``, own-beside-hot phases, figures
+       ``own_beside_hot4_*`` and ``own_beside_hot5_*`` (run H9)
 
 Mutants
 =======

@@ -671,14 +671,16 @@ and not entries, because two entries for one link fill only one offer. With
 entries counted, a buffer that always held two entries for one busy but not
 hot link would keep a hot link's entry for good. The mask is a register in
 each buffer, loaded at the edge that ends the cycle from the next hot marks and
-from the links that will still hold an entry after it. The links of granted
-offers are left out of that count, even where the link keeps another entry,
-and the pushed entry's link is added. Which offers were granted is known only
-late in the cycle, from the link arbiters, so the count is prepared for each
-case and the grants select. The only logic that the mask adds to the offer
-path is then the gate on each space bit. The space bits that it reads are
-those of the cycle before, so in a cycle in which they change the buffer may
-offer a hot link's entry or one offer too few.
+from the links that will still hold an entry after it. A granted offer's
+link leaves that count only when the offer takes the link's last entry and
+the push is for another link, and the pushed entry's link is added. A link
+holds more than one entry when one of its entries is not its head. Which
+offers were granted is known only late in the cycle, from the link arbiters,
+so the count is prepared for each case and the grants select. The only
+logic that the mask adds to the offer path is then the gate on each space
+bit. The space bits that it reads are those of the cycle before, so in a
+cycle in which they change the buffer may offer a hot link's entry or one
+offer too few.
 
 Entries of one buffer for one link always leave in their order, because an
 offer is always the oldest entry of its link that the buffer may send, and the

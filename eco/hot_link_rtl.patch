@@ -34,7 +34,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
      wire [LINKS-1:0] push_valid;
      wire [LINKS*ACK_W-1:0] push_ack;
  
-@@ -277,12 +284,30 @@
+@@ -277,12 +284,31 @@
              wire [23:0] ack_seq;
              wire ret_valid;
              wire [4+ACK_W-1:0] ret_data;
@@ -52,6 +52,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              wire [LINKS-1:0] stop;
 +            wire [LINKS-1:0] hot;
 +            wire [EAST_DEPTH-1:0] entry_valid;
++            wire [EAST_DEPTH-1:0] entry_head;
 +            wire [4*EAST_DEPTH-1:0] entry_link;
 +            wire [LINKS-1:0] space_offered;
 +
@@ -69,7 +70,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
  
              ackagg_bank_arbiter #(
                  .NUM_BANKS(NUM_BANKS),
-@@ -326,7 +351,8 @@
+@@ -326,7 +352,8 @@
  
              ackagg_bank #(
                  .NUM_BANKS(NUM_BANKS),
@@ -79,7 +80,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              ) u_bank (
                  .clk(clk),
                  .rst(rst_bank[bank]),
-@@ -346,6 +372,7 @@
+@@ -346,6 +373,7 @@
                  .credit_valid(credit_valid),
                  .credit_link(credit_link),
                  .stop(stop),
@@ -87,7 +88,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
                  .init_done(bank_init_done[bank]),
                  .ev_record(ev_record[bank]),
                  .ev_duplicate(ev_duplicate[bank]),
-@@ -370,7 +397,8 @@
+@@ -370,7 +398,8 @@
              );
  
              ackagg_east_buffer #(
@@ -97,7 +98,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              ) u_east_buffer (
                  .clk(clk),
                  .rst(rst_east),
-@@ -378,71 +406,117 @@
+@@ -378,71 +407,119 @@
                  .push_valid(ret_valid),
                  .push_link(ret_data[4+ACK_W-1 -: 4]),
                  .push_ack(ret_data[ACK_W-1:0]),
@@ -116,6 +117,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 -                .credit_link(east_credit_link)
 +                .credit_link(east_credit_link),
 +                .entry_valid(entry_valid),
++                .entry_head(entry_head),
 +                .entry_link(entry_link)
 +            );
 +
@@ -130,6 +132,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
 +                .prop_link(prop_link[8*bank +: 8]),
 +                .prop_grant(prop_grant[2*bank +: 2]),
 +                .entry_valid(entry_valid),
++                .entry_head(entry_head),
 +                .entry_link(entry_link),
 +                .link_space(bank_space),
 +                .busy(link_hot),
@@ -237,7 +240,7 @@ diff -ruN a/rtl/ackagg.v b/rtl/ackagg.v
              ackagg_egress_link #(
                  .NUM_BANKS(NUM_BANKS)
              ) u_egress (
-@@ -455,6 +529,7 @@
+@@ -455,6 +532,7 @@
                  .out_valid(out_valid[link]),
                  .out_ack(out_ack[ACK_W*link +: ACK_W]),
                  .space(link_space[link]),
@@ -438,7 +441,7 @@ diff -ruN a/rtl/ackagg_bank_advance.v b/rtl/ackagg_bank_advance.v
 diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 --- a/rtl/ackagg_east_buffer.v
 +++ b/rtl/ackagg_east_buffer.v
-@@ -1,132 +1,265 @@
+@@ -1,132 +1,267 @@
  // East buffer at the end of one return bus
  //
 -// Eight entries of {link, ack} kept in arrival order, position 0 oldest.
@@ -489,6 +492,7 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 +    output reg [1:0]     credit_valid,
 +    output reg [7:0]     credit_link,
 +    output [DEPTH-1:0]   entry_valid,
++    output [DEPTH-1:0]   entry_head,
 +    output [4*DEPTH-1:0] entry_link
  );
  
@@ -719,6 +723,7 @@ diff -ruN a/rtl/ackagg_east_buffer.v b/rtl/ackagg_east_buffer.v
 +    assign prop_ack = {second_word[ACK_W-1:0], first_word[ACK_W-1:0]};
 +
 +    assign entry_valid = valid;
++    assign entry_head = head;
 +
 +    // A pushed entry is a head when no entry of its link stays.
 +    generate
@@ -945,7 +950,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -0,0 +1,95 @@
+@@ -0,0 +1,109 @@
 +// Pass-over of busy links at one east buffer
 +//
 +// A link is busy while it is hot (offers for it lose, or its skid was full a
@@ -953,9 +958,11 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +// are not busy, we hide the space of the busy links from it, so both of its
 +// offers go to those links and the busy links take only the offers that are
 +// left over. Counting links and not entries matters: two entries for one link
-+// fill only one offer, and the other must stay free for the busy links. The
-+// hidden links are a register, loaded from the next hot marks, so the only
-+// logic on the buffer's offer path is the gate on each space bit.
++// fill only one offer, and the other must stay free for the busy links. A
++// granted offer takes one entry, so its link still counts when it holds
++// another or the push adds one. The hidden links are a register, loaded from
++// the next hot marks, so the only logic on the buffer's offer path is the
++// gate on each space bit.
 +module ackagg_pass_over #(
 +    parameter DEPTH = 12
 +) (
@@ -967,6 +974,7 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    input      [7:0]  prop_link,
 +    input      [1:0]  prop_grant,
 +    input      [DEPTH-1:0]   entry_valid,
++    input      [DEPTH-1:0]   entry_head,
 +    input      [4*DEPTH-1:0] entry_link,
 +    input      [15:0] link_space,
 +    input      [15:0] busy,
@@ -979,16 +987,24 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    reg [15:0] hidden;
 +    reg        others;
 +
-+    // links that are not busy, have space and hold an entry
-+    reg [15:0] ready_links;
++    // links that are not busy, have space and hold an entry, and those of
++    // them that hold two or more: an entry that is not its link's head has
++    // an older one beside it
++    reg [15:0] held_links;
++    reg [15:0] held_twice;
++    reg [15:0] entry_hit;
++    wire [15:0] ready_links = held_links & ~busy & link_space;
++    wire [15:0] ready_twice = held_twice & ready_links;
 +    integer i;
 +
 +    always @* begin
-+        ready_links = 16'h0000;
++        held_links = 16'h0000;
++        held_twice = 16'h0000;
 +        for (i = 0; i < DEPTH; i = i + 1) begin
-+            ready_links = ready_links | ({16{entry_valid[i]}} & (16'h0001 << entry_link[4*i +: 4]));
++            entry_hit = {16{entry_valid[i]}} & (16'h0001 << entry_link[4*i +: 4]);
++            held_links = held_links | entry_hit;
++            held_twice = held_twice | (entry_hit & {16{~entry_head[i]}});
 +        end
-+        ready_links = ready_links & ~busy & link_space;
 +    end
 +
 +    // at least one to four ready links
@@ -997,10 +1013,13 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire [15:0] ready_four = ready_three & (ready_three - 16'h0001);
 +    wire [4:0]  at_least = {|ready_four, |ready_three, |ready_two, |ready_links, 1'b1};
 +
-+    // A granted offer may take the last entry of its link, so its link no
-+    // longer counts. The push counts when its link is not counted yet.
-+    wire first_counted = ready_links[prop_link[3:0]];
-+    wire second_counted = ready_links[prop_link[7:4]];
++    // A granted offer leaves when it takes its link's last entry and the
++    // push is for another link. The push counts when its link is not
++    // counted yet.
++    wire first_refilled = push_valid & (push_link == prop_link[3:0]);
++    wire second_refilled = push_valid & (push_link == prop_link[7:4]);
++    wire first_counted = ready_links[prop_link[3:0]] & ~ready_twice[prop_link[3:0]] & ~first_refilled;
++    wire second_counted = ready_links[prop_link[7:4]] & ~ready_twice[prop_link[7:4]] & ~second_refilled;
 +    wire push_new = push_valid & ~busy[push_link] & link_space[push_link] & ~ready_links[push_link];
 +
 +    // links needed now for two after the edge: two, plus those that leave,
