@@ -60,6 +60,33 @@ hot-seeds: hot-bench
 
 .PHONY: hot-src hot-base-src hot-bench hot-base-bench hot-sim hot-base-sim hot-seeds
 
+# The after-release probe (eco/release_probe.patch) on a copy of the fixed
+# sources at eight and twelve banks, seeds 1 to HOT_PROBE_SEEDS each, and its
+# table. It measures and does not judge latency; a run that does not pass
+# fails the target.
+HOT_PROBE := $(HOT)/release_probe
+HOT_PROBE_SEEDS ?= 12
+HOT_PROBE_PATCH := $(ROOT)/eco/release_probe.patch
+
+hot-release-probe:
+	$(call hot_copy,$(HOT_PROBE)/src,$(HOT_RTL_PATCH) $(HOT_TB_PATCH) $(HOT_PROBE_PATCH))
+	@for banks in 8 12; do \
+	    sim=$(HOT_PROBE)/sim$$banks; \
+	    if [ ! -x $$sim/Vackagg_tb ] || [ $(HOT_PROBE)/src/stamp -nt $$sim/Vackagg_tb ]; then \
+	        echo "$$sim: bench build"; \
+	        ( cd $(HOT_PROBE)/src && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ackagg_tb \
+	            -j $(THREADS) -Mdir $$sim -f tb/files.f -o Vackagg_tb +define+ACKAGG_NUM_BANKS=$$banks $(HOT_BENCH_FLAGS) ) \
+	            > $$sim.log 2>&1 || { tail -30 $$sim.log; exit 1; }; \
+	    fi; \
+	done
+	@rm -rf $(HOT_PROBE)/runs; mkdir -p $(HOT_PROBE)/runs
+	@for banks in 8 12; do for seed in $$(seq 1 $(HOT_PROBE_SEEDS)); do echo $$banks $$seed; done; done \
+	    | xargs -P $(THREADS) -n 2 sh -c 'timeout 600 $(HOT_PROBE)/sim$$0/Vackagg_tb +test=backpressure +release_probe \
+	        +seed=$$1 +period_ns=0.941 > $(HOT_PROBE)/runs/b$$0_s$$1.log 2>&1; true'
+	$(ROOT)/scripts/release_probe_table.sh $(HOT_PROBE)/runs
+
+.PHONY: hot-release-probe
+
 # the fixed RTL through the frozen synthesis settings
 hot_synth_inputs := $(rtl_files) $(HOT_RTL_PATCH) $(sdc_files) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk
 
