@@ -625,7 +625,8 @@ case.
        entries for only one other link, so the free entry waits. At eight
        banks the free-link acknowledgments of a bank that sends them one
        record in five (four hot links) take up to 17 cycles, and one in ten
-       beside three hot links and a burst up to 22, where the interface
+       beside three hot links and a burst up to 26 (22 before the mend of
+       row 61), where the interface
        gives 13 cycles for links that get at most six of any seven and
        names this case as the exception. None is deferred on seed 1 (row
        60). This is the cause of row 53 without the deferral.
@@ -641,8 +642,10 @@ case.
        (-150.63 against -148.31 ps), where the view check allows 2.0 ps of
        pessimism. Every other port of the four views lies within the band.
      - low
-     - Open, not traced. The model errs on the safe side.
-     - ``make views-check`` (fails on release 1.3's layout, run H8)
+     - Not traced. The model errs on the safe side. On run H9's layout
+       every arc lies within the band and the check passes.
+     - ``make views-check`` (failed on run H7's layout, record H8; passes on
+       run H9's)
    * - 59
      - A hot entry that its buffer offers in every cycle should be granted
        within ``NUM_BANKS`` - 1 cycles by the round-robin, 19 cycles from
@@ -696,6 +699,25 @@ case.
        12 cycles after its record.
      - ``test=backpressure``, own-beside-hot phases, figures
        ``own_beside_hot4_*`` and ``own_beside_hot5_*`` (run H9)
+   * - 62
+     - Built for twelve banks, ``test=backpressure`` failed in its first
+       phase with acknowledgments that covered sequences not received, on
+       release 1.2's and release 1.3's RTL alike, and at seven and ten banks
+       too. The bench's own record of the sequences taken at the ingress
+       was wrong: the simulator corrupts delete on an element of an array of
+       associative arrays whose size is not a power of two, as it does push
+       and pop on an array of queues. The design's acknowledgments were all
+       covered by sequences taken.
+     - medium
+     - That array is now sized to a power of two, as the queues were, so
+       the bench is unchanged at eight banks. Outside the eight-bank runs
+       two limits of the bench stay: the hot-link phases send a bank's other
+       records to links 2b and 2b + 1, which exist only up to eight banks,
+       and at seven banks the first phase leaves link 15 without a pair, so
+       its check that every other link carries acknowledgments fails. Runs
+       at other bank counts use ``+east_only`` or ``+rotating_only``.
+     - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=12`` (outside
+       the twelve runs; run H9)
 
 Mutants
 =======

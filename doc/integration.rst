@@ -222,28 +222,27 @@ Open items
   fewer than eight acknowledgments a cycle, and the rest go out later as
   fwd_pending. The specification gives the figure in section Overloaded
   link.
-- After a release of links held for hundreds of cycles, a few
-  acknowledgments on the released links, and after a hold of several links
-  some on the other links too, may be late or deferred for records taken in
-  the tens of cycles after the release (specification, section Overloaded
-  link, run H7).
+- After a release of held links, acknowledgments on the released links may
+  be late or deferred for records taken up to about 50 cycles after the
+  release, and a few on the other links late for records taken from 10
+  cycles before the release to about 15 cycles after it (specification,
+  section Overloaded link, run H9).
 - With several links asked for more than one acknowledgment a cycle at
   once, a buffer's two offers can both go to older entries for those links
   while it holds entries for only one other link. Free-link acknowledgments
-  then take up to 22 cycles at eight banks (run H8), and at twelve banks
+  then take up to 26 cycles at eight banks (run H9), and at twelve banks
   with four such links one in a hundred of one bank was deferred (run H5).
   A burst to a link whose mark is clear, beside three such links, can take
   a bank's last credits, and 1 of 105 of its free-link acknowledgments was
-  deferred on 7 of 20 bench seeds and 2 of 105 with the simulator's seed 2
-  (run H8; design review, rows 53, 57 and 60).
+  deferred on 7 of 20 bench seeds (runs H8 and H9; design review, rows 53,
+  57 and 60).
 - Release 1.3 has not yet passed a release run, so it is not signed off.
-  Every check of the sign-off but the timing audit has passed on its layout
-  (record H8); the audit runs about seven hours on this layout and has not
-  ended in any run. Its views, pin order and bus plan come from its own
-  layout with ``make views pin-order`` under release 1.3's settings (the
-  pins equal release 1.2's). The timing model of the shift mode at the fast
-  corner is 2.32 ps pessimistic at the hold check of ``s_axi_bready``
-  (design review, row 58).
+  Every check of the sign-off but the timing audit and the gate-level run
+  has passed on its layout (record H9); the audit runs about four hours a
+  mode and has not ended in any run on release 1.3's layouts since run H3.
+  Its views, pin order and bus plan come from its own layout with ``make
+  views pin-order`` under release 1.3's settings (the pins equal release
+  1.2's).
 - In release 1.3 each state macro's clock buffer stands 2.16 um below the
   macro's clock pins (run H6), so that no two macro clock buffers share a
   rail row at the core's upper edge, which takes the static drop over the

@@ -783,11 +783,11 @@ Egress back-pressure and the per-link cap
        seven cycles after it is released, so the buffers send their entries
        for other links first. The other links keep running, and
        ``in_ready`` is not affected. While up to four links are held, no
-       acknowledgment for another link is deferred, and records for the
-       other links taken later in the hold keep the 13-cycle latency.
-       Counted from just before each hold to 20 cycles after its release,
-       they took up to 15 cycles in run H8 (figures ``held_turns_hold*``).
-       After a release some may be late or deferred for longer
+       acknowledgment for another link is deferred, and the other links keep
+       the 13-cycle latency, except for records taken from 10 cycles before
+       a release to about 15 cycles after it, which took up to 21 cycles
+       (run H9). Acknowledgments on the released links may be late or
+       deferred for records taken up to about 50 cycles after the release
        (specification, section Overloaded link).
    * - link L asked for more than one acknowledgment a cycle, ``out_ready``
        high
@@ -801,7 +801,7 @@ Egress back-pressure and the per-link cap
        latency when each bank sends at most six of any seven acknowledgments
        to them. With two or more links asked for more than one
        acknowledgment a cycle at once this is not kept. The other links'
-       acknowledgments may then take up to about 22 cycles (run H8), and
+       acknowledgments may then take up to about 26 cycles (run H9), and
        beside a burst to a further link, or at twelve banks, a few may be
        deferred (integration notes, Open items).
    * - two banks sending one link more than it carries

@@ -769,20 +769,32 @@ take no new entries, but the entries that the banks emitted before the stop
 bit reached them keep their credits for as long as the hold lasts, about one
 entry of each bank for each held link. Even with four links held at once and
 the others loaded at six acknowledgments in seven cycles, the banks keep
-enough credits for the free links. Their outcome during the holds is given
-in the Sarawak-ACKAGG interface document, section Egress back-pressure and
-the per-link cap. After a release, acknowledgments on the released links, and after a hold of several
-links some on the other links too, may be late or deferred for records taken
-up to 48 cycles after the release (run H7, which gives no figures for records
-taken later). In that run one to four random links were held in turn
-for 300 to 600 cycles under the rotating load (bank b's record in cycle c
-for link (b + c + k) mod 16, none when (c + b) mod 7 = 0), with every link
-free for 60 cycles in between. The records taken 21 to 48 cycles after a
-release on a link that was not held next were all acknowledged within 13
-cycles in 11 of 12 runs at eight banks and in 4 of 12 at twelve banks. In
-the others up to 9 of 2,580 such records at eight banks and up to 25 of
-4,020 at twelve were late or deferred, and the worst was acknowledged 165
-cycles after its record.
+enough credits for the free links, and none of their acknowledgments is
+deferred during the holds.
+
+A release disturbs the links for a while. The released links' parked entries
+leave in the buffers' spare offers, and the banks' first entries for those
+links meet them, so acknowledgments on the released links may be late or
+deferred for records taken up to about 50 cycles after the release. The
+other links' acknowledgments may be late, though never deferred, for records
+taken from 10 cycles before the release to about 15 cycles after it, and
+keep the 13-cycle latency for the rest of the hold. This was measured with
+one to four links held for 300 to 600 cycles under the rotating load (bank
+b's record in cycle c for link (b + c + k) mod 16, none when (c + b) mod 7 =
+0), every link free for 200 cycles after each release, in 12 runs each at
+eight and twelve banks (run H9, ``make hot-release-probe``):
+
+======================================  ==============  ===============
+Records                                 Eight banks     Twelve banks
+======================================  ==============  ===============
+released links, last late or deferred   46 cycles       47 cycles
+record after the release
+released links, worst latency           44 cycles       60 cycles
+other links, late records taken         10 before to    10 before to
+around the release                      13 after        8 after
+other links, worst latency              18 cycles       21 cycles
+other links, deferred                   none            none
+======================================  ==============  ===============
 
 These figures (0.8 a cycle on the hot link, the 13-cycle bound and at most 2%
 deferred on the other links) are derived for eight banks, and the testbench
