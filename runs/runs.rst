@@ -218,6 +218,15 @@ typical-only view are estimates.
      - 0
      - 0 router violations, 0 DRC violations, LVS clean; drop 2.94% (VSS) at the worst of 16 phases; gatesim fails on the burst-credit phase at seed 2; views-check fails by 0.32 ps
      - 62.0% (sign-off placement), 22,952 um2 of cells
+   * - H9, record H9
+     - e266f50 (bench), 3319a50 (RTL), c8ff7ab and 262387c
+     - release 1.3 with the pass-over count mended (design review, row 61), through the whole flow and the grid ECO; every sign-off check but the timing audit, in three runs with ``--record``; the sign-off's early run on the final DEF; own checks; the six own mutants on the pass-over count; the after-release probe; why the audit is slow
+     - +4.7 (flow's timing); +11.5 (sign-off)
+     - 0
+     - +22.6 slow, +10.0 fast (flow's timing); +22.2 slow, +9.0 fast (sign-off)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean; gatesim fails on the burst-credit phase (row 60); views-check passes
+     - 63.0% (sign-off placement), 23,380 um2 of cells
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

@@ -80,25 +80,31 @@ ackagg_hot,bench_hot_link_staggered_records_per_cycle,8
 ackagg_hot,bench_hot_link_three_banks_hot_acks_per_cycle,0.83
 ackagg_hot,bench_hot_turns_2_pairs_acks_min,31
 ackagg_hot,bench_hot_turns_4_pairs_acks_min,15
+ackagg_hot,bench_own_beside_hot4_deferred,0
+ackagg_hot,bench_own_beside_hot4_hot_acks_per_cycle,0.984
+ackagg_hot,bench_own_beside_hot4_latency_max,12
+ackagg_hot,bench_own_beside_hot5_deferred,0
+ackagg_hot,bench_own_beside_hot5_hot_acks_per_cycle,0.975
+ackagg_hot,bench_own_beside_hot5_latency_max,12
 ackagg_hot,bench_pass_over_other_deferred,0
 ackagg_hot,bench_pass_over_other_latency_max,13
 ackagg_hot,bench_passthrough_max_cycles,2
 ackagg_hot,bench_passthrough_min_cycles,2
-ackagg_hot,bench_random_link_acks_per_cycle,7.612
-ackagg_hot,bench_random_link_deferred_pct,4.819
+ackagg_hot,bench_random_link_acks_per_cycle,7.605
+ackagg_hot,bench_random_link_deferred_pct,4.906
 ackagg_hot,bench_records_per_cycle,8
 ackagg_hot,bench_staggered_hold_deferred_pct,0
 ackagg_hot,bench_staggered_hold_late_pct,0
 ackagg_hot,bench_staggered_hold_latency_max,12
-ackagg_hot,cell_area_um2,22952.3
+ackagg_hot,cell_area_um2,23380
 ackagg_hot,core_area_um2,44613.9
 ackagg_hot,die_area_um2,45675.3
 ackagg_hot,excepted_endpoints,0
 ackagg_hot,exceptions,2
-ackagg_hot,hold_slack_ns,0.009236
+ackagg_hot,hold_slack_ns,0.008997
 ackagg_hot,period_ns,0.941
-ackagg_hot,power_mw,150.286
-ackagg_hot,setup_slack_ns,0.022838
-ackagg_hot,synth_cells,142918
+ackagg_hot,power_mw,150.29
+ackagg_hot,setup_slack_ns,0.011451
+ackagg_hot,synth_cells,145355
 ackagg_hot,timed_endpoints,86548
-ackagg_hot,wire_length_um,1.66129e+06
+ackagg_hot,wire_length_um,1.66395e+06

@@ -47,13 +47,16 @@ link before its hot mark arrives leave the other links their credits. Each
 buffer offers two entries a cycle from the oldest entries of their links
 (head bits), the oldest with space and the next for another link, so a
 buffer that fell behind catches up, and passes hot links over while it holds
-entries for two other links. The link arbiters are round-robin. The AXI
+entries for two other links, counting a granted link as long as it keeps an
+entry. The link arbiters are round-robin. The AXI
 slave's ready and valid outputs are low from the first edge that samples
 `axi_rst_n` low. The specification's section Overloaded link derives the
 rates. Each case has a phase of the bench that fails on the earlier RTL (H1
 for the overloaded link; the staggered, held-turn, aligned and AXI reset
 cases on release 1.3 as it stood at commit 17bf39a; a link that three banks
-load and a burst to a link whose mark is clear at commit d555b83, record H7).
+load and a burst to a link whose mark is clear at commit d555b83, record H7;
+links of the banks' own beside a hot and a shared link at commit 4061fd3,
+record H9).
 
 The fix was first built as a functional ECO on release 1.2's routed database
 (`make hot-diff hot-eco`, record H2), which missed the clock at the east end
@@ -71,43 +74,45 @@ found two taps on one rail row at the core's upper edge behind H5's drop of
 3.20%), and the east region also takes the southern band back to station B
 (record H7, where the twelve-slot buffers had filled it to 98.6%).
 
-The current layout is run H7 (`runs/h7_release13_credits.rst`, commit
-3001768, grid DEF sha256 d212d90b): the flow's timing +14.6 ps setup and
-+24.3 ps hold at SS, +7.1 ps hold at FF, 62% of the core in cells.
-The sign-off's slack and electrical checks on it (`--only slack,electrical`)
-passed with +22.8 ps setup and +9.2 ps hold. The drop sweep of this layout
-(records H7 and H8) read at most 2.66% on VDD and 2.94% on VSS, both at
-phase (25, 25) um, over all 16 phases, and 1.91% and 2.20% at the best; the
-feed points (`signoff/ackagg_hot.bumps.toml`) stand at that phase, and
-`make bump-sites-check` passes.
-Runs H4 and H5 (`runs/h4_release13_offers.rst`,
-`runs/h5_release13_record.rst`) laid out and signed off the RTL before the
-twelve credits: every own check and 21 sign-off checks passed, and the whole
-run was stopped after 4 h 4 min in the timing audit, which on that layout
-runs about six hours.
+The current layout is run H9 (`runs/h9_release13_pass_over.rst`, commit
+3319a50, grid DEF sha256 49fb81b0), which adds the mend of review row 61: the
+pass-over count left out a granted offer's link even where the link kept
+another entry, so a bank's own-link acknowledgments beside a hot and a
+shared link were late or deferred. The flow's timing reads +4.7 ps setup and
++22.6 ps hold at SS, +10.0 ps hold at FF, 63% of the core in cells. Runs H7
+and H8 (`runs/h7_release13_credits.rst`, `runs/h8_release13_signoff.rst`)
+laid out and signed off the RTL before the mend; runs H4 and H5 that before
+the twelve credits.
 
-Release 1.3 is **not signed off** yet, and it is not tagged. Record H8
-(`runs/h8_release13_signoff.rst`) ran every check of the sign-off on this
-layout but the timing audit (`sdc`, `constrained`, `exceptions` and
-`clocks`), in two runs with `--record`. All passed but `gatesim`, on which
-a new bench phase defers 1 or 2 of 105 free-link acknowledgments with the
-simulator's seed 2 or 3 (review row 60, listed in `signoff/pending`), and the
-own checks passed but `views-check` (row 58) and `bench-seeds`, where the
-same phase fails on 7 of 20 seeds of `test=backpressure` (row 60). The audit searches from each of
-the 2,541 inputs alone, twice a mode; on this layout with its parasitics a
-search took about 5 s, where one without parasitics takes under 2 s on
-this layout as on release 1.2's, so the audit alone runs about seven hours and a
-whole or release run cannot end within a working session. Why the
-parasitics multiply the timer's clock states (45,836 against 9,350) has not
-been traced. `runs/signoff.csv` holds the figures of H8's runs, and the
-audit's three still from run H5. Still open, and listed under Open items in
-the integration notes: acknowledgments just after the release of held links
-may be late or deferred (specification, Overloaded link), one record at
-twelve banks takes 16 cycles (row 52, not traced), at twelve banks with four
-overloaded links one free-link acknowledgment in a hundred was deferred (row 53),
-free-link acknowledgments beside two or more overloaded links take up to 22 cycles
+Release 1.3 is **not signed off** yet, and it is not tagged. Record H9 ran
+every check of the sign-off on this layout but the timing audit (`sdc`,
+`constrained`, `exceptions` and `clocks`), in three runs with `--record`.
+All passed but `gatesim`, on which the burst-credit phase defers a
+free-link acknowledgment with the simulator's seed 3 (review row 60, listed
+in `signoff/pending`); the goals check, run with the bench's checks,
+passed the 28 goals whose figures that run measured and could not judge the
+die area and the drop, which the other runs measured within their bounds.
+The own checks passed but `bench-seeds`, where the same phase
+fails on 7 of 20 seeds of `test=backpressure`. The audit searches from each
+of the 1,365 inputs alone, twice a mode, and with parasitics a search takes
+about 5 s, on release 1.2's layout as on this one: with any wire delay on
+the clock nets, the timer keeps a clock state for each register's clock pin,
+and with the 5% derates on the clock tree about four times as many paths,
+so each mode's audit runs about four hours and a whole or release run
+cannot end within a working session (record H9). The sign-off's early run
+on the final DEF, which judges `sdc`, `constrained` and `exceptions`
+without parasitics, passed (97,096 timed endpoints, two exceptions, no
+excepted endpoint); it stands in for the audit until a whole run ends, and
+the `clocks` check has not run on this layout. `runs/signoff.csv` holds the
+figures of H9's runs, and the audit's three still from run H5. Still open,
+and listed under Open items in the integration notes: acknowledgments
+around the release of held links may be late or deferred (specification,
+Overloaded link), one record at twelve banks takes 16 cycles (row 52, not
+traced), at twelve banks with four overloaded links one free-link
+acknowledgment in a hundred was deferred (row 53), free-link
+acknowledgments beside two or more overloaded links take up to 26 cycles
 (row 57), and the aligned phase's bound fails at seven banks (row 56). Of
-the 26 own mutants of `eco/mutants/`, 24 are caught, and `hidden_from_hot`
+the 28 own mutants of `eco/mutants/`, 26 are caught, and `hidden_from_hot`
 and `hot_full_low` survive and need better tests (design review,
 Mutants).
 Every timing and power figure that touches
@@ -162,20 +167,21 @@ scan netlist fills 47.9% of it).
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
 | Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); 03adc23 (record D1) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
-| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H8, sign-off bench (`--record`) | 6f13e6d |
-| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H8, sign-off bench | 6f13e6d |
-| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H8, sign-off bench | 6f13e6d |
-| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear | within 13 cycles, none deferred | 12 cycles, 0% in each | H8, sign-off bench | 6f13e6d |
-| Release 1.3: other links beside two or more overloaded links | within 13 cycles, none deferred | none deferred at seed 1, up to 22 cycles (row 57); 1 or 2 of 105 deferred on 7 of 20 bench seeds and at the simulator's seeds 2 and 3 (row 60) | H8, sign-off bench and gatesim; `make bench-seeds` | 6f13e6d; 949fbb0 (seeds) |
-| Release 1.3: timing | met | +22.8 ps setup (SS), +23.6 ps hold (SS), +9.2 ps (FF); shift +4.43 ns | H8, sign-off slack | 6f13e6d (layout 3001768) |
-| Release 1.3: utilization, port registers | from 48%; within 30 ps | 59.1% placed, 61.5% routed; +22.4 ps (SS), +18.2 ps (FF) | H8, `make check-targets` | 6f13e6d (layout 3001768) |
-| Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at (25, 25) um, the worst of 16 bump phases; 2.94% in the sign-off's ir at those feed points | H8, `make ir-sweep` phases and sign-off ir | 6f13e6d (layout 3001768) |
-| Release 1.3: power at the workload | no target | 150.3 mW, 93.5 mW of it in the register files | H8, sign-off power | 6f13e6d |
-| Release 1.3: own mutants | every one caught | 24 of 26; `hidden_from_hot` and `hot_full_low` survive | H8, the six runs of `make hot-mutants`, each by hand | 949fbb0 |
-| Release 1.3: hand-off views | within the check's band | one hold arc 2.32 ps pessimistic against 2.0 (row 58) | H8, `make views-check` | 6f13e6d (layout 3001768) |
-| Release 1.3: sign-off | SIGNOFF PASS | not run whole: the timing audit runs about seven hours on this layout and has not ended; every other check passed in two `--only` runs with `--record` but gatesim (row 60, listed in `signoff/pending`); no release run | H8 | 6f13e6d (layout 3001768) |
+| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H9, sign-off bench (`--record`) | 3319a50 |
+| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H9, sign-off bench | 3319a50 |
+| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H9, sign-off bench | 3319a50 |
+| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear; own links beside a hot and a shared link | within 13 cycles, none deferred | 12 cycles, 0% in each | H9, sign-off bench | 3319a50 |
+| Release 1.3: other links beside two or more overloaded links | within 13 cycles, none deferred | none deferred at seed 1, up to 26 cycles (row 57); 1 of 105 deferred on 7 of 20 bench seeds and at the simulator's seed 3 (row 60) | H9, sign-off bench and gatesim; `make bench-seeds` | 3319a50 |
+| Release 1.3: around the release of held links | no target beyond requirement 4 | released links: late or deferred for records taken up to 47 cycles after the release; other links: late for records taken from 10 cycles before to 13 after it, up to 21 cycles, none deferred | H9, `make hot-release-probe` | 262387c |
+| Release 1.3: timing | met | +11.5 ps setup (SS), +22.2 ps hold (SS), +9.0 ps (FF); shift +4.50 ns | H9, sign-off slack | 3319a50 |
+| Release 1.3: utilization, port registers | from 48%; within 30 ps | 63.0% routed (sign-off placement), 62.5% (`make check-targets`); -12.5 ps (SS), +9.2 ps (FF) | H9, sign-off placement and `make check-targets` | 3319a50 |
+| Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at the feed points of phase (25, 25) um; the other phases of the sweep not run on this layout (run H7's worst was this phase) | H9, sign-off ir | 3319a50 |
+| Release 1.3: power at the workload | no target | 150.3 mW, 93.5 mW of it in the register files | H9, sign-off power | 3319a50 |
+| Release 1.3: own mutants | every one caught | 26 of 28; `hidden_from_hot` and `hot_full_low` survive | H9 and H8, the six runs of `make hot-mutants`, each by hand | 3319a50; 949fbb0 |
+| Release 1.3: hand-off views | within the check's band | every arc within it | H9, `make views-check` | 3319a50 |
+| Release 1.3: sign-off | SIGNOFF PASS | not run whole: the timing audit runs about four hours a mode and has not ended; every other check passed in three `--only` runs with `--record` but gatesim (row 60, listed in `signoff/pending`); the early run on the final DEF passed `sdc`, `constrained` and `exceptions`; no release run | H9 | 3319a50 |
 
-The first rows are release 1.2's, the last seven release 1.3's. The bench figures are the sign-off command's (R10, H4). Coverage is part of CI. The cell count is more than twice the estimate;
+The first rows are release 1.2's, the rest release 1.3's. The bench figures are the sign-off command's (R10, H9). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
@@ -220,6 +226,7 @@ R10 passed.
 | `make reset-x`, `make reset-x-rtl` | the four-state reset run on the netlist and on the RTL |
 | `make bump-sites`, `make bump-sites-check` | the release's feed points (`signoff/ackagg_hot.bumps.toml`, or `signoff/ackagg_grid.bumps.toml` with `RELEASE=1.2`) written from its layout at the worst phase of its sweep, and the check of the committed copy |
 | `make bench-seeds`, `make bench-seeds-short` | six seed-sensitive bench runs on 20 (or 4) seeds; outside CI, since the bench's own compile takes over 20 minutes |
+| `make hot-release-probe` | the after-release probe of release 1.3 (`eco/release_probe.patch` on the bench) at eight and twelve banks, 12 seeds each, and its table; outside CI |
 | `make hold-classes` | the hold buffers of the final layout by class |
 | `make bus-plan-check` | the bus plan against the routed database and sign-off timing |
 | `make eco` | the ECO stage on the routed database, a no-op when nothing misses |
