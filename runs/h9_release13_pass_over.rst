@@ -347,5 +347,7 @@ The drop sweep
 The sign-off's ir check read 2.66% (VDD) and 2.94% (VSS) at the feed
 points, which stand at phase (25, 25) um, the worst of run H7's sixteen
 phases. A first start of the three other phases at dy = 25 um was ended
-when the disk filled up, with no figure; the other twelve phases were not
-run on this layout, so ``make bump-sites-check`` was not run either.
+when the disk filled up, with no figure, and a second start was stopped
+after 47 minutes, still without figures, to land this record. The other
+twelve phases were not run on this layout, so the drop at its worst phase
+is not known and ``make bump-sites-check`` was not run.
