@@ -563,7 +563,8 @@ for L is below LINK_CAP = 6 and L's stop bit is clear. While L is hot (section
 Egress links and stop bits), a bank emits a new acknowledgment for L only with
 no entry outstanding for it, and the acknowledgment of a pair whose
 fwd_pending is set while fewer than STOP_CAP = 3 are outstanding. A hot link
-never takes the bank's last credit.
+never takes the bank's last credit, and the hot links together never hold
+more than HOT_CAP = EAST_DEPTH - LINK_CAP - 1 = 5 entries of a bank.
 
 LINK_CAP limits one bank sending to one free-flowing link to six
 acknowledgments in any seven cycles, because a full-rate stream needs seven
@@ -594,6 +595,18 @@ The turn is kept in registers loaded from the write-back register, off the M2
 path. A uniform LINK_CAP below 4 would not do,
 because the workload already keeps three entries outstanding for one link.
 
+HOT_CAP keeps room for a burst beside several hot links. A link whose mark is
+still clear may take up to LINK_CAP entries of a bank before the mark
+arrives, and entries of hot links that are held do not leave at all. With
+the hot links' entries within five, such a burst leaves at least one credit
+for the other links, so an acknowledgment for a link that holds no entry
+finds a credit. The bank registers the sum of its entries for the links that
+are hot, from the marks and counts of the cycle before, so the sum stays off
+the M2 path, and the emission in the write-back register, which that sum
+does not hold yet, selects a flag with one entry less of room. A link whose
+mark has just arrived is counted a cycle late; its entries were emitted
+while its mark was clear, and so fall in the burst's share.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -605,8 +618,9 @@ because the workload already keeps three entries outstanding for one link.
      - up to 6
      - at least 2
    * - hot
-     - 1, or up to 3 for deferred pairs, never the last credit
-     - at least 9
+     - 1, or up to 3 for deferred pairs, never the last credit; at most 5
+       for all hot links together
+     - at least 9 beside one hot link, 7 beside several
    * - held (stop bit set)
      - none added
      - all that are not yet in the link's entries
@@ -666,13 +680,16 @@ behind catches up as soon as its links are free.
 Hot links are passed over while the buffer has enough else to send. While the
 buffer holds entries for two or more links that are neither hot nor out of
 space, the space bits of the hot links are masked, so both offers go to such
-entries and the hot links take only the offers left over. Links are counted
+entries and the hot links take only the offers left over. They are masked
+too while the buffer holds entries for one such link and for two or more hot
+links with space, since the two oldest heads could then both be hot ones and
+the other entry would wait behind them. Links are counted
 and not entries, because two entries for one link fill only one offer. With
 entries counted, a buffer that always held two entries for one busy but not
 hot link would keep a hot link's entry for good. The mask is a register in
 each buffer, loaded at the edge that ends the cycle from the next hot marks and
-from the links that will still hold an entry after it. A granted offer's
-link leaves that count only when the offer takes the link's last entry and
+from the links, hot and not, that will still hold an entry after it. A
+granted offer's link leaves its count only when the offer takes the link's last entry and
 the push is for another link, and the pushed entry's link is added. A link
 holds more than one entry when one of its entries is not its head. Which
 offers were granted is known only late in the cycle, from the link arbiters,

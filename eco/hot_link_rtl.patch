@@ -292,17 +292,20 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
      output reg              init_done,
      output reg              ev_record,
      output reg              ev_duplicate,
-@@ -38,8 +40,8 @@
+@@ -38,8 +40,11 @@
      output [63:0]           cmd_window
  );
  
 -    localparam EAST_DEPTH = 8;
      localparam LINK_CAP = 6;
 +    localparam STOP_CAP = 3;
++    // entries of all hot links together, so that a burst to a link whose
++    // hot mark is still clear leaves at least one credit for the others
++    localparam HOT_CAP = EAST_DEPTH - LINK_CAP - 1;
  
      localparam KIND_RECORD = 2'd0;
      localparam KIND_OPEN = 2'd1;
-@@ -376,14 +378,35 @@
+@@ -376,14 +381,67 @@
      // The counters take an emit one cycle late, from the write-back register,
      // to keep them off the M2 path. The check here counts that emit in.
      wire        credit_open = (credits > {3'd0, result_ack});
@@ -318,6 +321,37 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 +    reg [2:0] turn_refused;
 +
 +    wire turn_other = turn_held & (turn_row != m1_row);
++
++    // Room for one more hot entry. The sum of the hot links' entries is
++    // registered, from the marks and counts of the cycle before, so that it
++    // stays off the M2 path; the emit in the write-back register, which that
++    // sum does not hold yet, selects the flag with one entry less of room.
++    // A link whose mark has just come is counted a cycle late, which only
++    // the LINK_CAP entries of a burst can be.
++    reg  [3:0] hot_entries;
++    reg        hot_room_q;
++    reg        hot_room_short_q;
++    wire       hot_extra = result_ack & hot[result_link];
++    wire       hot_room = hot_extra ? hot_room_short_q : hot_room_q;
++    integer    hot_i;
++
++    always @* begin
++        hot_entries = 4'd0;
++        for (hot_i = 0; hot_i < 16; hot_i = hot_i + 1)
++            if (hot[hot_i])
++                hot_entries = hot_entries + {1'b0, link_count[hot_i]};
++        hot_entries = hot_entries + {3'd0, hot_extra};
++    end
++
++    always @(posedge clk) begin
++        if (rst) begin
++            hot_room_q <= 1'b1;
++            hot_room_short_q <= 1'b1;
++        end else begin
++            hot_room_q <= hot_entries < HOT_CAP;
++            hot_room_short_q <= hot_entries < HOT_CAP - 1;
++        end
++    end
  
      genvar link;
      generate
@@ -332,14 +366,15 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
 +            // two more for pairs that are already pending. While another pair
 +            // of the bank holds the turn for the link, the last entry waits
 +            // for that pair, so the pairs of the link take turns in the order
-+            // of their records. A hot link never gets the last credit.
-+            assign link_open[link] = ~stop[link] & (hot[link] ? (outstanding == 4'd0) & credit_spare : (outstanding < LINK_CAP));
-+            assign link_open_pending[link] = ~stop[link] & (hot[link] ? (outstanding < STOP_CAP) & ~second_reserved & credit_spare : (outstanding < LINK_CAP));
-+            assign link_turn_blocked[link] = ~stop[link] & hot[link] & second_reserved & credit_spare;
++            // of their records. A hot link never gets the last credit, and
++            // the hot links together never more than HOT_CAP entries.
++            assign link_open[link] = ~stop[link] & (hot[link] ? (outstanding == 4'd0) & credit_spare & hot_room : (outstanding < LINK_CAP));
++            assign link_open_pending[link] = ~stop[link] & (hot[link] ? (outstanding < STOP_CAP) & ~second_reserved & credit_spare & hot_room : (outstanding < LINK_CAP));
++            assign link_turn_blocked[link] = ~stop[link] & hot[link] & second_reserved & credit_spare & hot_room;
          end
      endgenerate
  
-@@ -410,6 +433,7 @@
+@@ -410,6 +468,7 @@
          .threshold_range (m1_threshold_range),
          .last_range      (m1_last_range),
          .link_open       (link_open),
@@ -347,7 +382,7 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
          .credit_open     (credit_open),
          .cum_next        (advance_cum_seq),
          .pending_next    (advance_pending),
-@@ -421,6 +445,7 @@
+@@ -421,6 +480,7 @@
      reg [1:0] result_kind;
      reg       result_beyond;
      reg       result_duplicate;
@@ -355,7 +390,7 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
  
      always @(posedge clk) begin
          if (rst) begin
-@@ -450,10 +475,44 @@
+@@ -450,10 +510,44 @@
          result_age <= m1_age;
          result_beyond <= m1_beyond;
          result_duplicate <= m1_duplicate;
@@ -401,7 +436,7 @@ diff -ruN a/rtl/ackagg_bank.v b/rtl/ackagg_bank.v
      wire credit_clk;
  
      ackagg_clock_gate u_credit_gate (
-@@ -467,14 +526,14 @@
+@@ -467,14 +561,14 @@
          if (rst) begin
              credits <= EAST_DEPTH;
          end else begin
@@ -950,7 +985,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -0,0 +1,109 @@
+@@ -0,0 +1,132 @@
 +// Pass-over of busy links at one east buffer
 +//
 +// A link is busy while it is hot (offers for it lose, or its skid was full a
@@ -958,8 +993,11 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +// are not busy, we hide the space of the busy links from it, so both of its
 +// offers go to those links and the busy links take only the offers that are
 +// left over. Counting links and not entries matters: two entries for one link
-+// fill only one offer, and the other must stay free for the busy links. A
-+// granted offer takes one entry, so its link still counts when it holds
++// fill only one offer, and the other must stay free for the busy links. We
++// also hide them while the buffer holds entries for one link that is not
++// busy and for two or more busy links with space, since the two oldest heads
++// could then both be busy ones and the other entry would wait behind them.
++// A granted offer takes one entry, so its link still counts when it holds
 +// another or the push adds one. The hidden links are a register, loaded from
 +// the next hot marks, so the only logic on the buffer's offer path is the
 +// gate on each space bit.
@@ -995,6 +1033,7 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    reg [15:0] entry_hit;
 +    wire [15:0] ready_links = held_links & ~busy & link_space;
 +    wire [15:0] ready_twice = held_twice & ready_links;
++    wire [15:0] busy_links = held_links & busy & link_space;
 +    integer i;
 +
 +    always @* begin
@@ -1013,6 +1052,12 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire [15:0] ready_four = ready_three & (ready_three - 16'h0001);
 +    wire [4:0]  at_least = {|ready_four, |ready_three, |ready_two, |ready_links, 1'b1};
 +
++    // at least one to four busy links with space and an entry
++    wire [15:0] busy_two = busy_links & (busy_links - 16'h0001);
++    wire [15:0] busy_three = busy_two & (busy_two - 16'h0001);
++    wire [15:0] busy_four = busy_three & (busy_three - 16'h0001);
++    wire [4:0]  busy_at_least = {|busy_four, |busy_three, |busy_two, |busy_links, 1'b1};
++
 +    // A granted offer leaves when it takes its link's last entry and the
 +    // push is for another link. The push counts when its link is not
 +    // counted yet.
@@ -1021,6 +1066,9 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire first_counted = ready_links[prop_link[3:0]] & ~ready_twice[prop_link[3:0]] & ~first_refilled;
 +    wire second_counted = ready_links[prop_link[7:4]] & ~ready_twice[prop_link[7:4]] & ~second_refilled;
 +    wire push_new = push_valid & ~busy[push_link] & link_space[push_link] & ~ready_links[push_link];
++    wire first_busy_counted = busy_links[prop_link[3:0]] & ~held_twice[prop_link[3:0]] & ~first_refilled;
++    wire second_busy_counted = busy_links[prop_link[7:4]] & ~held_twice[prop_link[7:4]] & ~second_refilled;
++    wire push_busy = push_valid & busy[push_link] & link_space[push_link] & ~busy_links[push_link];
 +
 +    // links needed now for two after the edge: two, plus those that leave,
 +    // less a new one pushed
@@ -1029,12 +1077,22 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire [2:0] second_leaves = base + {2'd0, second_counted};
 +    wire [2:0] both_leave = base + {2'd0, first_counted} + {2'd0, second_counted};
 +
++    // the same for one link after the edge, and for two busy links
++    wire [2:0] one_base = push_new ? 3'd0 : 3'd1;
++    wire [2:0] one_first = one_base + {2'd0, first_counted};
++    wire [2:0] one_second = one_base + {2'd0, second_counted};
++    wire [2:0] one_both = one_base + {2'd0, first_counted} + {2'd0, second_counted};
++    wire [2:0] busy_base = push_busy ? 3'd1 : 3'd2;
++    wire [2:0] busy_first = busy_base + {2'd0, first_busy_counted};
++    wire [2:0] busy_second = busy_base + {2'd0, second_busy_counted};
++    wire [2:0] busy_both = busy_base + {2'd0, first_busy_counted} + {2'd0, second_busy_counted};
++
 +    always @* begin
 +        case (prop_grant)
-+            2'b00: others = at_least[base];
-+            2'b01: others = at_least[first_leaves];
-+            2'b10: others = at_least[second_leaves];
-+            default: others = at_least[both_leave];
++            2'b00: others = at_least[base] | (at_least[one_base] & busy_at_least[busy_base]);
++            2'b01: others = at_least[first_leaves] | (at_least[one_first] & busy_at_least[busy_first]);
++            2'b10: others = at_least[second_leaves] | (at_least[one_second] & busy_at_least[busy_second]);
++            default: others = at_least[both_leave] | (at_least[one_both] & busy_at_least[busy_both]);
 +        endcase
 +    end
 +

@@ -130,6 +130,15 @@ max = 13
 figure = "bench_own_beside_hot5_deferred"
 max = 0
 
+# a burst to a link whose mark is clear beside three held hot links
+[[goal]]
+figure = "bench_held_burst_credit_free_latency_max"
+max = 13
+
+[[goal]]
+figure = "bench_held_burst_credit_free_deferred"
+max = 0
+
 # the drop at the worst phase of the bump array stays within the limit
 [[goal]]
 figure = "ir_drop_pct"

@@ -7,6 +7,6 @@
      localparam LINK_CAP = 6;
 -    localparam STOP_CAP = 3;
 +    localparam STOP_CAP = 6;
- 
-     localparam KIND_RECORD = 2'd0;
-     localparam KIND_OPEN = 2'd1;
+     // entries of all hot links together, so that a burst to a link whose
+     // hot mark is still clear leaves at least one credit for the others
+     localparam HOT_CAP = EAST_DEPTH - LINK_CAP - 1;
