@@ -680,16 +680,13 @@ behind catches up as soon as its links are free.
 Hot links are passed over while the buffer has enough else to send. While the
 buffer holds entries for two or more links that are neither hot nor out of
 space, the space bits of the hot links are masked, so both offers go to such
-entries and the hot links take only the offers left over. They are masked
-too while the buffer holds entries for one such link and for two or more hot
-links with space, since the two oldest heads could then both be hot ones and
-the other entry would wait behind them. Links are counted
+entries and the hot links take only the offers left over. Links are counted
 and not entries, because two entries for one link fill only one offer. With
 entries counted, a buffer that always held two entries for one busy but not
 hot link would keep a hot link's entry for good. The mask is a register in
 each buffer, loaded at the edge that ends the cycle from the next hot marks and
-from the links, hot and not, that will still hold an entry after it. A
-granted offer's link leaves its count only when the offer takes the link's last entry and
+from the links that will still hold an entry after it. A granted offer's
+link leaves that count only when the offer takes the link's last entry and
 the push is for another link, and the pushed entry's link is added. A link
 holds more than one entry when one of its entries is not its head. Which
 offers were granted is known only late in the cycle, from the link arbiters,
@@ -775,7 +772,10 @@ records in a row for it. Those entries wait until the link has carried them
 all, 24 of them at eight banks, and keep their credits meanwhile. Each bank
 still has six credits for the other links, so none of their acknowledgments
 is deferred (``test=backpressure``, burst phase, figures
-``hot_link_burst_other_*``).
+``hot_link_burst_other_*``). Such a burst beside three hot links that are
+held, whose entries do not leave, still leaves the bank a credit, since the
+hot links keep at most five entries together, and a free-link record in ten
+is acknowledged after 12 cycles (held-burst-credit phase, run H11).
 
 When the hot link is then held off (``out_ready`` low), its skid fills, the
 banks stop emitting for it, and it stays hot for as long. The entries already
@@ -821,17 +821,22 @@ at seven and twelve banks (``+define+ACKAGG_NUM_BANKS``), where the hot link
 carries 0.875 and 1.0 a cycle and the other links keep their latency. With
 several hot links at once, a buffer's two offers can both go to older entries
 for two hot links while it holds entries for only one other link, which the
-pass-over mask does not cover. At twelve banks with four hot links and one
-record in five of a bank for free links, one of that bank's 100 free-link
-acknowledgments was deferred (design review, row 53).
+pass-over mask does not cover, so a free-link acknowledgment may take more
+than 13 cycles (design review, row 57). At twelve banks with four hot links
+and one record in five of a bank for free links, one of that bank's 100
+free-link acknowledgments was deferred (row 53). Where several links take
+entries before their marks arrive, as at the start of a load with a burst to
+one link and three others that then become hot, they can take all of a
+bank's credits, and one of 105 free-link acknowledgments of the bank may be
+deferred (row 60).
 
 When every bank's hot records fall in the same cycles and each bank's other
 records go to a link of its own, every buffer offers its hot entry beside its
 other entry, and the hot link carries 1.0 acknowledgment a cycle. With every
 acknowledgment's link drawn at random over all sixteen links, three buffers
 often meet on one link, which then becomes hot for a while. The east side then
-carries 7.62 acknowledgments a cycle (``test=backpressure``, figure
-``random_link_acks_per_cycle``, run H7), and the rest go out later as
+carries 7.60 acknowledgments a cycle (``test=backpressure``, figure
+``random_link_acks_per_cycle``, run H11), and the rest go out later as
 fwd_pending.
 
 Control, clocks and resets

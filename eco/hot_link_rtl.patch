@@ -985,7 +985,7 @@ diff -ruN a/rtl/ackagg_link_arbiter.v b/rtl/ackagg_link_arbiter.v
 diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -0,0 +1,132 @@
+@@ -0,0 +1,109 @@
 +// Pass-over of busy links at one east buffer
 +//
 +// A link is busy while it is hot (offers for it lose, or its skid was full a
@@ -993,11 +993,8 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +// are not busy, we hide the space of the busy links from it, so both of its
 +// offers go to those links and the busy links take only the offers that are
 +// left over. Counting links and not entries matters: two entries for one link
-+// fill only one offer, and the other must stay free for the busy links. We
-+// also hide them while the buffer holds entries for one link that is not
-+// busy and for two or more busy links with space, since the two oldest heads
-+// could then both be busy ones and the other entry would wait behind them.
-+// A granted offer takes one entry, so its link still counts when it holds
++// fill only one offer, and the other must stay free for the busy links. A
++// granted offer takes one entry, so its link still counts when it holds
 +// another or the push adds one. The hidden links are a register, loaded from
 +// the next hot marks, so the only logic on the buffer's offer path is the
 +// gate on each space bit.
@@ -1033,7 +1030,6 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    reg [15:0] entry_hit;
 +    wire [15:0] ready_links = held_links & ~busy & link_space;
 +    wire [15:0] ready_twice = held_twice & ready_links;
-+    wire [15:0] busy_links = held_links & busy & link_space;
 +    integer i;
 +
 +    always @* begin
@@ -1052,12 +1048,6 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire [15:0] ready_four = ready_three & (ready_three - 16'h0001);
 +    wire [4:0]  at_least = {|ready_four, |ready_three, |ready_two, |ready_links, 1'b1};
 +
-+    // at least one to four busy links with space and an entry
-+    wire [15:0] busy_two = busy_links & (busy_links - 16'h0001);
-+    wire [15:0] busy_three = busy_two & (busy_two - 16'h0001);
-+    wire [15:0] busy_four = busy_three & (busy_three - 16'h0001);
-+    wire [4:0]  busy_at_least = {|busy_four, |busy_three, |busy_two, |busy_links, 1'b1};
-+
 +    // A granted offer leaves when it takes its link's last entry and the
 +    // push is for another link. The push counts when its link is not
 +    // counted yet.
@@ -1066,9 +1056,6 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire first_counted = ready_links[prop_link[3:0]] & ~ready_twice[prop_link[3:0]] & ~first_refilled;
 +    wire second_counted = ready_links[prop_link[7:4]] & ~ready_twice[prop_link[7:4]] & ~second_refilled;
 +    wire push_new = push_valid & ~busy[push_link] & link_space[push_link] & ~ready_links[push_link];
-+    wire first_busy_counted = busy_links[prop_link[3:0]] & ~held_twice[prop_link[3:0]] & ~first_refilled;
-+    wire second_busy_counted = busy_links[prop_link[7:4]] & ~held_twice[prop_link[7:4]] & ~second_refilled;
-+    wire push_busy = push_valid & busy[push_link] & link_space[push_link] & ~busy_links[push_link];
 +
 +    // links needed now for two after the edge: two, plus those that leave,
 +    // less a new one pushed
@@ -1077,22 +1064,12 @@ diff -ruN a/rtl/ackagg_pass_over.v b/rtl/ackagg_pass_over.v
 +    wire [2:0] second_leaves = base + {2'd0, second_counted};
 +    wire [2:0] both_leave = base + {2'd0, first_counted} + {2'd0, second_counted};
 +
-+    // the same for one link after the edge, and for two busy links
-+    wire [2:0] one_base = push_new ? 3'd0 : 3'd1;
-+    wire [2:0] one_first = one_base + {2'd0, first_counted};
-+    wire [2:0] one_second = one_base + {2'd0, second_counted};
-+    wire [2:0] one_both = one_base + {2'd0, first_counted} + {2'd0, second_counted};
-+    wire [2:0] busy_base = push_busy ? 3'd1 : 3'd2;
-+    wire [2:0] busy_first = busy_base + {2'd0, first_busy_counted};
-+    wire [2:0] busy_second = busy_base + {2'd0, second_busy_counted};
-+    wire [2:0] busy_both = busy_base + {2'd0, first_busy_counted} + {2'd0, second_busy_counted};
-+
 +    always @* begin
 +        case (prop_grant)
-+            2'b00: others = at_least[base] | (at_least[one_base] & busy_at_least[busy_base]);
-+            2'b01: others = at_least[first_leaves] | (at_least[one_first] & busy_at_least[busy_first]);
-+            2'b10: others = at_least[second_leaves] | (at_least[one_second] & busy_at_least[busy_second]);
-+            default: others = at_least[both_leave] | (at_least[one_both] & busy_at_least[busy_both]);
++            2'b00: others = at_least[base];
++            2'b01: others = at_least[first_leaves];
++            2'b10: others = at_least[second_leaves];
++            default: others = at_least[both_leave];
 +        endcase
 +    end
 +

@@ -1,7 +1,7 @@
 # Deliberate mutant that keeps a granted offer's link in the pass-over count, so links whose last entry just left still hide the busy links
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -85,9 +85,9 @@
+@@ -56,9 +56,9 @@
      // links needed now for two after the edge: two, plus those that leave,
      // less a new one pushed
      wire [2:0] base = push_new ? 3'd1 : 3'd2;
@@ -12,5 +12,5 @@
 +    wire [2:0] second_leaves = base;
 +    wire [2:0] both_leave = base;
  
-     // the same for one link after the edge, and for two busy links
-     wire [2:0] one_base = push_new ? 3'd0 : 3'd1;
+     always @* begin
+         case (prop_grant)

@@ -1,7 +1,7 @@
 # Deliberate mutant that inverts the ready term of first_counted and second_counted, so the count takes a granted entry for a busy link as a ready one that left, and a ready one as staying
 --- a/rtl/ackagg_pass_over.v
 +++ b/rtl/ackagg_pass_over.v
-@@ -75,8 +75,8 @@
+@@ -65,8 +65,8 @@
      // counted yet.
      wire first_refilled = push_valid & (push_link == prop_link[3:0]);
      wire second_refilled = push_valid & (push_link == prop_link[7:4]);
@@ -10,5 +10,5 @@
 +    wire first_counted = ~ready_links[prop_link[3:0]] & ~ready_twice[prop_link[3:0]] & ~first_refilled;
 +    wire second_counted = ~ready_links[prop_link[7:4]] & ~ready_twice[prop_link[7:4]] & ~second_refilled;
      wire push_new = push_valid & ~busy[push_link] & link_space[push_link] & ~ready_links[push_link];
-     wire first_busy_counted = busy_links[prop_link[3:0]] & ~held_twice[prop_link[3:0]] & ~first_refilled;
-     wire second_busy_counted = busy_links[prop_link[7:4]] & ~held_twice[prop_link[7:4]] & ~second_refilled;
+ 
+     // links needed now for two after the edge: two, plus those that leave,
