@@ -6,7 +6,10 @@ endif
 
 EQCHECK ?= eqcheck
 EQ_DIR := $(OUT)/eqcheck
-EQ_BUDGET ?= 300
+# The step from the RTL to synthesis took 716 s beside three sign-off runs
+# once release 1.3 held each bank's sum of its hot links' entries (run
+# H11), and 300 s left 16 compare points undecided.
+EQ_BUDGET ?= 1800
 
 # files that set up the check, for stamps elsewhere
 EQ_SETUP := $(REPO_DIR)/tools/equivalence.mk $(REPO_DIR)/tools/eqcheck.yaml.in
