@@ -624,16 +624,21 @@ case.
        and lose, and the pass-over mask stays clear, since the buffer holds
        entries for only one other link, so the free entry waits. At eight
        banks the free-link acknowledgments of a bank that sends them one
-       record in five (four hot links) take up to 17 cycles, and one in ten
-       beside three hot links and a burst up to 26 (22 before the mend of
-       row 61), where the interface
+       record in five (four hot links) take up to 15 cycles (17 before the cap
+       of row 63), and one in ten
+       beside three hot links and a burst up to 22 (26 between the mend of
+       row 61 and the cap of row 63), where the interface
        gives 13 cycles for links that get at most six of any seven and
        names this case as the exception. None is deferred on seed 1 (row
        60). This is the cause of row 53 without the deferral.
      - medium
      - Listed, not changed: no new feature beyond the repairs. The
        specification's rates are for one hot link. The two phases judge
-       deferral and report the latency.
+       deferral and report the latency. Masking the hot links also while
+       the buffer held one free link beside two hot ones took both phases
+       to 12 and 14 cycles, but made free links late and deferred during
+       the holds of the held-turns phase on bench seed 14, so it was not
+       kept (record H11).
      - ``test=backpressure``, hot-credit phase without holds and
        burst-credit phase (latency printed, not judged)
    * - 58
@@ -643,9 +648,11 @@ case.
        pessimism. Every other port of the four views lies within the band.
      - low
      - Not traced. The model errs on the safe side. On run H9's layout
-       every arc lies within the band and the check passes.
-     - ``make views-check`` (failed on run H7's layout, record H8; passes on
-       run H9's)
+       every arc lies within the band and the check passes; on run H11's the
+       same port's shift-mode arcs lie 9.7 ps (setup) and 3.8 ps (hold)
+       below the block's slack at both corners, and the check fails.
+     - ``make views-check`` (failed on run H7's layout, record H8, and on
+       run H11's; passed on run H9's)
    * - 59
      - A hot entry that its buffer offers in every cycle should be granted
        within ``NUM_BANKS`` - 1 cycles by the round-robin, 19 cycles from
@@ -660,24 +667,30 @@ case.
        (record H8)
    * - 60
      - Bursts of six records to a link whose mark is clear take up to
-       ``LINK_CAP`` of a bank's credits, and three hot links take all but
-       the last of the rest, so a free-link record of the bank can find no
-       credit until one comes back. The twelve credits cover ``LINK_CAP``
-       entries waiting for one contended link, not a burst beside three hot
-       links. In the burst-credit phase, with one record in ten of bank 3
-       for a free link, 2 of 105 were deferred (up to 71 cycles) with the
-       simulator's seed 2 and the phase order of commit 6f13e6d, on the RTL
-       and on both netlists; with seed 1 none. In the order of commit
-       949fbb0 the netlists defer 1 of 105 with the simulator's seed 3, and
-       ``make hot-seeds`` fails on it in 7 of 20 seeds of
-       ``test=backpressure`` (3, 5, 11, 12, 13, 16 and 20), 1 of 105 deferred
-       in each.
+       ``LINK_CAP`` of a bank's credits, and links whose marks are clear as
+       well take the rest before any mark arrives, so a free-link record of
+       the bank can find no credit until one comes back. In the burst-credit
+       phase this happens in its first period, where the three hot links
+       start with clear marks: each bank holds six entries for the burst
+       link and two for each of the three others when bank 3's first free
+       record comes (a probe of bank 3's counts), and 1 of 105 free-link
+       acknowledgments is deferred (52 cycles) unless one of those entries
+       has left in the ten cycles before. With the cap of row 63 it is
+       deferred with bench seeds 2, 3, 5, 9, 11, 12, 16, 18 and 20 of the
+       thirteen tried and passes with the simulator's seed 1; on the RTL
+       before, with the simulator's seed 3 and 7 of 20 bench seeds (3, 5,
+       11, 12, 13, 16 and 20).
      - medium
-     - Listed, not changed: no new feature beyond the repairs. The phase
-       stays in the twelve runs, and the sign-off's gate-level check, whose
-       runs use seeds 1 to 3, fails on it (``signoff/pending``).
+     - Listed, not changed. The twelve credits cover ``LINK_CAP`` entries
+       waiting for one link that turns out contended, and the six that the
+       other links need; a bank cannot tell before a mark arrives whether a
+       link's entries will wait, and four links taking entries at once lie
+       outside the interface's condition of six in seven for the others.
+       The phase stays in the twelve runs, and the sign-off's gate-level
+       check, whose runs use seeds 1 to 3, fails on it
+       (``signoff/pending``).
      - ``test=backpressure``, burst-credit phase; sign-off ``gatesim`` and
-       ``make hot-seeds`` (record H8; both fail)
+       ``make hot-seeds`` (both fail)
    * - 61
      - The pass-over count left out the link of every granted offer, even
        where the link kept another entry. A buffer with entries for a hot
@@ -718,6 +731,23 @@ case.
        at other bank counts use ``+east_only`` or ``+rotating_only``.
      - ``test=backpressure`` with ``+define+ACKAGG_NUM_BANKS=12`` (outside
        the twelve runs; run H9)
+   * - 63
+     - Three hot links could hold up to nine entries of a bank, three each
+       and never the last credit. Held, none of them leaves, and a burst of
+       six records to a link whose mark was still clear took the credits
+       left, so the bank's next free-link record found none. With every
+       bank's records on three hot links, the links then held and every bank
+       sending six records to a fourth link, bank 3's first free-link
+       acknowledgment was deferred (52 cycles), where up to four held links
+       must leave the other links undeferred.
+     - high
+     - The hot links together keep at most ``HOT_CAP`` = ``EAST_DEPTH`` -
+       ``LINK_CAP`` - 1 = 5 entries of a bank, so a burst leaves a credit
+       beside them. The sum of their entries is registered from the cycle
+       before, off the M2 path. The phase now defers none, and each free
+       record is acknowledged after 12 cycles.
+     - ``test=backpressure``, held-burst-credit phase, figures
+       ``held_burst_credit_free_*`` (fails on the RTL of commit 3319a50)
 
 Mutants
 =======
@@ -865,3 +895,15 @@ the twelve-bank runs fail only on row 53). Two survive:
 
 Each needs a better test, or a case that shows it cannot change what
 leaves the block.
+
+The mend of row 61 added ``twice_ignored`` and ``refill_ignored`` (one half
+of the mend each), both caught by the own-beside-hot phases, and the cap of
+row 63 adds ``hot_cap_ignored`` (no cap) and ``hot_extra_ignored`` (the emit
+in the write-back register left out of the sum): 30 in all. On the RTL with
+the cap, ``hot_cap_ignored`` is caught by the held-burst-credit phase and
+``hot_extra_ignored`` by the burst-credit phase, which the design itself
+fails on other seeds (row 60), so that catch rests on seed 1 (record H11).
+``no_credit_spare`` survives on the RTL with the cap: the hot links can no
+longer reach the last credit in any phase, since that needs six or more
+entries of other links in flight beside hot links that are under the cap.
+It needs such a phase.

@@ -230,15 +230,16 @@ Open items
 - With several links asked for more than one acknowledgment a cycle at
   once, a buffer's two offers can both go to older entries for those links
   while it holds entries for only one other link. Free-link acknowledgments
-  then take up to 26 cycles at eight banks (run H9), and at twelve banks
+  then take up to 22 cycles at eight banks (run H11), and at twelve banks
   with four such links one in a hundred of one bank was deferred (run H5).
-  A burst to a link whose mark is clear, beside three such links, can take
-  a bank's last credits, and 1 of 105 of its free-link acknowledgments was
-  deferred on 7 of 20 bench seeds (runs H8 and H9; design review, rows 53,
+  Links whose marks are still clear can take all of a bank's credits before
+  any mark arrives: at the start of a load with a burst to one link and
+  three others that become hot, 1 of 105 free-link acknowledgments of one
+  bank is deferred on some seeds (runs H8 to H11; design review, rows 53,
   57 and 60).
 - Release 1.3 has not yet passed a release run, so it is not signed off.
   Every check of the sign-off but the timing audit and the gate-level run
-  has passed on its layout (record H9); the audit runs about four hours a
+  has passed on its layout (record H11); the audit runs about four hours a
   mode and has not ended in any run on release 1.3's layouts since run H3.
   Its views, pin order and bus plan come from its own layout with ``make
   views pin-order`` under release 1.3's settings (the pins equal release

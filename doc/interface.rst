@@ -795,15 +795,16 @@ Egress back-pressure and the per-link cap
        at full load. L becomes hot in the cycle after three east buffers
        offer it at once and stays hot for seven cycles after each later lost
        offer for it. While L is hot each bank keeps one entry for L, up to
-       three when the others are for pairs already deferred, and never
-       spends its last credit on L, and each buffer sends its entries for
-       other links ahead of those for L. The other links keep the 13-cycle
-       latency when each bank sends at most six of any seven acknowledgments
-       to them. With two or more links asked for more than one
-       acknowledgment a cycle at once this is not kept. The other links'
-       acknowledgments may then take up to about 26 cycles (run H9), and
-       beside a burst to a further link, or at twelve banks, a few may be
-       deferred (integration notes, Open items).
+       three when the others are for pairs already deferred, never spends
+       its last credit on L and keeps at most five entries for all hot links
+       together, and each buffer sends its entries for other links ahead of
+       those for L. The other links keep the 13-cycle latency when each bank
+       sends at most six of any seven acknowledgments to them. With two or
+       more links asked for more than one acknowledgment a cycle at once
+       this is not kept. The other links' acknowledgments may then take up
+       to about 22 cycles (run H11), and beside a burst to a further link,
+       or at twelve banks, a few may be deferred (integration notes, Open
+       items).
    * - two banks sending one link more than it carries
      - L does not become hot, and each bank keeps up to six entries for it,
        as for a free link

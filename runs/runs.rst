@@ -227,6 +227,24 @@ typical-only view are estimates.
      - 0
      - 0 router violations, 0 DRC violations, LVS clean; gatesim fails on the burst-credit phase (row 60); views-check passes
      - 63.0% (sign-off placement), 23,380 um2 of cells
+   * - H10, record H11
+     - fa4d92c
+     - release 1.3 with the cap on the hot links' entries and the pass-over mask also for one free link beside two hot ones, through the whole flow and the grid ECO; the sign-off's layout and bench checks in two runs; own checks; not kept (free links late and deferred during holds on bench seed 14)
+     - +8.6 (flow's timing); +17.8 (sign-off)
+     - 0
+     - +21.8 slow, +10.4 fast (flow's timing); +9.8 fast (sign-off)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean; own equivalence undecided at 300 s
+     - 24,130.6 um2 of cells at synthesis
+   * - H11, record H11
+     - e1c9b73 (RTL and bench), 14bdff9 (equivalence budget)
+     - release 1.3 with the cap on the hot links' entries (design review, row 63), through the whole flow and the grid ECO; the sign-off's layout and bench checks in two runs with ``--record``; own checks; five own mutants
+     - +1.1 (flow's timing); +15.8 (sign-off)
+     - 0
+     - +20.0 slow, +8.7 fast (flow's timing); +21.6 slow, +8.3 fast (sign-off)
+     - 0
+     - 0 router violations, 0 DRC violations, LVS clean; gatesim, power and ir not ended; views-check fails (row 58); bench-seeds 111 of 120 (row 60)
+     - 62.9% (sign-off placement), 23,566 um2 of cells
    * - D1, record D1
      - cd3fad0's GDS (``make grid``); scripts at the commit of record D1
      - 108 seeded runs of the sign-off's ``drc`` check alone: 93 seeds in order, then 15 seeds kept by ``make drc-screen`` out of 157 started (the kit's deck on the 16 windows left after the 93 ran first as a stand-in)

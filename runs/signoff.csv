@@ -37,6 +37,9 @@ ackagg_hot,bench_aligned_hot_other_latency_max,12
 ackagg_hot,bench_aligned_hot_pair_share_min_pct,50
 ackagg_hot,bench_aligned_hot_pair_wait_max,16
 ackagg_hot,bench_burst_credit_free_deferred,0
+ackagg_hot,bench_burst_credit_free_latency_max,22
+ackagg_hot,bench_held_burst_credit_free_deferred,0
+ackagg_hot,bench_held_burst_credit_free_latency_max,12
 ackagg_hot,bench_held_hot_credit_free_deferred,0
 ackagg_hot,bench_held_hot_credit_free_latency_max,12
 ackagg_hot,bench_held_turns_after_contended,0
@@ -90,21 +93,21 @@ ackagg_hot,bench_pass_over_other_deferred,0
 ackagg_hot,bench_pass_over_other_latency_max,13
 ackagg_hot,bench_passthrough_max_cycles,2
 ackagg_hot,bench_passthrough_min_cycles,2
-ackagg_hot,bench_random_link_acks_per_cycle,7.605
-ackagg_hot,bench_random_link_deferred_pct,4.906
+ackagg_hot,bench_random_link_acks_per_cycle,7.603
+ackagg_hot,bench_random_link_deferred_pct,4.938
 ackagg_hot,bench_records_per_cycle,8
 ackagg_hot,bench_staggered_hold_deferred_pct,0
 ackagg_hot,bench_staggered_hold_late_pct,0
 ackagg_hot,bench_staggered_hold_latency_max,12
-ackagg_hot,cell_area_um2,23380
+ackagg_hot,cell_area_um2,23565.8
 ackagg_hot,core_area_um2,44613.9
 ackagg_hot,die_area_um2,45675.3
 ackagg_hot,excepted_endpoints,0
 ackagg_hot,exceptions,2
-ackagg_hot,hold_slack_ns,0.008997
+ackagg_hot,hold_slack_ns,0.008312
 ackagg_hot,period_ns,0.941
 ackagg_hot,power_mw,150.29
-ackagg_hot,setup_slack_ns,0.011451
-ackagg_hot,synth_cells,145355
+ackagg_hot,setup_slack_ns,0.015792
+ackagg_hot,synth_cells,146741
 ackagg_hot,timed_endpoints,86548
-ackagg_hot,wire_length_um,1.66395e+06
+ackagg_hot,wire_length_um,1.66213e+06

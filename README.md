@@ -40,8 +40,9 @@ databases stay as they are (final DEF sha256 3481b558, grid DEF 0bc272bd,
 rebuilt unchanged in this work). A link on which three east buffers meet, or
 whose skid is full, is hot for seven cycles; a bank keeps one entry for a hot
 link and two more for pairs already deferred, the last of them for the pair
-that holds the bank's turn, and never its last credit; a held link takes no
-new entries. Each bank has twelve credits and each east buffer twelve slots,
+that holds the bank's turn, and never its last credit, and the hot links
+together keep at most five entries of a bank; a held link takes no new
+entries. Each bank has twelve credits and each east buffer twelve slots,
 LINK_CAP plus the six that the other links need, so entries emitted for a
 link before its hot mark arrives leave the other links their credits. Each
 buffer offers two entries a cycle from the oldest entries of their links
@@ -56,7 +57,8 @@ for the overloaded link; the staggered, held-turn, aligned and AXI reset
 cases on release 1.3 as it stood at commit 17bf39a; a link that three banks
 load and a burst to a link whose mark is clear at commit d555b83, record H7;
 links of the banks' own beside a hot and a shared link at commit 4061fd3,
-record H9).
+record H9; a burst beside three held hot links at commit 3319a50, record
+H11).
 
 The fix was first built as a functional ECO on release 1.2's routed database
 (`make hot-diff hot-eco`, record H2), which missed the clock at the east end
@@ -74,47 +76,56 @@ found two taps on one rail row at the core's upper edge behind H5's drop of
 3.20%), and the east region also takes the southern band back to station B
 (record H7, where the twelve-slot buffers had filled it to 98.6%).
 
-The current layout is run H9 (`runs/h9_release13_pass_over.rst`, commit
-3319a50, grid DEF sha256 49fb81b0), which adds the mend of review row 61: the
-pass-over count left out a granted offer's link even where the link kept
-another entry, so a bank's own-link acknowledgments beside a hot and a
-shared link were late or deferred. The flow's timing reads +4.7 ps setup and
-+22.6 ps hold at SS, +10.0 ps hold at FF, 63% of the core in cells. Runs H7
-and H8 (`runs/h7_release13_credits.rst`, `runs/h8_release13_signoff.rst`)
-laid out and signed off the RTL before the mend; runs H4 and H5 that before
-the twelve credits.
+The current layout is run H11 (`runs/h11_release13_hot_cap.rst`, commit
+e1c9b73, grid DEF sha256 d35a1d1b), which adds the cap of review row 63: three
+hot links could hold nine entries of a bank, and held, beside a burst to a
+link whose mark was still clear, they left no credit for a free-link record.
+The hot links together now keep at most five entries. The flow's timing
+reads +1.1 ps setup and +20.0 ps hold at SS, +8.7 ps hold at FF. Run H10,
+which also changed the pass-over mask, made free links late and deferred
+during holds on one bench seed and was not kept; runs H9, H7 and H8
+(`runs/h9_release13_pass_over.rst`, `runs/h7_release13_credits.rst`,
+`runs/h8_release13_signoff.rst`) laid out and signed off the RTL before.
 
-Release 1.3 is **not signed off** yet, and it is not tagged. Record H9 ran
-every check of the sign-off on this layout but the timing audit (`sdc`,
-`constrained`, `exceptions` and `clocks`), in three runs with `--record`.
-All passed but `gatesim`, on which the burst-credit phase defers a
-free-link acknowledgment with the simulator's seed 3 (review row 60, listed
-in `signoff/pending`); the goals check, run with the bench's checks,
-passed the 28 goals whose figures that run measured and could not judge the
-die area and the drop, which the other runs measured within their bounds.
-The own checks passed but `bench-seeds`, where the same phase
-fails on 7 of 20 seeds of `test=backpressure`. The audit searches from each
-of the 1,365 inputs alone, twice a mode, and with parasitics a search takes
-about 5 s, on release 1.2's layout as on this one: with any wire delay on
-the clock nets, the timer keeps a clock state for each register's clock pin,
-and with the 5% derates on the clock tree about four times as many paths,
-so each mode's audit runs about four hours and a whole or release run
-cannot end within a working session (record H9). The sign-off's early run
-on the final DEF, which judges `sdc`, `constrained` and `exceptions`
-without parasitics, passed (97,096 timed endpoints, two exceptions, no
-excepted endpoint); it stands in for the audit until a whole run ends, and
-the `clocks` check has not run on this layout. `runs/signoff.csv` holds the
-figures of H9's runs, and the audit's three still from run H5. Still open,
-and listed under Open items in the integration notes: acknowledgments
-around the release of held links may be late or deferred (specification,
-Overloaded link), one record at twelve banks takes 16 cycles (row 52, not
-traced), at twelve banks with four overloaded links one free-link
-acknowledgment in a hundred was deferred (row 53), free-link
-acknowledgments beside two or more overloaded links take up to 26 cycles
-(row 57), and the aligned phase's bound fails at seven banks (row 56). Of
-the 28 own mutants of `eco/mutants/`, 26 are caught, and `hidden_from_hot`
-and `hot_full_low` survive and need better tests (design review,
-Mutants).
+Release 1.3 is **not signed off** yet, and it is not tagged. Record H11 ran
+the sign-off's layout and bench checks on this layout in two runs with
+`--record`; the timing audit (`sdc`, `constrained`, `exceptions` and
+`clocks`) did not run. The layout's 17 checks passed, and the bench's run passed design, bench
+(16 of 16), coverage and mutants; its goals check passed the 30 goals whose
+figures that run measured and could not judge the die area and the drop.
+The gate-level, power and drop checks (`gatesim`, `power`, `ir`) have not
+ended on this layout: a first run was ended by the kernel for memory, and a
+second had not ended when this was written. On run H9's layout power and
+the drop passed and the gate-level run failed only on the burst-credit
+phase at the simulator's seed 3 (review row 60, listed in
+`signoff/pending`), which the release bars do not allow.
+The own checks passed but `bench-seeds`, where the burst-credit phase fails
+on 9 of 20 seeds of `test=backpressure`, and `views-check`, where the
+shift-mode model of `s_axi_bready` lies 9.7 ps (setup) and 3.8 ps (hold)
+below the block's slack, outside the check's band of 2.0 ps (review row 58;
+it passed on run H9's layout). The drop sweep (`make ir-sweep`) and the
+bump-site check were not run on this layout or on run H9's. The audit
+searches from each of the 1,365 inputs alone, twice a mode, and with
+parasitics a search takes about 5 s, on release 1.2's layout as on release
+1.3's: with any wire delay on the clock nets, the timer keeps a clock state
+for each register's clock pin, and with the 5% derates on the clock tree
+about four times as many paths, so each mode's audit runs about four hours
+and a whole run takes about five (record H9). `runs/signoff.csv` holds the
+figures of H11's two runs, those of power and the drop still from run H9,
+and the audit's three from run H5. Still open,
+and listed under Open items in the integration notes: in the burst-credit
+phase links whose marks are still clear take all of a bank's credits and 1
+of 105 free-link acknowledgments is deferred on some seeds (row 60), which
+the release bars do not allow; acknowledgments around the release of held
+links may be late or deferred (specification, Overloaded link); one record
+at twelve banks takes 16 cycles (row 52, not traced); at twelve banks with
+four overloaded links one free-link acknowledgment in a hundred was
+deferred (row 53); free-link acknowledgments beside two or more overloaded
+links take up to 22 cycles (row 57); and the aligned phase's bound fails at
+seven banks (row 56).
+Of the 30 own mutants of `eco/mutants/`, `hidden_from_hot` and
+`hot_full_low` survived on the RTL before the cap and `no_credit_spare`
+survives the cap; each needs a better test (design review, Mutants).
 Every timing and power figure that touches
 the register file rests on its typical-only view and Liberty power and is an
 estimate, and the register file has no layout, so DRC and LVS read it as its
@@ -167,21 +178,21 @@ scan netlist fills 47.9% of it).
 | Power at the workload | no target; the register files at their Liberty power | 145.7 mW, 93.5 mW of it in the register files | R10, sign-off power | cd3fad0 |
 | Router, DRC, LVS | clean | 0 router violations, no short or open; no judged deck marker in any of the 494 windows over 108 seeded runs | R10; D1 | cd3fad0 (layout); 03adc23 (record D1) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, frozen layers M1 to M7 included | R10 | cd3fad0 |
-| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H9, sign-off bench (`--record`) | 3319a50 |
-| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H9, sign-off bench | 3319a50 |
-| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H9, sign-off bench | 3319a50 |
-| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear; own links beside a hot and a shared link | within 13 cycles, none deferred | 12 cycles, 0% in each | H9, sign-off bench | 3319a50 |
-| Release 1.3: other links beside two or more overloaded links | within 13 cycles, none deferred | none deferred at seed 1, up to 26 cycles (row 57); 1 of 105 deferred on 7 of 20 bench seeds and at the simulator's seed 3 (row 60) | H9, sign-off bench and gatesim; `make bench-seeds` | 3319a50 |
-| Release 1.3: around the release of held links | no target beyond requirement 4 | released links: late or deferred for records taken up to 47 cycles after the release; other links: late for records taken from 10 cycles before to 13 after it, up to 21 cycles, none deferred | H9, `make hot-release-probe` | 262387c |
-| Release 1.3: timing | met | +11.5 ps setup (SS), +22.2 ps hold (SS), +9.0 ps (FF); shift +4.50 ns | H9, sign-off slack | 3319a50 |
-| Release 1.3: utilization, port registers | from 48%; within 30 ps | 63.0% routed (sign-off placement), 62.5% (`make check-targets`); -12.5 ps (SS), +9.2 ps (FF) | H9, sign-off placement and `make check-targets` | 3319a50 |
-| Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at the feed points of phase (25, 25) um; the other phases of the sweep not run on this layout (run H7's worst was this phase) | H9, sign-off ir | 3319a50 |
-| Release 1.3: power at the workload | no target | 150.3 mW, 93.5 mW of it in the register files | H9, sign-off power | 3319a50 |
-| Release 1.3: own mutants | every one caught | 26 of 28; `hidden_from_hot` and `hot_full_low` survive | H9 and H8, the six runs of `make hot-mutants`, each by hand | 3319a50; 949fbb0 |
-| Release 1.3: hand-off views | within the check's band | every arc within it | H9, `make views-check` | 3319a50 |
-| Release 1.3: sign-off | SIGNOFF PASS | not run whole: the timing audit runs about four hours a mode and has not ended; every other check passed in three `--only` runs with `--record` but gatesim (row 60, listed in `signoff/pending`); the early run on the final DEF passed `sdc`, `constrained` and `exceptions`; no release run | H9 | 3319a50 |
+| Release 1.3: other links under an overloaded link, fixed, held and staggered order | within 13 cycles, none deferred | 12 cycles, 0% in each | H11, sign-off bench (`--record`) | e1c9b73 |
+| Release 1.3: other links, random order | at most 2% deferred | 0.142% (own links), 0% (staggered) | H11, sign-off bench | e1c9b73 |
+| Release 1.3: the overloaded link | at least 0.8 a cycle | 1.000 (fixed), 0.998 (held), 1.000 (random), 1.000 (aligned), 0.830 (three banks), 0.967 (four banks) | H11, sign-off bench | e1c9b73 |
+| Release 1.3: after a four-cycle hold on shared links; a burst to a link whose mark is clear; own links beside a hot and a shared link; a burst beside three held hot links | within 13 cycles, none deferred | 12 cycles, 0% in each | H11, sign-off bench | e1c9b73 |
+| Release 1.3: other links beside two or more overloaded links | within 13 cycles, none deferred | none deferred at seed 1, up to 22 cycles (row 57); 1 of 105 deferred on 9 of 20 bench seeds (row 60); the gate-level run has not ended on this layout (run H9's: the simulator's seed 3 on both netlists) | H11, sign-off bench and gatesim; `make bench-seeds` | e1c9b73 |
+| Release 1.3: around the release of held links | no target beyond requirement 4 | released links: late or deferred for records taken up to 47 cycles after the release; other links: late for records taken from 10 cycles before to 13 after it, up to 21 cycles, none deferred (on run H9's RTL, before the cap; not run again) | H9, `make hot-release-probe` | 262387c |
+| Release 1.3: timing | met | +15.8 ps setup (SS), +21.6 ps hold (SS), +8.3 ps (FF); shift +4.49 ns | H11, sign-off slack | e1c9b73 |
+| Release 1.3: utilization, port registers | from 48%; within 30 ps | 62.9% routed (sign-off placement and `make check-targets`); +18.8 ps (SS), +13.5 ps (FF) | H11, sign-off placement and `make check-targets` | e1c9b73 |
+| Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at the feed points of phase (25, 25) um, on run H9's layout; not measured on run H11's; the other phases of the sweep not run (run H7's worst was this phase) | H9, sign-off ir | 3319a50 |
+| Release 1.3: power at the workload | no target | 150.3 mW, 93.5 mW of it in the register files, on run H9's layout; not measured on run H11's | H9, sign-off power | 3319a50 |
+| Release 1.3: own mutants | every one caught | 27 of 30; `hidden_from_hot`, `hot_full_low` and `no_credit_spare` survive; the two new ones and `no_credit_spare` run on this RTL, the others on the RTL before the cap | H11, H9 and H8, the six runs of `make hot-mutants`, each by hand | e1c9b73; 3319a50; 949fbb0 |
+| Release 1.3: hand-off views | within the check's band | shift mode: `s_axi_bready` 9.7 ps (setup) and 3.8 ps (hold) pessimistic, outside the 2.0 ps band (row 58); every other arc within it | H11, `make views-check` (fails) | e1c9b73 |
+| Release 1.3: sign-off | SIGNOFF PASS | not run whole: the timing audit runs about four hours a mode and has not ended; the layout's 17 checks and the bench's checks passed in two `--only` runs with `--record`; gatesim, power and ir not ended on this layout (on run H9's gatesim failed on row 60, listed in `signoff/pending`); no release run | H11 | e1c9b73 |
 
-The first rows are release 1.2's, the rest release 1.3's. The bench figures are the sign-off command's (R10, H9). Coverage is part of CI. The cell count is more than twice the estimate;
+The first rows are release 1.2's, the rest release 1.3's. The bench figures are the sign-off command's (R10, H11). Coverage is part of CI. The cell count is more than twice the estimate;
 `runs/s1_first_synthesis.rst` gives the count by unit and the reasons.
 
 The block is flat, so its timing is flat: sign-off times the whole netlist
