@@ -224,7 +224,8 @@ bench-seeds             FAIL    111 of 120: seeds 2, 3, 5, 9, 11, 12, 16, 18
                                 row 60)
 bench-seeds-bad         pass    fails on its bad copy
 bus-plan (+bad)         pass    ``doc/bus_plan.rst`` from this layout
-bus-plan-check (+bad)   not ended when this record was written
+bus-plan-check (+bad)   pass    every length and delay as in the plan, largest
+                                differences 0.000 um and 0.0000 ps
 ======================  ======  ==================================================
 
 ``equivalence`` first ran with the earlier budget of 300 s on run H10's
@@ -239,8 +240,8 @@ committed sources. The drop sweep (``make ir-sweep``) and
 Mutants
 -------
 
-The two new own mutants and the three whose patch lines the cap moved went
-through the six runs of ``make hot-mutants`` (``test=backpressure`` seed 1,
+The two new own mutants and three of the four whose patch lines the cap
+moved went through the six runs of ``make hot-mutants`` (``test=backpressure`` seed 1,
 ``test=hazard`` seeds 1 to 4, ``test=reset_axi`` seed 1) on the committed
 RTL and bench, each built by hand as that target builds it:
 
@@ -250,8 +251,8 @@ Mutant                        Outcome   First failure
 ``hot_cap_ignored`` (new)     caught    held burst credit: 1 of 10 deferred, 52 cycles
 ``hot_extra_ignored`` (new)   caught    burst credit: 1 of 105 deferred
 ``no_credit_spare``            survived
-``stop_cap_6``                not ended when this record was written
-``turn_ignored``              not run
+``stop_cap_6``                caught    burst credit: 2 of 105 deferred
+``turn_ignored``              not run before this record
 ============================  ========  ==============================================
 
 ``no_credit_spare`` (a hot link may take the last credit) was caught on
@@ -285,4 +286,4 @@ Not done
   1 to 3, cannot pass while it stands.
 - The drop sweep and the bump-site check, the after-release probe, and the
   runs at seven and twelve banks were not repeated with the cap; the other
-  25 own mutants were not run on this RTL.
+  26 own mutants (``turn_ignored`` among them) were not run on this RTL.
