@@ -240,8 +240,8 @@ committed sources. The drop sweep (``make ir-sweep``) and
 Mutants
 -------
 
-The two new own mutants and three of the four whose patch lines the cap
-moved went through the six runs of ``make hot-mutants`` (``test=backpressure`` seed 1,
+The two new own mutants and the three whose patch lines the cap moved
+went through the six runs of ``make hot-mutants`` (``test=backpressure`` seed 1,
 ``test=hazard`` seeds 1 to 4, ``test=reset_axi`` seed 1) on the committed
 RTL and bench, each built by hand as that target builds it:
 
@@ -252,7 +252,7 @@ Mutant                        Outcome   First failure
 ``hot_extra_ignored`` (new)   caught    burst credit: 1 of 105 deferred
 ``no_credit_spare``            survived
 ``stop_cap_6``                caught    burst credit: 2 of 105 deferred
-``turn_ignored``              not run before this record
+``turn_ignored``              caught    hot turns: a pair without an acknowledgment
 ============================  ========  ==============================================
 
 ``no_credit_spare`` (a hot link may take the last credit) was caught on
@@ -286,4 +286,4 @@ Not done
   1 to 3, cannot pass while it stands.
 - The drop sweep and the bump-site check, the after-release probe, and the
   runs at seven and twelve banks were not repeated with the cap; the other
-  26 own mutants (``turn_ignored`` among them) were not run on this RTL.
+  25 own mutants were not run on this RTL.

@@ -188,7 +188,7 @@ scan netlist fills 47.9% of it).
 | Release 1.3: utilization, port registers | from 48%; within 30 ps | 62.9% routed (sign-off placement and `make check-targets`); +18.8 ps (SS), +13.5 ps (FF) | H11, sign-off placement and `make check-targets` | e1c9b73 |
 | Release 1.3: drop | at most 3% | 2.66% (VDD) and 2.94% (VSS) at the feed points of phase (25, 25) um, on run H9's layout; not measured on run H11's; the other phases of the sweep not run (run H7's worst was this phase) | H9, sign-off ir | 3319a50 |
 | Release 1.3: power at the workload | no target | 150.3 mW, 93.5 mW of it in the register files, on run H9's layout; not measured on run H11's | H9, sign-off power | 3319a50 |
-| Release 1.3: own mutants | every one caught | 27 of 30; `hidden_from_hot`, `hot_full_low` and `no_credit_spare` survive; the two new ones, `no_credit_spare` and `stop_cap_6` run on this RTL, the others on the RTL before the cap | H11, H9 and H8, the six runs of `make hot-mutants`, each by hand | e1c9b73; 3319a50; 949fbb0 |
+| Release 1.3: own mutants | every one caught | 27 of 30; `hidden_from_hot`, `hot_full_low` and `no_credit_spare` survive; the two new ones, `no_credit_spare`, `stop_cap_6` and `turn_ignored` run on this RTL, the others on the RTL before the cap | H11, H9 and H8, the six runs of `make hot-mutants`, each by hand | e1c9b73; 3319a50; 949fbb0 |
 | Release 1.3: hand-off views | within the check's band | shift mode: `s_axi_bready` 9.7 ps (setup) and 3.8 ps (hold) pessimistic, outside the 2.0 ps band (row 58); every other arc within it | H11, `make views-check` (fails) | e1c9b73 |
 | Release 1.3: sign-off | SIGNOFF PASS | not run whole: the timing audit runs about four hours a mode and has not ended; the layout's 17 checks and the bench's checks passed in two `--only` runs with `--record`; gatesim, power and ir not ended on this layout (on run H9's gatesim failed on row 60, listed in `signoff/pending`); no release run | H11 | e1c9b73 |
 
