@@ -252,7 +252,7 @@ Mutant                        Outcome   First failure
 ``hot_extra_ignored`` (new)   caught    burst credit: 1 of 105 deferred
 ``no_credit_spare``            survived
 ``stop_cap_6``                caught    burst credit: 2 of 105 deferred
-``turn_ignored``              caught    hot turns: a pair without an acknowledgment
+``turn_ignored``              caught    burst credit: 2 of 105 deferred; hot turns
 ============================  ========  ==============================================
 
 ``no_credit_spare`` (a hot link may take the last credit) was caught on
